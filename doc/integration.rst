@@ -1,0 +1,283 @@
+=========================
+CSCHED Integration Notes
+=========================
+
+1 Clocks
+========
+
+CSCHED clocks all of its scheduling logic and its 12 macros from ``sched_clk``,
+the output of a glitch-free mux inside the block. The mux selects between two PLL clocks,
+and the neighbors on the north and south edges have identical muxes that switch
+with it. The clocks that the top must supply are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 36 34
+
+   * - Pin
+     - Frequency
+     - Source
+     - Requirement
+   * - ``clk_full``
+     - 800 MHz
+     - Core PLL
+     - Runs whenever the block is powered, in all modes
+   * - ``clk_reduced``
+     - 500 MHz
+     - Second PLL, asynchronous to ``clk_full``
+     - Runs whenever the block is powered, in all modes
+   * - ``rate_sel``
+     - 
+     - Top clock controller, shared with the neighbors' muxes
+     - Asynchronous level, stable for at least 16 ``clk_reduced`` cycles
+   * - ``pclk``
+     - 100 MHz
+     - APB, asynchronous to all other clocks
+     - Runs during and after both resets
+   * - ``scan_clk``
+     - 100 MHz
+     - Tester
+     - Shift only, used with ``test_mode`` = 1
+
+Both source clocks must run in all modes, because the mux's synchronizers run
+on both of them. ``clk_full`` and ``clk_reduced`` enter at the middle of the
+south edge and are routed, matched, to the mux at the center of the block. The
+insertion delay of ``sched_clk`` is at most 350 ps from the mux inputs, which is
+the figure the neighbors' trees are matched to.
+
+2 Rate switching
+================
+
+A rate switch is made only on a drained fabric, and all three muxes (this
+block's and its two neighbors') switch together on the same ``rate_sel``. The
+procedure is as follows:
+
+1. Stop new work. The fabric manager holds ``desc_valid`` low, and the
+   admission neighbor holds ``grant_ready`` low. Grants already in the skid stay
+   there and are not lost.
+2. Wait until all transferred grants have completed. This takes at most the
+   fabric's longest completion latency after the last grant transfer.
+   ``OUTSTANDING`` then counts only the grants still in the skid (0 to 2).
+3. Hold ``telem_valid``, ``cmpl0_valid`` and ``cmpl1_valid`` low.
+4. Change ``rate_sel`` and keep it stable for at least 16 ``clk_reduced``
+   cycles (32 ns).
+5. Wait at least 16 cycles of each source clock (52 ns) after the change, and
+   until ``STATUS.RATE`` reads the new rate.
+6. Release ``grant_ready``, ``desc_valid``, telemetry and completions.
+
+While ``sched_clk`` is switching it stops low for a while and has no phase
+shorter than 625 ps. Context, tracker and tag state are kept through the switch.
+APB accesses may continue and are extended while the clock is stopped. A change
+of ``rate_sel`` during a switch does not harm the mux, and the rule for it is
+given in the CSCHED Interface description, section 6.
+
+3 Resets
+========
+
+3.1 Sequencing
+--------------
+
+The block has two independent resets, each synchronized inside the block.
+``rst_n`` resets the scheduling domain and all registers, and ``presetn`` resets
+only the APB bridge. They may be asserted and released in any order. The
+minimum lengths below are derived in the CSCHED Specification, section 10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Reset
+     - Minimum low time
+     - Must cover
+   * - ``rst_n``
+     - 160 ns
+     - Clock mux settling from any state, the reset synchronizer, and the abort
+       of an APB transfer in flight
+   * - ``presetn``
+     - 80 ns (8 ``pclk`` cycles)
+     - The bridge reset synchronizer and the return of the crossing handshake to
+       idle
+
+At power-up both source clocks and ``pclk`` must run before either reset is
+released, and ``rate_sel`` should be at its intended value, because the mux
+settles during ``rst_n``. Neither reset changes the rate selection.
+
+3.2 After rst_n
+---------------
+
+The registers, including all 16 tree masks, return to their reset values.
+Software must write the tree masks again and may then set ``CTRL`` and
+``HOLD_THRESHOLD``. Descriptors are accepted at once, but a collective whose
+allowed trees are still empty is held until its trees are written. No grant is
+made during the drain window. A grant that was waiting in the skid when
+``rst_n`` was asserted is withdrawn, and ``grant_valid`` falls without a
+transfer. The receiver must accept this in reset.
+
+3.3 Drain window
+----------------
+
+For ``DRAIN_CYCLES`` (256) ``sched_clk`` cycles after ``rst_n`` is released all
+completions are dropped and no grant is made. The window exists because a chunk
+granted before the reset may complete afterwards, and its tag may by then belong
+to a new chunk. The parameter must cover the fabric's longest completion
+latency, measured in ``sched_clk`` cycles from the transfer of a grant to the
+arrival of its completion. At 256 cycles the window is 320 ns at full rate and
+512 ns at reduced rate. The window starts only at the release, so the reset time
+itself adds to the margin. If the fabric's latency can exceed 256 cycles,
+``DRAIN_CYCLES`` must be raised before the block is built.
+
+4 Port timing
+=============
+
+The port budgets give the delay that the neighbor may use outside the block.
+They are referred to the neighbors' register clock, whose tree is matched to
+``sched_clk``, and are written as input and output delays in each mode's SDC,
+following the study notes "DC学习(时序分析和命令)" (DC learning: timing analysis
+and commands), section "实际情况" (Practical situation). The external delays and
+loads are listed below. What remains inside the block is derived in the CSCHED
+Specification, section 12.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 18 18 20
+
+   * - Ports
+     - Edge and neighbor
+     - Full rate (ns)
+     - Reduced rate (ns)
+     - Load
+   * - ``telem_*`` (in)
+     - north, egress queue managers
+     - 0.50
+     - 0.80
+     - 
+   * - ``cmpl*`` (in)
+     - south, ingress admission and crossbar
+     - 0.50
+     - 0.80
+     - 
+   * - ``grant_*`` (in and out)
+     - south, ingress admission and crossbar
+     - 0.56
+     - 0.90
+     - 4 fF
+   * - ``desc_*`` (in and out)
+     - west, fabric manager
+     - 0.69
+     - 1.10
+     - 10 fF
+   * - ``apb_*`` (in and out)
+     - east, APB
+     - 5.0 against ``pclk``
+     - 5.0 against ``pclk``
+     - 4 fF
+
+Each input is assumed to be driven by a ``BUFx4_ASAP7_75t_L``. In the shift
+mode all ports have 5 ns of input and output delay against ``scan_clk``.
+
+5 Pins
+======
+
+The pins are placed by edge to face the neighbor that uses them. The edges are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Edge
+     - Neighbor
+     - Ports
+   * - North (long)
+     - Egress queue managers
+     - ``telem_valid``, ``telem_port``, ``telem_depth``, in eight groups of 19
+       pins, group *i* above port group *i* (group 0 at the west end)
+   * - South (long)
+     - Ingress admission and crossbar
+     - ``clk_full``, ``clk_reduced``, ``rate_sel``, ``rst_n``, ``grant_*``,
+       ``cmpl*``, all in the middle of the edge
+   * - West (short)
+     - Fabric manager
+     - ``desc_valid``, ``desc_data``, ``desc_ready``
+   * - East (short)
+     - APB and test
+     - ``pclk``, ``presetn``, ``apb_*``, ``scan_clk``, ``test_mode``,
+       ``scan_en``, ``scan_in``, ``scan_out``
+
+Signal pins are on M4 (east and west) and M5 (north and south). The block routes
+signals on M2 to M7.
+
+6 Power
+=======
+
+The block's supply pins (VDD and VSS) are its M7 straps. M8 and M9 belong to the
+top's power grid, and the block has no routing on them. The top's M8 straps must
+cross the block's M7 straps, because the block's IR analysis assumes that power
+enters only at those crossings.
+
+The specification allows a static IR drop of 2.5% of the supply per rail. The
+drop in the top's grid adds to the drop in the block's, so the limit is shared.
+The block takes 1.5% of it (10.5 mV at 0.70 V) from its M7 pins to the cells,
+and the top keeps 1.0% for its M8 and M9 grid. The block's sign-off checks its
+own drop against the 2.5% limit and reports the figure, which must also meet
+the 1.5% share.
+
+The power figures for the top's grid are listed below. Macro power is the
+figure assumed for IR analysis, because the macro models carry no power data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Full rate
+     - Reduced rate
+   * - Macros (12 at 2 mW)
+     - 24 mW (assumed)
+     - 15 mW (assumed, scaled)
+   * - Standard cells, workload activity
+     - measured at first power analysis
+     - measured at first power analysis
+   * - Static IR drop, worst rail
+     - measured at sign-off
+     - 
+
+7 Hand-off views
+================
+
+The views for chip integration are built from the routed database by
+``make handoff`` and written to ``build/handoff/``. They are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - View
+     - Content
+     - Variants
+   * - GDS
+     - Layout of the block. The kit has no layout for its fake macros, so the
+       macros appear as their abstracts and the top must merge real macro
+       layouts.
+     - one
+   * - LEF
+     - Abstract with the outline, signal pins on M4 and M5, supply pins on M7,
+       and obstructions on M1 to M7
+     - one
+   * - Liberty
+     - Timing model of the block. Figures that involve the macros are estimates,
+       because the macro models are typical only.
+     - SS (0.63 V, 100 C) and FF (0.77 V), each in the full, reduced and shift
+       modes
+   * - Netlist
+     - Routed Verilog netlist with the scan chains stitched
+     - one
+   * - SPEF
+     - Parasitics of the routed block
+     - one
+   * - SDC
+     - Constraints of the block
+     - full, reduced, shift
+
+The results of the switching simulation and the insertion and skew reports for
+``sched_clk`` in each mode go with the views.
