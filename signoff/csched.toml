@@ -1,0 +1,139 @@
+# ----------------------------------------------------------------------------
+# csched.toml    Sign-off configuration of the scheduler block
+# ----------------------------------------------------------------------------
+
+include  = "signoff/csched.limits.toml"
+design   = "design.json"
+patience = 3.0
+
+[vars]
+results = "build/flow/results/asap7/csched/base"
+
+[files]
+synth = "$results/1_2_yosys.v"
+odb   = "$results/6_final.odb"
+gds   = "$results/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "full"
+sdc  = ["constraints/csched_full.sdc"]
+
+[[mode]]
+name = "reduced"
+sdc  = ["constraints/csched_reduced.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/csched_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# The kit's register file model has other port names than its LEF
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.sv"]
+
+[[macro]]
+name  = "fakeram7_256x34"
+model = ["sim/fakeram7_256x34.sv"]
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rate_sel"]
+reason = "rate select from the top's clock controller, two flops on clk_reduced"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+modes  = ["full", "reduced"]
+reason = "each reset pin enters its own two-flop synchronizer, and rst_n also the bridge's pin view"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "presetn"]
+modes  = ["shift"]
+reason = "test_mode bypasses both reset synchronizers, so scan capture drives resets from the pins"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_clocking.full_enable"]
+gated_by = ["rate_selected"]
+reason   = "full gate enable, seen on clk_reduced by the switch logic and by the reduced request"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_clocking.reduced_enable", "rate_selected"]
+to       = ["u_clocking.u_full_enable_sync*"]
+gated_by = ["rate_selected", "u_clocking.reduced_enable"]
+reason   = "full request from the selection and the reduced enable, which change on opposite clk_reduced edges"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rate_selected"]
+reason = "mux selection read as STATUS.RATE through the CSR synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["bridge_request", "bridge_acknowledge", "scheduler_in_reset"]
+reason = "APB four-phase request and acknowledge, and the scheduling reset status"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["bridge_write", "bridge_address", "bridge_write_data", "bridge_strobe"]
+reason = "held while bridge_request is up, and the CSR block acts only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["bridge_read_data", "bridge_error"]
+reason = "held while bridge_acknowledge is up, and the bridge acts only on the synchronized acknowledge"
+
+# ----------------------------------------------------------------------------
+# Scan and netlist allowances
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops, chains and the scan_out gates are added by the flow after synthesis"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup"]
+reason = "lockup latch where the pclk flops join a sched_clk chain, for hold between the two trees"
+
+[[allow]]
+what   = "unread_input"
+names  = [
+    "desc_data[80]", "desc_data[81]", "desc_data[82]", "desc_data[83]", "desc_data[84]", "desc_data[85]",
+    "desc_data[86]", "desc_data[87]", "desc_data[88]", "desc_data[89]", "desc_data[90]", "desc_data[91]",
+    "desc_data[92]", "desc_data[93]", "desc_data[94]", "desc_data[95]", "desc_data[96]", "desc_data[97]",
+    "desc_data[98]", "desc_data[99]", "desc_data[100]", "desc_data[101]", "desc_data[102]", "desc_data[103]",
+    "desc_data[104]", "desc_data[105]", "desc_data[106]", "desc_data[107]", "desc_data[108]", "desc_data[109]",
+    "desc_data[110]", "desc_data[111]", "desc_data[112]", "desc_data[113]", "desc_data[114]", "desc_data[115]",
+    "desc_data[116]", "desc_data[117]", "desc_data[118]", "desc_data[119]", "desc_data[120]", "desc_data[121]",
+    "desc_data[122]", "desc_data[123]", "desc_data[124]", "desc_data[125]", "desc_data[126]", "desc_data[127]",
+]
+reason = "descriptor bits 127 to 80 are reserved and ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_penable", "apb_pprot"]
+reason = "requests start in the APB setup phase and protection attributes are ignored"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
