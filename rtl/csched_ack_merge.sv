@@ -131,6 +131,8 @@ module csched_ack_merge (
 
   logic [3:0]  arriving;
   logic [3:0]  readable;
+  logic [3:0]  starved;
+  logic [3:0]  urgent;
   logic [3:0]  read_select;
   logic [5:0]  own_row;
   logic [15:0] read_acknowledged;
@@ -147,7 +149,10 @@ module csched_ack_merge (
     assign readable[e] = entry_valid[e] & ~entry_known[e] & ~arriving[e];
   end
 
-  assign read_select = first_from(readable, turn);
+  // An entry refused 15 times in a row goes ahead of the others, so that the
+  // cycle claimed for it is not spent on another entry
+  assign urgent      = readable & starved;
+  assign read_select = first_from((|urgent) ? urgent : readable, turn);
 
   always_comb begin
     own_row = '0;
@@ -291,20 +296,42 @@ module csched_ack_merge (
   // Read port claim
   // ===========================================================================
 
-  logic [3:0] refused;
+  logic [3:0]      refused;
+  logic [3:0]      passed;
+  logic [3:0][3:0] refusal_count;
+  logic            full_claim;
+  logic            starved_claim;
 
-  // Claim the port for the next cycle only when the cache is full and the
-  // prefetch has just kept a waiting entry from reading. The prefetch keeps
-  // first claim, and a waiting entry of a full cache is read within two cycles.
+  // Refusal runs
+  // Being passed over for another entry of the cache also counts as a
+  // refusal, so a run ends only when the entry itself is read.
   for (genvar e = 0; e < 4; e++) begin : claim
     assign refused[e] = readable[e] & prefetch_read & (entry_row[e] != prefetch_row);
+    assign passed[e]  = readable[e] & ~prefetch_read & ~read_select[e];
+    assign starved[e] = refusal_count[e] == 4'd15;
+
+    always_ff @(posedge clock) begin
+      if (reset)
+        refusal_count[e] <= 4'd0;
+      else if (!(refused[e] || passed[e]))
+        refusal_count[e] <= 4'd0;
+      else if (!starved[e])
+        refusal_count[e] <= refusal_count[e] + 4'd1;
+    end
   end
+
+  // The prefetch keeps first claim. The cache takes the next cycle once the
+  // prefetch refuses a waiting entry while all four entries are in use, or
+  // for the 16th time in a row. Without the second case an entry of a cache
+  // with room to spare can wait as long as the prefetch keeps to its bank.
+  assign full_claim    = (&next_valid) & (|refused);
+  assign starved_claim = |(refused & starved);
 
   always_ff @(posedge clock) begin
     if (reset)
       take_port <= 1'b0;
     else
-      take_port <= (&next_valid) & (|refused);
+      take_port <= full_claim | starved_claim;
   end
 
 endmodule

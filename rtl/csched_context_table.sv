@@ -83,7 +83,8 @@ module csched_context_table (
   logic       prefetch;
   logic [1:0] read_bank;
 
-  // The merge cache claims its bank's read ports only when all its entries are in use
+  // The merge cache claims its bank's read ports when all its entries are in
+  // use, or when the prefetch has kept one of its entries waiting for 16 cycles
   assign read_accept = ~bank_take[read_collective[1:0]];
   assign prefetch    = read_request & read_accept;
 
