@@ -296,7 +296,9 @@ each port of a bank in one cycle is fixed by the following priorities.
    * - H read
      - Context read of the next candidate
      - Merge cache when the read leaves the port free. A full cache (four
-       entries) takes the port and delays the context read by one cycle.
+       entries), or an entry refused the port 16 times in a row, takes the
+       port and delays the context read by one cycle. A retire event is
+       therefore written back within 21 cycles.
    * - H write
      - Merge cache
      - Descriptor load when the port is free
