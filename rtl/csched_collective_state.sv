@@ -1,0 +1,156 @@
+// ----------------------------------------------------------------------------
+// csched_collective_state.sv    Active, pending, held and busy vectors
+// ----------------------------------------------------------------------------
+
+module csched_collective_state (
+  input  logic         clock,
+  input  logic         reset,
+  input  logic         activate_valid,
+  input  logic [7:0]   activate_collective,
+  input  logic [3:0]   retired_valid,
+  input  logic [31:0]  retired_collective,
+  input  logic [255:0] pick_select,
+  input  logic         leave_valid,
+  input  logic [7:0]   leave_collective,
+  input  logic         leave_held,
+  input  logic         leave_finished,
+  input  logic         refresh_done,
+  input  logic [2:0]   read_word,
+  output logic [255:0] active,
+  output logic [255:0] pending,
+  output logic [255:0] held,
+  output logic [255:0] busy,
+  output logic [31:0]  read_active,
+  output logic         event_retire
+);
+
+  function automatic logic [255:0] decode(input logic valid, input logic [7:0] collective);
+    logic [15:0] high;
+    logic [15:0] low;
+
+    high = {15'd0, valid} << collective[7:4];
+    low  = 16'd1 << collective[3:0];
+    for (int i = 0; i < 256; i++)
+      decode[i] = high[i/16] & low[i%16];
+  endfunction
+
+  // ===========================================================================
+  // Event registers
+  // ===========================================================================
+
+  // Leave events are applied one cycle late, so a collective stays busy for
+  // the cycle after it leaves and its last word L write lands before a read.
+  logic            leave_valid_q;
+  logic [7:0]      leave_collective_q;
+  logic            leave_held_q;
+  logic            leave_finished_q;
+  logic [3:0]      retired_valid_q;
+  logic [3:0][7:0] retired_collective_q;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      leave_valid_q   <= 1'b0;
+      retired_valid_q <= '0;
+    end else begin
+      leave_valid_q   <= leave_valid;
+      retired_valid_q <= retired_valid;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    leave_collective_q   <= leave_collective;
+    leave_held_q         <= leave_held;
+    leave_finished_q     <= leave_finished;
+    retired_collective_q <= retired_collective;
+  end
+
+  // ===========================================================================
+  // Set and clear masks
+  // ===========================================================================
+
+  logic [255:0] activate_mask;
+  logic [255:0] retire_mask;
+  logic [255:0] leave_mask;
+  logic [255:0] hold_mask;
+  logic [255:0] finish_mask;
+
+  assign activate_mask = decode(activate_valid, activate_collective);
+  assign leave_mask    = decode(leave_valid_q, leave_collective_q);
+  assign hold_mask     = decode(leave_valid_q & leave_held_q, leave_collective_q);
+  assign finish_mask   = decode(leave_valid_q & leave_finished_q, leave_collective_q);
+
+  // Bank b only retires collectives whose low two bits are b
+  for (genvar b = 0; b < 4; b++) begin : retire_bank
+    logic [7:0] high;
+    logic [7:0] low;
+
+    assign high = {7'd0, retired_valid_q[b]} << retired_collective_q[b][7:5];
+    assign low  = 8'd1 << retired_collective_q[b][4:2];
+
+    for (genvar row = 0; row < 64; row++) begin : row_bit
+      assign retire_mask[4*row+b] = high[row/8] & low[row%8];
+    end
+  end
+
+  // ===========================================================================
+  // Vectors
+  // ===========================================================================
+
+  // A hold set in the cycle of refresh_done wins, so that collective waits
+  // for the next full refresh.
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      active  <= '0;
+      pending <= '0;
+      held    <= '0;
+      busy    <= '0;
+    end else begin
+      active  <= (active & ~retire_mask) | activate_mask;
+      pending <= (pending & ~finish_mask) | activate_mask;
+      held    <= (held & ~{256{refresh_done}}) | hold_mask;
+      busy    <= (busy & ~leave_mask) | pick_select;
+    end
+  end
+
+  // ===========================================================================
+  // Active word read
+  // ===========================================================================
+
+  always_ff @(posedge clock) begin
+    if (reset)
+      read_active <= '0;
+    else
+      read_active <= active[32*read_word +: 32];
+  end
+
+  // ===========================================================================
+  // Retire events
+  // ===========================================================================
+
+  // Up to four banks retire in one cycle but the event is one bit wide, so the
+  // surplus is counted here and paid out one per cycle. Every retirement
+  // needs a load of its own, at most one a cycle, so the backlog stays near
+  // 256 at worst and fits in 9 bits.
+  logic [8:0] retire_backlog;
+  logic [2:0] retire_arrivals;
+  logic [8:0] retire_total;
+
+  always_comb begin
+    retire_arrivals = '0;
+    for (int b = 0; b < 4; b++)
+      retire_arrivals = retire_arrivals + 3'(retired_valid_q[b]);
+  end
+
+  assign retire_total = retire_backlog + 9'(retire_arrivals);
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      retire_backlog <= '0;
+      event_retire   <= 1'b0;
+    end else begin
+      retire_backlog <= retire_total - 9'(retire_total != '0);
+      event_retire   <= retire_total != '0;
+    end
+  end
+
+endmodule

@@ -1,0 +1,342 @@
+// ----------------------------------------------------------------------------
+// csched_grant_loop.sv    Resident slots and deficit round-robin turns
+// ----------------------------------------------------------------------------
+
+module csched_grant_loop #(
+  parameter int RESIDENTS = 4
+) (
+  input  logic         clock,
+  input  logic         reset,
+  input  logic [191:0] tree_cost,
+  input  logic [15:0]  tree_empty,
+  input  logic [14:0]  hold_threshold,
+  input  logic         candidate_ready,
+  input  logic [7:0]   candidate_collective,
+  input  logic [15:0]  candidate_total,
+  input  logic [15:0]  candidate_issued,
+  input  logic [15:0]  candidate_allowed,
+  input  logic [7:0]   candidate_quantum,
+  input  logic [7:0]   candidate_deficit,
+  input  logic [7:0]   candidate_renewed,
+  input  logic [31:0]  candidate_weights,
+  input  logic         candidate_first,
+  input  logic         candidate_last_chunk,
+  input  logic         candidate_last_credit,
+  input  logic [3:0]   candidate_tree,
+  input  logic         candidate_hold,
+  output logic         candidate_take,
+  input  logic         stall,
+  input  logic [9:0]   free_tag,
+  output logic         grant,
+  output logic [39:0]  grant_data,
+  output logic         write_valid,
+  output logic [7:0]   write_collective,
+  output logic [63:0]  write_word_l,
+  output logic         current_leave,
+  output logic [7:0]   current_collective,
+  output logic         current_held,
+  output logic         current_finished,
+  output logic         evict_valid,
+  output logic [7:0]   evict_collective
+);
+
+  function automatic logic [RESIDENTS-1:0] lowest_set(input logic [RESIDENTS-1:0] bits);
+    logic [RESIDENTS-1:0] below;
+
+    below[0] = 1'b0;
+    for (int i = 1; i < RESIDENTS; i++)
+      below[i] = below[i-1] | bits[i-1];
+    lowest_set = bits & ~below;
+  endfunction
+
+  // ===========================================================================
+  // Slot registers
+  // ===========================================================================
+
+  logic [RESIDENTS-1:0]       slot_valid;
+  logic [RESIDENTS-1:0][7:0]  slot_collective;
+  logic [RESIDENTS-1:0][15:0] slot_total;
+  logic [RESIDENTS-1:0][15:0] slot_issued;
+  logic [RESIDENTS-1:0][15:0] slot_allowed;
+  logic [RESIDENTS-1:0][7:0]  slot_quantum;
+  logic [RESIDENTS-1:0][7:0]  slot_deficit;
+  logic [RESIDENTS-1:0][31:0] slot_weights;
+  logic [RESIDENTS-1:0]       slot_first;
+  logic [RESIDENTS-1:0]       slot_last_chunk;
+  logic [RESIDENTS-1:0]       slot_last_credit;
+  logic [RESIDENTS-1:0][1:0]  slot_young;
+
+  logic                       turn_active;
+  logic [RESIDENTS-1:0]       turn_slot;
+
+  // ===========================================================================
+  // Tree selects
+  // ===========================================================================
+
+  // A slot's own select needs two cycles after a load, and until then the
+  // slot uses the waiting candidate's select. The waiting register keeps the
+  // same fields for at least those two cycles, so its outputs still describe
+  // the collective that moved into the slot.
+  logic [RESIDENTS-1:0][3:0] slot_tree;
+  logic [RESIDENTS-1:0]      slot_hold;
+
+  for (genvar k = 0; k < RESIDENTS; k++) begin : slot
+    logic [3:0] own_tree;
+    logic       own_hold;
+
+    csched_tree_select u_select (
+      .clock      (clock),
+      .reset      (reset),
+      .tree_cost  (tree_cost),
+      .tree_empty (tree_empty),
+      .allowed    (slot_allowed[k]),
+      .weights    (slot_weights[k]),
+      .threshold  (hold_threshold),
+      .tree       (own_tree),
+      .hold       (own_hold)
+    );
+
+    assign slot_tree[k] = slot_young[k][0] ? candidate_tree : own_tree;
+    assign slot_hold[k] = slot_young[k][0] ? candidate_hold : own_hold;
+  end
+
+  // ===========================================================================
+  // Current turn
+  // ===========================================================================
+
+  logic [15:0] current_total;
+  logic [15:0] current_issued;
+  logic [15:0] current_allowed;
+  logic [7:0]  current_quantum;
+  logic [7:0]  current_deficit;
+  logic [3:0]  current_tree;
+  logic        current_hold;
+  logic        current_first;
+  logic        current_last_chunk;
+  logic        current_last_credit;
+
+  always_comb begin
+    current_collective  = '0;
+    current_total       = '0;
+    current_issued      = '0;
+    current_allowed     = '0;
+    current_quantum     = '0;
+    current_deficit     = '0;
+    current_tree        = '0;
+    current_hold        = 1'b0;
+    current_first       = 1'b0;
+    current_last_chunk  = 1'b0;
+    current_last_credit = 1'b0;
+    for (int k = 0; k < RESIDENTS; k++) begin
+      current_collective  = current_collective | (slot_collective[k] & {8{turn_slot[k]}});
+      current_total       = current_total | (slot_total[k] & {16{turn_slot[k]}});
+      current_issued      = current_issued | (slot_issued[k] & {16{turn_slot[k]}});
+      current_allowed     = current_allowed | (slot_allowed[k] & {16{turn_slot[k]}});
+      current_quantum     = current_quantum | (slot_quantum[k] & {8{turn_slot[k]}});
+      current_deficit     = current_deficit | (slot_deficit[k] & {8{turn_slot[k]}});
+      current_tree        = current_tree | (slot_tree[k] & {4{turn_slot[k]}});
+      current_hold        = current_hold | (slot_hold[k] & turn_slot[k]);
+      current_first       = current_first | (slot_first[k] & turn_slot[k]);
+      current_last_chunk  = current_last_chunk | (slot_last_chunk[k] & turn_slot[k]);
+      current_last_credit = current_last_credit | (slot_last_credit[k] & turn_slot[k]);
+    end
+  end
+
+  logic advance;
+  logic hold_end;
+  logic turn_end;
+  logic finish;
+  logic change;
+  logic same_again;
+
+  assign advance    = ~stall;
+  assign grant      = advance & turn_active & ~current_hold;
+  assign hold_end   = advance & turn_active & current_hold;
+  assign finish     = grant & current_last_chunk;
+  assign turn_end   = hold_end | (grant & (current_last_chunk | current_last_credit));
+  assign change     = advance & (turn_end | ~turn_active);
+  assign same_again = turn_active & ~current_hold & ~current_last_chunk;
+
+  // ===========================================================================
+  // Next turn
+  // ===========================================================================
+
+  // Order: waiting candidate, next unheld resident after the current slot,
+  // then the current collective again with a renewed deficit. When every slot
+  // is taken and the current collective stays live, the candidate replaces it
+  // but is parked, and the turn goes to the next resident. Giving such a
+  // candidate the turn at once would starve the other residents whenever more
+  // than RESIDENTS collectives are ready.
+  logic [RESIDENTS-1:0] current_mask;
+  logic [RESIDENTS-1:0] free;
+  logic [RESIDENTS-1:0] free_first;
+  logic                 any_free;
+  logic [RESIDENTS-1:0] target;
+  logic                 current_out;
+  logic                 replace;
+
+  assign current_mask = turn_slot & {RESIDENTS{turn_active}};
+  assign free         = ~slot_valid;
+  assign free_first   = lowest_set(free);
+  assign any_free     = |free;
+  assign current_out  = finish | hold_end;
+
+  assign candidate_take = change & candidate_ready & (any_free | turn_active);
+  assign target         = any_free ? free_first : turn_slot;
+  assign replace        = candidate_take & ~any_free;
+
+  logic [RESIDENTS-1:0] eligible;
+  logic [RESIDENTS-1:0] after_current;
+  logic [RESIDENTS-1:0] next_resident;
+  logic                 any_eligible;
+
+  assign eligible = slot_valid & ~slot_hold & ~current_mask;
+
+  assign after_current[0] = 1'b0;
+
+  for (genvar k = 1; k < RESIDENTS; k++) begin : rotation
+    assign after_current[k] = |turn_slot[k-1:0];
+  end
+
+  assign any_eligible  = |eligible;
+  assign next_resident = (|(eligible & after_current)) ? lowest_set(eligible & after_current) : lowest_set(eligible);
+
+  logic                 park;
+  logic                 candidate_turn;
+  logic                 start_resident;
+  logic                 start_again;
+  logic [RESIDENTS-1:0] load;
+  logic [RESIDENTS-1:0] renew;
+
+  assign park           = replace & ~current_out & any_eligible;
+  assign candidate_turn = candidate_take & ~park;
+  assign start_resident = change & ~candidate_turn & any_eligible;
+  assign start_again    = change & ~candidate_take & ~any_eligible & same_again;
+  assign load           = target & {RESIDENTS{candidate_take}};
+  assign renew          = next_resident & {RESIDENTS{start_resident}};
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      turn_active <= 1'b0;
+      turn_slot   <= RESIDENTS'(1);
+    end else if (candidate_turn) begin
+      turn_active <= 1'b1;
+      turn_slot   <= target;
+    end else if (start_resident) begin
+      turn_active <= 1'b1;
+      turn_slot   <= next_resident;
+    end else if (change & ~start_again) begin
+      turn_active <= 1'b0;
+    end
+  end
+
+  // ===========================================================================
+  // Held residents
+  // ===========================================================================
+
+  // A held resident other than the current one leaves its slot without a
+  // write, because its word L already matches the last grant. It waits while
+  // the current collective leaves, which takes the one leave event a cycle has.
+  logic [RESIDENTS-1:0] evict;
+
+  assign evict = lowest_set(slot_valid & slot_hold & ~current_mask) & {RESIDENTS{advance & ~current_leave}};
+
+  always_comb begin
+    evict_collective = '0;
+    for (int k = 0; k < RESIDENTS; k++)
+      evict_collective = evict_collective | (slot_collective[k] & {8{evict[k]}});
+  end
+
+  assign evict_valid = |evict;
+
+  // ===========================================================================
+  // Slot updates
+  // ===========================================================================
+
+  logic [RESIDENTS-1:0] slot_grant;
+  logic [RESIDENTS-1:0] slot_clear;
+
+  assign slot_grant = turn_slot & {RESIDENTS{grant}};
+  assign slot_clear = (turn_slot & {RESIDENTS{finish | hold_end}}) | evict;
+
+  for (genvar k = 0; k < RESIDENTS; k++) begin : slot_data
+    logic [15:0] issued_next;
+    logic        last_chunk_next;
+    logic        last_credit_next;
+    logic [8:0]  renewed_sum;
+    logic [7:0]  renewed;
+
+    always_ff @(posedge clock) begin
+      if (reset) begin
+        slot_valid[k] <= 1'b0;
+        slot_young[k] <= '0;
+      end else begin
+        if (load[k])
+          slot_valid[k] <= 1'b1;
+        else if (slot_clear[k])
+          slot_valid[k] <= 1'b0;
+        slot_young[k] <= load[k] ? 2'b11 : {1'b0, slot_young[k][1]};
+      end
+    end
+
+    assign issued_next      = slot_issued[k] + 16'd1;
+    assign last_chunk_next  = (issued_next + 16'd1) == slot_total[k];
+    assign last_credit_next = slot_deficit[k] == 8'd2;
+    assign renewed_sum      = {1'b0, slot_deficit[k]} + {1'b0, slot_quantum[k]};
+    assign renewed          = renewed_sum[8] ? 8'hFF : renewed_sum[7:0];
+
+    always_ff @(posedge clock) begin
+      if (load[k]) begin
+        slot_collective[k]  <= candidate_collective;
+        slot_total[k]       <= candidate_total;
+        slot_allowed[k]     <= candidate_allowed;
+        slot_quantum[k]     <= candidate_quantum;
+        slot_weights[k]     <= candidate_weights;
+        slot_issued[k]      <= candidate_issued;
+        slot_deficit[k]     <= park ? candidate_deficit : candidate_renewed;
+        slot_first[k]       <= candidate_first;
+        slot_last_chunk[k]  <= candidate_last_chunk;
+        slot_last_credit[k] <= candidate_last_credit;
+      end else begin
+        if (slot_grant[k]) begin
+          slot_issued[k]     <= issued_next;
+          slot_first[k]      <= 1'b0;
+          slot_last_chunk[k] <= last_chunk_next;
+        end
+        if (renew[k]) begin
+          slot_deficit[k]     <= renewed;
+          slot_last_credit[k] <= renewed == 8'd1;
+        end else if (turn_slot[k] & start_again) begin
+          // This renewal follows the grant that emptied the deficit, so the
+          // quantum alone is loaded.
+          slot_deficit[k]     <= slot_quantum[k];
+          slot_last_credit[k] <= slot_quantum[k] == 8'd1;
+        end else if (slot_grant[k]) begin
+          slot_deficit[k]     <= slot_deficit[k] - 8'd1;
+          slot_last_credit[k] <= last_credit_next;
+        end
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Grant, tag entry and word L write
+  // ===========================================================================
+
+  assign grant_data = {current_last_chunk, current_first, current_issued, free_tag, current_tree, current_collective};
+
+  logic [15:0] written_issued;
+  logic [7:0]  written_deficit;
+
+  assign written_issued  = grant ? current_issued + 16'd1 : current_issued;
+  assign written_deficit = grant ? current_deficit - 8'd1 : current_deficit;
+
+  assign write_valid      = grant | hold_end;
+  assign write_collective = current_collective;
+  assign write_word_l     = {written_deficit, current_quantum, current_allowed, written_issued, current_total};
+
+  assign current_leave    = finish | hold_end | replace;
+  assign current_held     = hold_end;
+  assign current_finished = finish;
+
+endmodule
