@@ -143,11 +143,14 @@ stages are listed below.
      - Action
    * - Pick
      - Finds the next ready collective after the round-robin pointer over 256
-       bits in one cycle and puts it into a 2-entry queue.
+       bits and puts it into a 2-entry queue. A search takes two register
+       stages, and a third cycle sets the busy bit of the pick, so pick makes
+       at most one pick every 3 cycles.
    * - Read
      - Reads context words L and H of the collective in one cycle.
    * - Waiting
-     - Holds the candidate while its tree select runs.
+     - Holds the candidate while its tree select runs. The candidate settles
+       two cycles after its words arrive.
    * - Slots and loop
      - Up to ``RESIDENTS`` collectives kept in flops, one of which has the turn
        and is granted a chunk each cycle.
@@ -159,7 +162,8 @@ held. Pick skips a collective that is queued, being read, waiting, resident,
 or that left the path less than two cycles ago. A collective therefore has at
 most one place in the path, and its last word L write has landed before it can
 be read again. The grant path does not read a row of word L in the cycle in which
-that row is written.
+that row is written. At most one collective leaves the path per cycle, and the
+cases that make a collective leave never coincide (section 4.2).
 
 4.2 DRR with resident slots
 ---------------------------
@@ -172,26 +176,75 @@ each grant. The turn ends after the grant that brings the deficit to 0 or issues
 the last chunk, or on a hold. The next turn starts in the same cycle, so a turn
 change costs no grant. It goes to the first of these that exists:
 
-1. The waiting candidate, when a slot is free. It takes the free slot and the
-   turn.
-2. The waiting candidate, when all slots are taken. It takes the slot of the
-   collective whose turn has just ended, which is written back and leaves the
-   path. If that collective had finished or was held, or no other resident can
-   take a turn, the candidate takes the turn at once. Otherwise it is parked in
-   the slot without renewing its deficit, and the turn goes on as in item 3.
-3. The next valid resident that is not held, in slot order after the current
-   slot.
-4. The same collective again (deficit renewal), if it still has chunks to
-   issue and is not held.
+1. The next valid resident that is not held, in slot order after the current
+   slot and wrapping round. A slot loaded with the candidate in the same cycle
+   counts as a resident.
+2. The same collective again (deficit renewal), if it still has chunks to
+   issue, is not held and has not left its slot.
 
-A collective that has issued all of its chunks leaves its slot, and so does a
-held one. Because the residents take their turns directly from the slots, with
-up to four ready collectives the shares follow the quanta and no turn waits for
-a context read. For example, collectives A (quantum 1) and B (quantum 4) settle
-into the pattern A B B B B and receive one and four fifths of the grants. With
-more ready collectives than slots, a waiting candidate replaces the collective
-that has just ended its turn and then waits for its slot to come round. The
-slots keep rotating, so no resident is starved.
+When no resident can take a turn, the loop idles and starts the next turn in
+the first cycle in which a resident becomes eligible.
+
+The waiting candidate never takes the turn itself. Once its select has
+settled, it enters a slot in the first cycle that one is available, and takes
+its turn when the rotation reaches that slot. The slot is chosen as follows:
+
+1. The lowest free slot, or the slot of the current collective when that
+   collective issues its last chunk in this cycle. A held candidate also
+   enters such a slot.
+2. With every slot taken, the lowest slot whose resident is held. That
+   resident leaves the path and its held bit is set.
+3. With every slot taken and no resident held, the slot of the collective whose
+   turn ends in this cycle. That collective is written back by the grant of
+   this cycle and leaves the path without a hold.
+
+A held candidate that finds no open slot is dropped and its held bit is set.
+A collective that has issued all of its chunks leaves its slot. The cases in
+which a collective leaves are exclusive, so at most one collective leaves the
+path per cycle.
+
+With up to four ready collectives every one of them is resident, so the
+shares follow the quanta exactly and no turn waits for a context read. For
+example, collectives A (quantum 1) and B (quantum 4) settle into the pattern
+A B B B B and receive one and four fifths of the grants. A short collective
+that arrives while other collectives are resident waits for its turn in the
+rotation like any resident.
+
+With more ready collectives than slots, a candidate replaces a collective at
+the end of its turn, and that collective returns through pick. Pick serves the
+ready collectives in collective-number order after its last pick, so the shares
+then depend on the quanta, on the collective numbers and on the pick and read
+latency. The shares measured in simulation of the scheduler unit over 6,000
+cycles of steady traffic, with one grant in every cycle, are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Ready collectives and quanta
+     - Share of each collective (%)
+   * - 5 at quantum 1
+     - 20.0 each
+   * - 5 at quantum 8
+     - 16.7, 25.0, 16.7, 25.0, 16.7
+   * - 4 at quantum 1, 1 at quantum 8
+     - 16.7, 14.3, 16.7, 14.3, and 38.1 for quantum 8
+   * - 6 at quantum 1
+     - 16.7 each
+   * - 5 at quantum 1, 1 at quantum 8
+     - 12.4 each, and 38.1 for quantum 8
+   * - 7 at quantum 1
+     - 14.3 each
+   * - 7 at quantum 8
+     - 14.3 each
+   * - 6 at quantum 1, 1 at quantum 8
+     - 11.5 each, and 30.8 for quantum 8
+
+With more than four ready collectives a larger quantum earns less than its
+proportional share. A collective that has left its slot is picked again within
+one sweep of pick over the collective numbers. A steady stream of new
+collectives with rising numbers can therefore keep it out of the path for the
+whole sweep, which is up to 255 picks.
 
 4.3 Tree select
 ---------------
@@ -209,26 +262,49 @@ grant of a turn, is at most two cycles old.
 
 A collective is held when no tree of its allowed mask is usable or when its
 lowest weighted cost exceeds ``HOLD_THRESHOLD``. A hold is taken on the
-collective's select output. It ends the turn without a grant, keeps the
-deficit, and sets the collective's held bit. A waiting candidate whose select
-holds it is dropped and its held bit is set. The held bit is also set for a
-collective that is written back to make room for a candidate, so that pick does
-not bring it straight back. Pick skips held collectives. All held bits clear on
-``refresh_done``, at the end of each full refresh round. Note that the reset
-value of ``HOLD_THRESHOLD`` (32,767) lies above the largest weighted cost
-(4095 << 3 = 32,760), so after reset only a collective without a usable tree is
-held.
+collective's select output. It ends the turn without a grant, writes word L
+and keeps the deficit. The collective stays in its slot with its select
+running, and the rotation skips it while the select holds it. A resident
+therefore takes part in the rotation again within the two cycles of its
+select after its cost falls. Its turn starts one cycle later, so the first
+grant after a hold ends reaches ``grant_data`` at most R + 9 cycles after the
+sample that ends the hold (section 7.1 counts R + 8 for a collective that has
+the turn).
+
+A held resident leaves its slot only when an unheld candidate needs the slot,
+and a held candidate leaves only when it finds no open slot. Such a
+collective has its held bit set, and pick skips held collectives. All held
+bits clear on ``refresh_done``, at the end of each full refresh round. A hold
+set in the cycle of ``refresh_done`` wins, so that collective waits for the
+next round. After its held bit clears, the collective passes through pick,
+read and the waiting select like a newly ready collective. When a slot is open
+and no other collective waits ahead of it, its first grant then reaches
+``grant_data`` at most 2R + 19 cycles after the sample that ends the hold,
+plus the turns of the residents that come before its slot in the rotation. A
+simulation of the scheduler unit at four lanes, with three residents at
+quantum 1, measured 21 cycles.
+
+Note that the reset value of ``HOLD_THRESHOLD`` (32,767) lies above the largest
+weighted cost (4095 << 3 = 32,760), so after reset only a collective without a
+usable tree is held.
 
 4.5 Descriptor intake
 ---------------------
 
 The intake registers ``desc_ready`` and holds up to two descriptors. It checks
-the descriptor at its head and writes both context words. A descriptor with
-zero total, zero quantum or an empty allowed mask is dropped and counted. A
-descriptor whose collective is still active waits at the head, and the
-descriptors behind it wait too, until that collective's active bit clears. The
-active bit clears only when the acknowledged count of the old collective has
-reached its total, so no old acknowledgement can reach the new context.
+the descriptor at its head in a register stage and then writes both context
+words, so it takes at most one descriptor every 2 cycles. A descriptor with
+zero total, zero quantum or an empty allowed mask is dropped and counted as
+soon as it is checked, even when its collective is active. A valid descriptor
+whose collective is still active waits at the head, and the descriptors behind
+it wait too, until that collective's active bit clears. The active bit clears
+only when the acknowledged count of the old collective has reached its total,
+so no old acknowledgement can reach the new context.
+
+Up to four context banks can retire a collective in one cycle, while the
+retire event to the counters carries one per cycle. The surplus is kept in a
+backlog counter and paid out one per cycle, so ``RETIRE_COUNT`` counts every
+retirement.
 
 5 Completions and retirement
 ============================
@@ -398,7 +474,7 @@ The block sustains one grant per cycle for any quantum of 1 or more with
 ``grant_ready`` high. The reasons are these:
 
 * A turn change happens in the cycle of the last grant of a turn, and the next
-  turn comes from a slot or the waiting candidate without a context read.
+  turn comes from a slot without a context read.
 * The grant loop owns the word L write port of each bank, and its tracker
   write has priority in the tracker bank.
 * The free-tag lookahead is registered and offers a tag every cycle while tags

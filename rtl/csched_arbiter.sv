@@ -164,20 +164,11 @@ module csched_arbiter #(
     .hold       (waiting_hold)
   );
 
-  logic        settled;
-  logic        candidate_ready;
-  logic        candidate_take;
-  logic        drop;
-  logic        current_leave;
-  logic [7:0]  current_collective;
-  logic        current_held;
-  logic        current_finished;
-  logic        evict_valid;
-  logic [7:0]  evict_collective;
+  logic settled;
+  logic candidate_take;
+  logic drop;
 
-  assign settled         = waiting_valid & ~waiting_young[0];
-  assign candidate_ready = settled & ~waiting_hold;
-  assign drop            = settled & waiting_hold & ~current_leave & ~evict_valid;
+  assign settled = waiting_valid & ~waiting_young[0];
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -200,6 +191,11 @@ module csched_arbiter #(
   logic        stall;
   logic        grant;
   logic [39:0] loop_grant_data;
+  logic        current_leave;
+  logic [7:0]  current_collective;
+  logic        current_finished;
+  logic        evict_valid;
+  logic [7:0]  evict_collective;
 
   assign stall = skid_full | load_stall | drain_active | ~tag_available;
 
@@ -211,7 +207,7 @@ module csched_arbiter #(
     .tree_cost             (tree_cost),
     .tree_empty            (tree_empty),
     .hold_threshold        (hold_threshold),
-    .candidate_ready       (candidate_ready),
+    .candidate_valid       (settled),
     .candidate_collective  (waiting_collective),
     .candidate_total       (waiting_total),
     .candidate_issued      (waiting_issued),
@@ -226,6 +222,7 @@ module csched_arbiter #(
     .candidate_tree        (waiting_tree),
     .candidate_hold        (waiting_hold),
     .candidate_take        (candidate_take),
+    .candidate_drop        (drop),
     .stall                 (stall),
     .free_tag              (free_tag),
     .grant                 (grant),
@@ -235,7 +232,6 @@ module csched_arbiter #(
     .write_word_l          (write_word_l),
     .current_leave         (current_leave),
     .current_collective    (current_collective),
-    .current_held          (current_held),
     .current_finished      (current_finished),
     .evict_valid           (evict_valid),
     .evict_collective      (evict_collective)
@@ -268,16 +264,15 @@ module csched_arbiter #(
   // Collective vectors
   // ===========================================================================
 
-  // One collective leaves the path per cycle. The loop's own leave goes
-  // first, and an eviction or a drop simply waits, since a held collective
-  // that stays one more cycle does no harm.
+  // At most one collective leaves the path per cycle. Only a finished
+  // collective or the one whose turn has just ended leaves without a hold.
   logic       leave_valid;
   logic [7:0] leave_collective;
   logic       leave_held;
 
   assign leave_valid      = current_leave | evict_valid | drop;
   assign leave_collective = current_leave ? current_collective : (evict_valid ? evict_collective : waiting_collective);
-  assign leave_held       = ~current_leave | current_held;
+  assign leave_held       = ~current_leave;
 
   csched_collective_state u_state (
     .clock               (clock),

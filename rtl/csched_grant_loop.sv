@@ -10,7 +10,7 @@ module csched_grant_loop #(
   input  logic [191:0] tree_cost,
   input  logic [15:0]  tree_empty,
   input  logic [14:0]  hold_threshold,
-  input  logic         candidate_ready,
+  input  logic         candidate_valid,
   input  logic [7:0]   candidate_collective,
   input  logic [15:0]  candidate_total,
   input  logic [15:0]  candidate_issued,
@@ -25,6 +25,7 @@ module csched_grant_loop #(
   input  logic [3:0]   candidate_tree,
   input  logic         candidate_hold,
   output logic         candidate_take,
+  output logic         candidate_drop,
   input  logic         stall,
   input  logic [9:0]   free_tag,
   output logic         grant,
@@ -34,7 +35,6 @@ module csched_grant_loop #(
   output logic [63:0]  write_word_l,
   output logic         current_leave,
   output logic [7:0]   current_collective,
-  output logic         current_held,
   output logic         current_finished,
   output logic         evict_valid,
   output logic [7:0]   evict_collective
@@ -158,39 +158,53 @@ module csched_grant_loop #(
   assign same_again = turn_active & ~current_hold & ~current_last_chunk;
 
   // ===========================================================================
+  // Slot for the candidate
+  // ===========================================================================
+
+  // The candidate only enters a slot and never takes the turn itself. A slot
+  // is open when free or when its collective issues its last chunk now. A
+  // held candidate takes only an open slot and is dropped otherwise. An
+  // unheld one displaces a held resident first, and the collective whose turn
+  // has just ended only when no resident is held.
+  logic [RESIDENTS-1:0] current_mask;
+  logic [RESIDENTS-1:0] open;
+  logic [RESIDENTS-1:0] held_slots;
+  logic                 any_open;
+  logic                 any_held;
+  logic                 take_open;
+  logic                 take_held;
+  logic                 take_current;
+  logic [RESIDENTS-1:0] target;
+  logic [RESIDENTS-1:0] load;
+
+  assign current_mask = turn_slot & {RESIDENTS{turn_active}};
+  assign open         = ~slot_valid | (current_mask & {RESIDENTS{finish}});
+  assign held_slots   = slot_valid & slot_hold;
+  assign any_open     = |open;
+  assign any_held     = |held_slots;
+
+  assign take_open    = advance & candidate_valid & any_open;
+  assign take_held    = advance & candidate_valid & ~candidate_hold & ~any_open & any_held;
+  assign take_current = advance & candidate_valid & ~candidate_hold & ~any_open & ~any_held & turn_active & turn_end;
+
+  assign candidate_take = take_open | take_held | take_current;
+  assign candidate_drop = advance & candidate_valid & candidate_hold & ~any_open;
+
+  assign target = any_open ? lowest_set(open) : (any_held ? lowest_set(held_slots) : turn_slot);
+  assign load   = target & {RESIDENTS{candidate_take}};
+
+  // ===========================================================================
   // Next turn
   // ===========================================================================
 
-  // Order: waiting candidate, next unheld resident after the current slot,
-  // then the current collective again with a renewed deficit. When every slot
-  // is taken and the current collective stays live, the candidate replaces it
-  // but is parked, and the turn goes to the next resident. Giving such a
-  // candidate the turn at once would starve the other residents whenever more
-  // than RESIDENTS collectives are ready.
-  logic [RESIDENTS-1:0] current_mask;
-  logic [RESIDENTS-1:0] free;
-  logic [RESIDENTS-1:0] free_first;
-  logic                 any_free;
-  logic [RESIDENTS-1:0] target;
-  logic                 current_out;
-  logic                 replace;
-
-  assign current_mask = turn_slot & {RESIDENTS{turn_active}};
-  assign free         = ~slot_valid;
-  assign free_first   = lowest_set(free);
-  assign any_free     = |free;
-  assign current_out  = finish | hold_end;
-
-  assign candidate_take = change & candidate_ready & (any_free | turn_active);
-  assign target         = any_free ? free_first : turn_slot;
-  assign replace        = candidate_take & ~any_free;
-
+  // Rotation in slot order after the current slot, which comes last. A slot
+  // loaded in this cycle counts with the candidate's hold.
   logic [RESIDENTS-1:0] eligible;
   logic [RESIDENTS-1:0] after_current;
   logic [RESIDENTS-1:0] next_resident;
   logic                 any_eligible;
 
-  assign eligible = slot_valid & ~slot_hold & ~current_mask;
+  assign eligible = (slot_valid & ~slot_hold & ~current_mask & ~load) | (load & {RESIDENTS{~candidate_hold}});
 
   assign after_current[0] = 1'b0;
 
@@ -201,27 +215,18 @@ module csched_grant_loop #(
   assign any_eligible  = |eligible;
   assign next_resident = (|(eligible & after_current)) ? lowest_set(eligible & after_current) : lowest_set(eligible);
 
-  logic                 park;
-  logic                 candidate_turn;
   logic                 start_resident;
   logic                 start_again;
-  logic [RESIDENTS-1:0] load;
   logic [RESIDENTS-1:0] renew;
 
-  assign park           = replace & ~current_out & any_eligible;
-  assign candidate_turn = candidate_take & ~park;
-  assign start_resident = change & ~candidate_turn & any_eligible;
-  assign start_again    = change & ~candidate_take & ~any_eligible & same_again;
-  assign load           = target & {RESIDENTS{candidate_take}};
+  assign start_resident = change & any_eligible;
+  assign start_again    = change & ~any_eligible & same_again;
   assign renew          = next_resident & {RESIDENTS{start_resident}};
 
   always_ff @(posedge clock) begin
     if (reset) begin
       turn_active <= 1'b0;
       turn_slot   <= RESIDENTS'(1);
-    end else if (candidate_turn) begin
-      turn_active <= 1'b1;
-      turn_slot   <= target;
     end else if (start_resident) begin
       turn_active <= 1'b1;
       turn_slot   <= next_resident;
@@ -231,15 +236,15 @@ module csched_grant_loop #(
   end
 
   // ===========================================================================
-  // Held residents
+  // Displaced resident
   // ===========================================================================
 
-  // A held resident other than the current one leaves its slot without a
-  // write, because its word L already matches the last grant. It waits while
-  // the current collective leaves, which takes the one leave event a cycle has.
+  // A held resident stays in its slot until a candidate needs the slot. It
+  // then leaves without a write, because its word L already matches the last
+  // grant or hold of its own turn.
   logic [RESIDENTS-1:0] evict;
 
-  assign evict = lowest_set(slot_valid & slot_hold & ~current_mask) & {RESIDENTS{advance & ~current_leave}};
+  assign evict = target & {RESIDENTS{take_held}};
 
   always_comb begin
     evict_collective = '0;
@@ -247,7 +252,7 @@ module csched_grant_loop #(
       evict_collective = evict_collective | (slot_collective[k] & {8{evict[k]}});
   end
 
-  assign evict_valid = |evict;
+  assign evict_valid = take_held;
 
   // ===========================================================================
   // Slot updates
@@ -257,7 +262,7 @@ module csched_grant_loop #(
   logic [RESIDENTS-1:0] slot_clear;
 
   assign slot_grant = turn_slot & {RESIDENTS{grant}};
-  assign slot_clear = (turn_slot & {RESIDENTS{finish | hold_end}}) | evict;
+  assign slot_clear = turn_slot & {RESIDENTS{finish}};
 
   for (genvar k = 0; k < RESIDENTS; k++) begin : slot_data
     logic [15:0] issued_next;
@@ -285,6 +290,9 @@ module csched_grant_loop #(
     assign renewed_sum      = {1'b0, slot_deficit[k]} + {1'b0, slot_quantum[k]};
     assign renewed          = renewed_sum[8] ? 8'hFF : renewed_sum[7:0];
 
+    // The candidate's last-credit flag belongs to its renewed deficit. Every
+    // turn start rewrites the flag, so a candidate loaded without a turn can
+    // carry it unchanged.
     always_ff @(posedge clock) begin
       if (load[k]) begin
         slot_collective[k]  <= candidate_collective;
@@ -293,7 +301,7 @@ module csched_grant_loop #(
         slot_quantum[k]     <= candidate_quantum;
         slot_weights[k]     <= candidate_weights;
         slot_issued[k]      <= candidate_issued;
-        slot_deficit[k]     <= park ? candidate_deficit : candidate_renewed;
+        slot_deficit[k]     <= renew[k] ? candidate_renewed : candidate_deficit;
         slot_first[k]       <= candidate_first;
         slot_last_chunk[k]  <= candidate_last_chunk;
         slot_last_credit[k] <= candidate_last_credit;
@@ -335,8 +343,7 @@ module csched_grant_loop #(
   assign write_collective = current_collective;
   assign write_word_l     = {written_deficit, current_quantum, current_allowed, written_issued, current_total};
 
-  assign current_leave    = finish | hold_end | replace;
-  assign current_held     = hold_end;
+  assign current_leave    = finish | take_current;
   assign current_finished = finish;
 
 endmodule
