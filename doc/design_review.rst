@@ -131,6 +131,97 @@ step with the testbench as runs are added or renamed.
        no usable tree is held.
      - ``test=empty_tree``
 
+Review of the resident-slot change
+----------------------------------
+
+The resident slots, the per-slot selects, the intake hold and the empty-tree
+flags changed the architecture, so the specification was reviewed again by a
+reviewer who had no part in it and who had only the requirements and the
+specification. The findings are listed below with their state. R13, R14 and
+R16 are only partly closed, and each residual case is stated in the
+specification and listed as open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R13
+     - Three long collectives in slots 0 to 2 and a stream of total-4
+       collectives arriving every 4 cycles. Each newcomer took the freed slot
+       and the turn at once, so the long collectives got no grant while the
+       stream lasted.
+     - high
+     - A candidate only enters a slot and the turn always passes to the next
+       resident in slot order. Open residue: a collective displaced from its
+       slot waits until pick's pointer wraps past the newcomers' numbers, at
+       most 256 picks.
+     - unit bench run ``newcomers``; open
+   * - R14
+     - A held collective alone, LANES = 4. Its held bit clears, it is picked
+       and selected, and the select says hold just before a lower cost lands.
+       The grant that reflects the sample comes 19 cycles after it, against
+       15.
+     - high
+     - A held resident keeps its slot and its select and is skipped in the
+       rotation, so it grants within 16/LANES + 9 cycles of the sample (13
+       measured). Open residue: a held collective that had to give up its slot
+       waits for the next full refresh and the pick pipeline.
+     - unit bench runs ``release`` and ``residual``; open
+   * - R15
+     - The cost unit, arbiter and resident selects were planned in the centre
+       of the south band, at 148% of the area that is free there.
+     - high
+     - Only the port groups are fenced, each in a region sized from its own
+       cells at the placement density. The cost unit, arbiter and selects are
+       placed freely by the timing-driven placer, which spreads them over the
+       free area of both bands. The outline is sized from the synthesized
+       area, not from the plan's estimate.
+     - placement run record
+   * - R16
+     - Five to seven ready collectives. An evicted collective is away for at
+       least six cycles, so a large quantum is under-served (quanta 1, 1, 1, 1
+       and 8 give the quantum-8 collective 38% instead of 67%).
+     - medium
+     - None. The measured shares are stated in the specification as the
+       fairness for more than four ready collectives. A round bit would fix it
+       and is not built.
+     - unit bench run ``mix``; open
+   * - R17
+     - A second descriptor for an active collective blocks the intake, so
+       descriptors for other collectives behind it wait until it retires.
+     - medium
+     - None. Order is kept for all descriptors, and the fabric manager reads
+       ``ACTIVE`` before it reuses a collective number.
+     - ``doc/interface.rst``, descriptor rules
+   * - R18
+     - Streams of very short collectives. Pick makes one pick every three
+       cycles, so collectives of one or two chunks cannot keep one grant per
+       cycle.
+     - medium
+     - None. The throughput figure is stated for collectives of at least
+       three chunks.
+     - specification, throughput
+   * - R19
+     - Short collectives all in one bank. Each descriptor load waits for a
+       cycle in which the loop does not write that bank's word L.
+     - medium
+     - None. The load takes the port after 16 cycles of waiting, which bounds
+       the delay.
+     - specification, memories
+   * - R20
+     - All outputs of a tree are cleared while a collective is granting on it.
+       A few grants still carry the tree before the flag reaches the selects.
+     - low
+     - None. The window is stated: the empty flag follows the mask write
+       after 2 cycles and the selects after 2 more.
+     - ``doc/interface.rst``, tree masks
+
+
 2 Budgets that were recomputed and hold
 =======================================
 
