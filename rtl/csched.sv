@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module csched #(
-  parameter int LANES        = 4,
+  parameter int LANES        = 2,
   parameter int RESIDENTS    = 4,
   parameter int DRAIN_CYCLES = 256
 ) (
