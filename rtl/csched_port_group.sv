@@ -60,7 +60,10 @@ module csched_port_group #(
   end
 
   // The shift is copied next to the adder, so the CSR's long wire stays out of
-  // the average stage. A CSR write takes effect one cycle later.
+  // the average stage. A CSR write takes effect one cycle later. keep stops
+  // synthesis from merging the eight equal copies into one flop that would
+  // drive every group across the die.
+  (* keep *)
   always_ff @(posedge clock) begin
     if (reset)
       shift <= 3'd2;
