@@ -1,0 +1,92 @@
+# ----------------------------------------------------------------------------
+# Makefile    Synthesis, floorplan and placement of csched
+# ----------------------------------------------------------------------------
+
+SHELL       := /usr/bin/env bash
+.SHELLFLAGS := -eo pipefail -c
+
+NUM_CORES  ?= 8
+PYTHON_EXE ?= python3
+export NUM_CORES
+export TMPDIR = /tmp
+
+FLOW_CONFIG := $(CURDIR)/flow/config.mk
+BUILD       := $(CURDIR)/build/flow
+RESULTS     := $(BUILD)/results/asap7/csched/base
+STAMPS      := $(BUILD)/stamps
+
+PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
+IMAGE_LEFS   := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
+                $(foreach vt,L R SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(PLATFORM_LEF)/fakeregfile_64x64.lef $(PLATFORM_LEF)/fakeram7_256x34.lef
+
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+          DESIGN_CONFIG=$(FLOW_CONFIG) NUM_CORES=$(NUM_CORES)
+
+# ============================================================================
+# Stage inputs
+# ============================================================================
+
+SYNTH_INPUTS     = $(sort $(wildcard rtl/*.sv)) flow/config.mk
+FLOORPLAN_INPUTS = $(STAMPS)/synth flow/config.mk flow/csched_flow.sdc constraints/csched_full.sdc \
+                   flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl
+GLOBAL_INPUTS    = $(STAMPS)/floorplan flow/config.mk flow/place.tcl flow/scan.tcl
+PLACE_INPUTS     = $(STAMPS)/global_place flow/config.mk flow/place.tcl flow/image.py
+
+# A stage runs again when the content of its inputs changes, whatever their
+# dates. Its stamp holds the hash of those inputs once it has succeeded.
+define stage
+	@mkdir -p $(STAMPS)
+	@hash=$$(sha256sum $(2) | sha256sum | cut -c1-64); \
+	if [ "$$hash" = "$$(cat $(STAMPS)/$(1) 2>/dev/null)" ]; then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  rm -f $(STAMPS)/$(1); \
+	  ( $(3) ) || exit 1; \
+	  echo "$$hash" > $(STAMPS)/$(1); \
+	fi
+endef
+
+# ============================================================================
+# Stage commands
+# ============================================================================
+
+SYNTH_STEPS = \
+  $(ORFS) clean_synth && \
+  $(ORFS) synth
+
+FLOORPLAN_STEPS = \
+  $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/floorplan.tcl RUN_LOG_NAME_STEM=2_1_floorplan run && \
+  $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/pdn.tcl RUN_LOG_NAME_STEM=2_2_floorplan_pdn run && \
+  SCAN_STEP=swap $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/scan.tcl RUN_LOG_NAME_STEM=2_3_floorplan_scan run && \
+  cp $(RESULTS)/2_3_floorplan_scan.odb $(RESULTS)/2_floorplan.odb && \
+  cp $(RESULTS)/2_3_floorplan_scan.sdc $(RESULTS)/2_floorplan.sdc
+
+GLOBAL_STEPS = \
+  PLACE_STEP=global $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/place.tcl RUN_LOG_NAME_STEM=3_1_place_gp run && \
+  SCAN_STEP=stitch $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/scan.tcl RUN_LOG_NAME_STEM=3_2_place_scan run
+
+PLACE_STEPS = \
+  PLACE_STEP=detail $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/place.tcl RUN_LOG_NAME_STEM=3_3_place_dp run && \
+  $(PYTHON_EXE) flow/image.py $(RESULTS)/3_place.def $(BUILD)/placed.png $(IMAGE_LEFS)
+
+# ============================================================================
+# Targets
+# ============================================================================
+
+.PHONY: synth floorplan global_place place check_floorplan
+
+synth:
+	$(call stage,synth,$(SYNTH_INPUTS),$(SYNTH_STEPS))
+
+floorplan: synth
+	$(call stage,floorplan,$(FLOORPLAN_INPUTS),$(FLOORPLAN_STEPS))
+
+global_place: floorplan
+	$(call stage,global_place,$(GLOBAL_INPUTS),$(GLOBAL_STEPS))
+
+place: global_place
+	$(call stage,place,$(PLACE_INPUTS),$(PLACE_STEPS))
+
+check_floorplan: place
+	openroad -python -exit scripts/check_floorplan.py $(RESULTS)/3_place.odb flow/config.mk

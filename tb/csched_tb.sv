@@ -1,0 +1,2619 @@
+// ----------------------------------------------------------------------------
+// csched_tb.sv    Self-checking top-level testbench
+// ----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module csched_tb;
+
+  import csched_tb_pkg::*;
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  localparam real REDUCED_PERIOD_NS  = 2.0;
+  localparam real PCLK_PERIOD_NS     = 10.0;
+  localparam real RST_N_MINIMUM_NS   = 160.0;
+  localparam real PRESETN_MINIMUM_NS = 80.0;
+
+  real  full_period_ns = 1.25;
+  logic clk_full       = 1'b0;
+  logic clk_reduced    = 1'b0;
+  logic pclk           = 1'b0;
+  logic reduced_mode   = 1'b0;
+  wire  bench_clock    = reduced_mode ? clk_reduced : clk_full;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", full_period_ns));
+    forever #(full_period_ns / 2.0) clk_full = ~clk_full;
+  end
+
+  // Phases are offset so that no two source edges ever coincide.
+  initial begin
+    #0.31;
+    forever #(REDUCED_PERIOD_NS / 2.0) clk_reduced = ~clk_reduced;
+  end
+
+  initial begin
+    #0.43;
+    forever #(PCLK_PERIOD_NS / 2.0) pclk = ~pclk;
+  end
+
+  // ==========================================================================
+  // Pins and design
+  // ==========================================================================
+
+  logic         rate_sel    = 1'b0;
+  logic         rst_n       = 1'b0;
+  logic         presetn     = 1'b0;
+  logic [7:0]   telem_valid = '0;
+  logic [47:0]  telem_port  = '0;
+  logic [95:0]  telem_depth = '0;
+  logic         desc_valid  = 1'b0;
+  logic [127:0] desc_data   = '0;
+  wire          desc_ready;
+  wire          grant_valid;
+  wire  [39:0]  grant_data;
+  logic         grant_ready = 1'b0;
+  logic         cmpl0_valid = 1'b0;
+  logic [9:0]   cmpl0_tag   = '0;
+  logic         cmpl1_valid = 1'b0;
+  logic [9:0]   cmpl1_tag   = '0;
+  logic         apb_psel    = 1'b0;
+  logic         apb_penable = 1'b0;
+  logic         apb_pwrite  = 1'b0;
+  logic [11:0]  apb_paddr   = '0;
+  logic [31:0]  apb_pwdata  = '0;
+  logic [3:0]   apb_pstrb   = '0;
+  logic [2:0]   apb_pprot   = '0;
+  wire  [31:0]  apb_prdata;
+  wire          apb_pready;
+  wire          apb_pslverr;
+  logic         scan_clk    = 1'b0;
+  logic         test_mode   = 1'b0;
+  logic         scan_en     = 1'b0;
+  logic [7:0]   scan_in     = '0;
+  wire  [7:0]   scan_out;
+
+  csched dut (
+    .clk_full    (clk_full),
+    .clk_reduced (clk_reduced),
+    .rate_sel    (rate_sel),
+    .rst_n       (rst_n),
+    .telem_valid (telem_valid),
+    .telem_port  (telem_port),
+    .telem_depth (telem_depth),
+    .desc_valid  (desc_valid),
+    .desc_data   (desc_data),
+    .desc_ready  (desc_ready),
+    .grant_valid (grant_valid),
+    .grant_data  (grant_data),
+    .grant_ready (grant_ready),
+    .cmpl0_valid (cmpl0_valid),
+    .cmpl0_tag   (cmpl0_tag),
+    .cmpl1_valid (cmpl1_valid),
+    .cmpl1_tag   (cmpl1_tag),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_pstrb   (apb_pstrb),
+    .apb_pprot   (apb_pprot),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .scan_clk    (scan_clk),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // ==========================================================================
+  // Pin drive
+  // ==========================================================================
+
+  // Bench procedures write the pins through this copy, which the process
+  // below applies from module level. The simulator does not wake logic that
+  // depends on a variable written inside a class method.
+  typedef struct {
+    logic         rate_sel     = 1'b0;
+    logic         rst_n        = 1'b0;
+    logic         presetn      = 1'b0;
+    logic [7:0]   telem_valid  = '0;
+    logic [47:0]  telem_port   = '0;
+    logic [95:0]  telem_depth  = '0;
+    logic         desc_valid   = 1'b0;
+    logic [127:0] desc_data    = '0;
+    logic         grant_ready  = 1'b0;
+    logic         cmpl0_valid  = 1'b0;
+    logic [9:0]   cmpl0_tag    = '0;
+    logic         cmpl1_valid  = 1'b0;
+    logic [9:0]   cmpl1_tag    = '0;
+    logic         apb_psel     = 1'b0;
+    logic         apb_penable  = 1'b0;
+    logic         apb_pwrite   = 1'b0;
+    logic [11:0]  apb_paddr    = '0;
+    logic [31:0]  apb_pwdata   = '0;
+    logic [3:0]   apb_pstrb    = '0;
+    logic [2:0]   apb_pprot    = '0;
+    logic         reduced_mode = 1'b0;
+  } drive_t;
+
+  drive_t drive;
+  event   pins_changed;
+
+  always @(pins_changed) begin
+    rate_sel     = drive.rate_sel;
+    rst_n        = drive.rst_n;
+    presetn      = drive.presetn;
+    telem_valid  = drive.telem_valid;
+    telem_port   = drive.telem_port;
+    telem_depth  = drive.telem_depth;
+    desc_valid   = drive.desc_valid;
+    desc_data    = drive.desc_data;
+    grant_ready  = drive.grant_ready;
+    cmpl0_valid  = drive.cmpl0_valid;
+    cmpl0_tag    = drive.cmpl0_tag;
+    cmpl1_valid  = drive.cmpl1_valid;
+    cmpl1_tag    = drive.cmpl1_tag;
+    apb_psel     = drive.apb_psel;
+    apb_penable  = drive.apb_penable;
+    apb_pwrite   = drive.apb_pwrite;
+    apb_paddr    = drive.apb_paddr;
+    apb_pwdata   = drive.apb_pwdata;
+    apb_pstrb    = drive.apb_pstrb;
+    apb_pprot    = drive.apb_pprot;
+    reduced_mode = drive.reduced_mode;
+  end
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  localparam longint NEVER        = 64'h3FFF_FFFF_FFFF_FFFF;
+  localparam int     RESET_GRACE  = 8;
+  localparam int     POWER_GRACE  = 48;
+  localparam int     DRAIN_MARGIN = 40;
+  localparam int     SETTLE       = 64;
+  localparam int     HISTORY      = 64;
+
+  // run
+  string  test_name      = "workload";
+  bit     trace          = 1'b0;
+  int     seed           = 1;
+  int     errors         = 0;
+  string  first_error    = "";
+  longint cycle          = 0;
+  int     lanes          = 4;
+  int     refresh_cycles = 4;
+  int     latency_limit  = 15;
+  event   step_done;
+
+  // reset bookkeeping, in bench clock cycles
+  longint reset_fall_cycle    = 0;
+  longint reset_release_cycle = NEVER;
+  real    reset_release_ns    = 0.0;
+
+  // collectives as seen at the pins
+  logic         live             [COLLECTIVES];
+  logic         queued           [COLLECTIVES];
+  int           total            [COLLECTIVES];
+  int           issued           [COLLECTIVES];
+  int           acked            [COLLECTIVES];
+  logic [15:0]  allowed          [COLLECTIVES];
+  logic [31:0]  weights          [COLLECTIVES];
+  int           quantum          [COLLECTIVES];
+  longint       last_completion  [COLLECTIVES];
+  longint       last_grant_cycle [COLLECTIVES];
+  int           first_tree       [COLLECTIVES];
+  int           grants_of        [COLLECTIVES];
+  logic         expect_valid     [COLLECTIVES];
+  int           expect_tree      [COLLECTIVES];
+  logic         expect_hold      [COLLECTIVES];
+  logic [127:0] descriptor_queue [$];
+  logic [127:0] intake           [$];
+  int           collectives_with_chunks = 0;
+  int           generator_pointer       = 0;
+
+  // tags and completions
+  typedef struct packed {
+    logic [63:0] due;
+    logic [9:0]  tag;
+  } pending_t;
+
+  logic        tag_busy       [TAGS];
+  int          tag_owner      [TAGS];
+  pending_t    pending        [$];
+  int          stale_tags     [$];
+  int          case_tags      [$];
+  int          outstanding    = 0;
+  int          both_buses     = 0;
+  bit          manual_request = 1'b0;
+  logic [1:0]  manual_valid   = '0;
+  logic [9:0]  manual_tag     [2];
+
+  // grant monitor
+  logic        seen_grant_valid = 1'b0;
+  logic [39:0] seen_grant_data  = '0;
+  logic        seen_desc_ready  = 1'b0;
+  int          ready_streak     = 0;
+  longint      grant_total      = 0;
+  longint      choice_checks    = 0;
+  int          share_log        [$];
+
+  // first grant of one collective on one tree after a given edge
+  int          probe_collective  = -1;
+  int          probe_tree        = -1;
+  longint      probe_after       = NEVER;
+  longint      probe_grant_cycle = 0;
+
+  // counters the design must match
+  longint expected_grants  = 0;
+  longint expected_retires = 0;
+  longint expected_rejects = 0;
+  longint expected_strays  = 0;
+  longint expected_drops   = 0;
+
+  // telemetry and cost model
+  logic [11:0] average      [PORTS];
+  logic [63:0] tree_mask    [TREES];
+  logic [11:0] cost         [TREES];
+  logic        tree_empty   [TREES];
+  logic [11:0] cost_history [HISTORY][TREES];
+  int          depth_base   [PORTS];
+  int          average_shift         = SHIFT_RESET;
+  int          hold_threshold        = THRESHOLD_RESET;
+  longint      choice_settle_until   = NEVER;
+  bit          telemetry_request     = 1'b0;
+  logic [7:0]  request_valid         = '0;
+  logic [47:0] request_port          = '0;
+  logic [95:0] request_depth         = '0;
+  longint      request_capture_cycle = 0;
+
+  // APB master and vector records
+  bit           apb_busy          = 1'b0;
+  real          last_apb_start_ns = 0.0;
+  logic [255:0] records           [4096];
+
+  // Procedures change these while other processes read them. They are
+  // members of one structure because the simulator drops a plain variable's
+  // write when the same task writes it again after a call that waits.
+  typedef struct {
+    int  ready_percent            = 100;
+    int  descriptor_gap_percent   = 0;
+    bit  responder_manual         = 1'b0;
+    bit  responder_paused         = 1'b0;
+    int  latency_minimum          = 2;
+    int  latency_maximum          = 40;
+    int  duplicate_percent        = 0;
+    int  telemetry_percent        = 0;
+    int  telemetry_error_percent  = 0;
+    bit  generator_on             = 1'b0;
+    int  generator_target         = 16;
+    int  generator_total_min      = 16;
+    int  generator_total_max      = 96;
+    int  generator_quanta [$];
+    int  generator_reject_percent = 0;
+    bit  apb_background_on        = 1'b0;
+    bit  burst_on                 = 1'b0;
+    bit  garbage_phase            = 1'b0;
+    bit  share_logging            = 1'b0;
+    int  reset_grace              = POWER_GRACE;
+  } knobs_t;
+
+  knobs_t knob;
+
+  // ==========================================================================
+  // Bench procedures
+  // ==========================================================================
+
+  class Bench;
+
+    // ========================================================================
+    // Reporting
+    // ========================================================================
+
+    static function automatic void fail(input string text);
+      errors++;
+      $display("ERROR %0.3f ns, cycle %0d: %s", $realtime, cycle, text);
+      if (errors == 1)
+        first_error = text;
+    endfunction
+
+    static function automatic void finish_bench();
+      note($sformatf("%0d grants seen, %0d checked against the cost window", grant_total, choice_checks));
+      if (errors == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL %s (%0d errors)", first_error, errors);
+      $finish;
+    endfunction
+
+    static function automatic void note(input string text);
+      $display("%0.3f ns, cycle %0d: %s", $realtime, cycle, text);
+    endfunction
+
+    // ========================================================================
+    // Cost model
+    // ========================================================================
+
+    static function automatic void recompute_costs();
+      for (int tree = 0; tree < TREES; tree++) begin
+        logic [11:0] highest;
+        highest = '0;
+        for (int port = 0; port < PORTS; port++)
+          if (tree_mask[tree][port] && average[port] > highest)
+            highest = average[port];
+        tree_empty[tree] = (tree_mask[tree] == '0);
+        cost[tree]       = tree_empty[tree] ? 12'(FULL_COST) : highest;
+      end
+    endfunction
+
+    static function automatic void fill_history();
+      for (int entry = 0; entry < HISTORY; entry++)
+        for (int tree = 0; tree < TREES; tree++)
+          cost_history[entry][tree] = cost[tree];
+    endfunction
+
+    static function automatic void clear_expectations();
+      for (int collective = 0; collective < COLLECTIVES; collective++)
+        expect_valid[collective] = 1'b0;
+    endfunction
+
+    // The design may act on any cost vector of the last latency_limit cycles,
+    // each tree from its own cycle, so the check passes when some such mix
+    // makes the granted tree the lowest.
+    static function automatic void check_tree(input int collective, input int tree);
+      int lowest  [TREES];
+      int highest [TREES];
+      int usable;
+
+      if (cycle < choice_settle_until)
+        return;
+      if (!allowed[collective][tree])
+        fail($sformatf("collective %0d granted on tree %0d outside its allowed mask %04h",
+                       collective, tree, allowed[collective]));
+      if (tree_empty[tree])
+        fail($sformatf("collective %0d granted on empty tree %0d", collective, tree));
+      if (ready_streak < 5)
+        return;
+
+      usable = 0;
+      for (int t = 0; t < TREES; t++) begin
+        lowest[t]  = 32'h7FFF_FFFF;
+        highest[t] = 0;
+        if (!allowed[collective][t] || tree_empty[t])
+          continue;
+        usable++;
+        for (int age = 0; age <= latency_limit; age++) begin
+          int value;
+          value = weighted_cost(int'(cost_history[(cycle - age) % HISTORY][t]),
+                                int'(weights[collective][2 * t +: 2]));
+          if (value < lowest[t])
+            lowest[t] = value;
+          if (value > highest[t])
+            highest[t] = value;
+        end
+      end
+      if (usable == 0 || tree_empty[tree] || !allowed[collective][tree])
+        return;
+      choice_checks++;
+      if (lowest[tree] > hold_threshold)
+        fail($sformatf("collective %0d granted on tree %0d at weighted cost %0d above threshold %0d",
+                       collective, tree, lowest[tree], hold_threshold));
+      for (int t = 0; t < TREES; t++) begin
+        if (t == tree || !allowed[collective][t] || tree_empty[t])
+          continue;
+        if (lowest[tree] > highest[t] || (lowest[tree] == highest[t] && t < tree))
+          fail($sformatf("collective %0d granted on tree %0d (weighted %0d), tree %0d is lower (%0d)",
+                         collective, tree, lowest[tree], t, highest[t]));
+      end
+    endfunction
+
+    // ========================================================================
+    // Scheduler reset bookkeeping
+    // ========================================================================
+
+    static function automatic bit grants_forbidden();
+      if (cycle <= reset_fall_cycle + knob.reset_grace)
+        return 1'b0;
+      if (!drive.rst_n)
+        return 1'b1;
+      return cycle <= reset_release_cycle + 2 + DRAIN_CYCLES;
+    endfunction
+
+    static function automatic bit in_reset_grace();
+      return cycle <= reset_fall_cycle + knob.reset_grace;
+    endfunction
+
+    static function automatic bit completions_dropped();
+      return !drive.rst_n || cycle <= reset_release_cycle + DRAIN_CYCLES + DRAIN_MARGIN;
+    endfunction
+
+    static function automatic bit inputs_blocked();
+      return !drive.rst_n || knob.garbage_phase || cycle <= reset_release_cycle + 16;
+    endfunction
+
+    static function automatic void clear_scheduler_model();
+      for (int collective = 0; collective < COLLECTIVES; collective++) begin
+        live[collective]            = 1'b0;
+        queued[collective]          = 1'b0;
+        total[collective]           = 0;
+        issued[collective]          = 0;
+        acked[collective]           = 0;
+        allowed[collective]         = '0;
+        weights[collective]         = '0;
+        quantum[collective]         = 0;
+        last_completion[collective] = -1000;
+        last_grant_cycle[collective] = 0;
+        first_tree[collective]      = -1;
+        grants_of[collective]       = 0;
+      end
+      for (int tag = 0; tag < TAGS; tag++) begin
+        if (tag_busy[tag])
+          stale_tags.push_back(tag);
+        tag_busy[tag]  = 1'b0;
+        tag_owner[tag] = -1;
+      end
+      pending.delete();
+      descriptor_queue.delete();
+      intake.delete();
+      case_tags.delete();
+      clear_expectations();
+      outstanding             = 0;
+      collectives_with_chunks = 0;
+      expected_grants         = 0;
+      expected_retires        = 0;
+      expected_rejects        = 0;
+      expected_strays         = 0;
+      expected_drops          = 0;
+      for (int port = 0; port < PORTS; port++)
+        average[port] = '0;
+      for (int tree = 0; tree < TREES; tree++)
+        tree_mask[tree] = '0;
+      average_shift       = SHIFT_RESET;
+      hold_threshold      = THRESHOLD_RESET;
+      choice_settle_until = NEVER;
+      recompute_costs();
+      fill_history();
+    endfunction
+
+    static function automatic void scheduler_reset_begin();
+      reset_fall_cycle    = cycle;
+      reset_release_cycle = NEVER;
+      knob.reset_grace         = RESET_GRACE;
+      drive.desc_valid          = 1'b0;
+      drive.telem_valid         = '0;
+      drive.cmpl0_valid         = 1'b0;
+      drive.cmpl1_valid         = 1'b0;
+      clear_scheduler_model();
+    endfunction
+
+    // ========================================================================
+    // Monitors
+    // ========================================================================
+
+    static function automatic void capture_telemetry();
+      bit changed;
+      changed = 1'b0;
+      for (int lane = 0; lane < 8; lane++) begin
+        int port;
+        if (!drive.telem_valid[lane] || knob.garbage_phase || !drive.rst_n)
+          continue;
+        port = int'(drive.telem_port[6 * lane +: 6]);
+        if (port / 8 != lane) begin
+          expected_drops++;
+          continue;
+        end
+        average[port] = average_update(average[port], drive.telem_depth[12 * lane +: 12], average_shift);
+        changed       = 1'b1;
+      end
+      if (changed)
+        recompute_costs();
+      for (int tree = 0; tree < TREES; tree++)
+        cost_history[cycle % HISTORY][tree] = cost[tree];
+    endfunction
+
+    static function automatic void completion_arrived(input int tag);
+      int collective;
+      if (knob.garbage_phase || completions_dropped())
+        return;
+      if (!tag_busy[tag]) begin
+        expected_strays++;
+        return;
+      end
+      tag_busy[tag] = 1'b0;
+      outstanding--;
+      collective = tag_owner[tag];
+      if (collective < 0)
+        return;
+      acked[collective]++;
+      last_completion[collective] = cycle;
+      if (acked[collective] == total[collective]) begin
+        live[collective] = 1'b0;
+        expected_retires++;
+        advance_intake();
+      end
+    endfunction
+
+    static function automatic void observe_grant(input logic [39:0] grant);
+      int collective;
+      int tree;
+      int tag;
+      int chunk;
+
+      collective = grant_collective(grant);
+      tree       = grant_tree(grant);
+      tag        = grant_tag(grant);
+      chunk   = grant_sequence(grant);
+      grant_total++;
+      if (trace)
+        note($sformatf("grant collective %0d tree %0d tag %0d chunk %0d first %0b last %0b", collective, tree,
+                       tag, chunk, grant[38], grant[39]));
+      if (knob.garbage_phase)
+        return;
+      if (in_reset_grace()) begin
+        stale_tags.push_back(tag);
+        return;
+      end
+      if (grants_forbidden())
+        fail($sformatf("grant of collective %0d during reset or drain", collective));
+
+      // chunk, flags and ownership
+      if (!live[collective]) begin
+        fail($sformatf("grant of collective %0d, which is not active", collective));
+      end else begin
+        if (chunk != issued[collective])
+          fail($sformatf("collective %0d granted chunk %0d, expected %0d", collective, chunk,
+                         issued[collective]));
+        if (chunk >= total[collective])
+          fail($sformatf("collective %0d granted chunk %0d of %0d chunks", collective, chunk,
+                         total[collective]));
+        if (grant[38] != (chunk == 0))
+          fail($sformatf("collective %0d chunk %0d first flag %0b", collective, chunk, grant[38]));
+        if (grant[39] != (chunk == total[collective] - 1))
+          fail($sformatf("collective %0d chunk %0d last flag %0b", collective, chunk, grant[39]));
+        issued[collective] = chunk + 1;
+        if (issued[collective] == total[collective])
+          collectives_with_chunks--;
+        if (chunk == 0)
+          first_tree[collective] = tree;
+        check_tree(collective, tree);
+        if (expect_valid[collective]) begin
+          if (expect_hold[collective])
+            fail($sformatf("collective %0d granted while the model holds it", collective));
+          else if (tree != expect_tree[collective])
+            fail($sformatf("collective %0d granted on tree %0d, model chose %0d", collective, tree,
+                           expect_tree[collective]));
+        end
+      end
+
+      // tag
+      if (tag_busy[tag]) begin
+        fail($sformatf("tag %0d granted again while outstanding", tag));
+      end else begin
+        tag_busy[tag] = 1'b1;
+        outstanding++;
+      end
+      tag_owner[tag] = live[collective] ? collective : -1;
+
+      expected_grants++;
+      grants_of[collective]++;
+      last_grant_cycle[collective] = cycle;
+      if (collective == probe_collective && tree == probe_tree && cycle > probe_after && probe_grant_cycle == 0)
+        probe_grant_cycle = cycle;
+      case_tags.push_back(tag);
+      if (knob.share_logging)
+        share_log.push_back(collective);
+      if (!knob.responder_manual)
+        pending.push_back('{due: 64'(cycle + $urandom_range(knob.latency_maximum, knob.latency_minimum)), tag: 10'(tag)});
+    endfunction
+
+    // The intake holds up to two descriptors in order. One for an active
+    // collective waits at the head until that collective retires here, which
+    // is never later than the design can load it.
+    static function automatic void advance_intake();
+      while (intake.size() != 0) begin
+        logic [127:0] word;
+        int           collective;
+        word       = intake[0];
+        collective = int'(word[7:0]);
+        if (word[23:8] == 0 || word[79:72] == 0 || word[39:24] == 0) begin
+          expected_rejects++;
+          void'(intake.pop_front());
+          continue;
+        end
+        if (live[collective])
+          break;
+        void'(intake.pop_front());
+        live[collective]       = 1'b1;
+        total[collective]      = int'(word[23:8]);
+        issued[collective]     = 0;
+        acked[collective]      = 0;
+        allowed[collective]    = word[39:24];
+        weights[collective]    = word[71:40];
+        quantum[collective]    = int'(word[79:72]);
+        first_tree[collective] = -1;
+        collectives_with_chunks++;
+      end
+    endfunction
+
+    static function automatic void accept_descriptor(input logic [127:0] word);
+      int collective;
+      collective = int'(word[7:0]);
+      queued[collective] = 1'b0;
+      if (trace)
+        note($sformatf("descriptor collective %0d total %0d allowed %04h quantum %0d", collective, word[23:8],
+                       word[39:24], word[79:72]));
+      if (knob.garbage_phase || in_reset_grace())
+        return;
+      if (!drive.rst_n)
+        fail("descriptor accepted during reset");
+      intake.push_back(word);
+      advance_intake();
+      if (intake.size() > 2)
+        fail($sformatf("intake took a third descriptor (collective %0d) while one waits", collective));
+    endfunction
+
+    static function automatic void check_reset_ports();
+      if (knob.garbage_phase)
+        return;
+      if (cycle > POWER_GRACE && scan_out != '0)
+        fail($sformatf("scan_out %02h in functional mode", scan_out));
+      if (in_reset_grace())
+        return;
+      if (!drive.rst_n && desc_ready)
+        fail("desc_ready high during reset");
+      if (grants_forbidden() && grant_valid)
+        fail("grant_valid high during reset or drain");
+    endfunction
+
+    // ========================================================================
+    // Drivers
+    // ========================================================================
+
+    static function automatic void drive_grant_ready();
+      drive.grant_ready = ($urandom_range(99) < knob.ready_percent);
+    endfunction
+
+    static function automatic void drive_descriptor(input bit accepted);
+      if (accepted || inputs_blocked() && !drive.desc_valid)
+        drive.desc_valid = 1'b0;
+      if (drive.desc_valid || descriptor_queue.size() == 0 || inputs_blocked())
+        return;
+      if ($urandom_range(99) < knob.descriptor_gap_percent)
+        return;
+      drive.desc_data  = descriptor_queue.pop_front();
+      drive.desc_valid = 1'b1;
+    endfunction
+
+    static function automatic void drive_completions();
+      int chosen [$];
+      drive.cmpl0_valid = 1'b0;
+      drive.cmpl1_valid = 1'b0;
+      drive.cmpl0_tag   = 10'($urandom());
+      drive.cmpl1_tag   = 10'($urandom());
+      -> pins_changed;
+
+      if (manual_request) begin
+        drive.cmpl0_valid    = manual_valid[0];
+        drive.cmpl0_tag      = manual_tag[0];
+        drive.cmpl1_valid    = manual_valid[1];
+        drive.cmpl1_tag      = manual_tag[1];
+        manual_request = 1'b0;
+        return;
+      end
+      if (knob.responder_manual || knob.responder_paused || completions_dropped() || knob.garbage_phase)
+        return;
+
+      for (int index = 0; index < pending.size() && chosen.size() < 2; index++)
+        if (pending[index].due <= 64'(cycle))
+          chosen.push_back(index);
+      if (chosen.size() == 2) begin
+        bit swap;
+        swap        = $urandom_range(1);
+        drive.cmpl0_valid = 1'b1;
+        drive.cmpl1_valid = 1'b1;
+        drive.cmpl0_tag   = pending[chosen[swap]].tag;
+        drive.cmpl1_tag   = pending[chosen[!swap]].tag;
+        pending.delete(chosen[1]);
+        pending.delete(chosen[0]);
+      end else if (chosen.size() == 1) begin
+        logic [9:0] tag;
+        tag = pending[chosen[0]].tag;
+        pending.delete(chosen[0]);
+        if ($urandom_range(99) < knob.duplicate_percent) begin
+          drive.cmpl0_valid = 1'b1;
+          drive.cmpl1_valid = 1'b1;
+          drive.cmpl0_tag   = tag;
+          drive.cmpl1_tag   = tag;
+        end else if ($urandom_range(1) == 0) begin
+          drive.cmpl0_valid = 1'b1;
+          drive.cmpl0_tag   = tag;
+        end else begin
+          drive.cmpl1_valid = 1'b1;
+          drive.cmpl1_tag   = tag;
+        end
+      end
+    endfunction
+
+    static function automatic void drive_telemetry();
+      drive.telem_valid = '0;
+      drive.telem_port  = 48'({$urandom(), $urandom()});
+      drive.telem_depth = {$urandom(), $urandom(), $urandom()};
+
+      if (telemetry_request) begin
+        drive.telem_valid           = request_valid;
+        drive.telem_port            = request_port;
+        drive.telem_depth           = request_depth;
+        telemetry_request     = 1'b0;
+        request_capture_cycle = cycle + 1;
+        return;
+      end
+      if (knob.telemetry_percent == 0 || inputs_blocked())
+        return;
+
+      for (int lane = 0; lane < 8; lane++) begin
+        int port;
+        int depth;
+        if ($urandom_range(99) >= knob.telemetry_percent)
+          continue;
+        port = 8 * lane + $urandom_range(7);
+        if ($urandom_range(99) < knob.telemetry_error_percent)
+          port = (port + 8 * $urandom_range(7, 1)) % PORTS;
+        if ($urandom_range(3) == 0)
+          depth = $urandom_range(FULL_COST);
+        else
+          depth = depth_base[port % PORTS] + $urandom_range(128) - 64;
+        if (depth < 0)
+          depth = 0;
+        if (depth > FULL_COST)
+          depth = FULL_COST;
+        drive.telem_valid[lane]          = 1'b1;
+        drive.telem_port[6 * lane +: 6]  = 6'(port);
+        drive.telem_depth[12 * lane +: 12] = 12'(depth);
+      end
+    endfunction
+
+    // ========================================================================
+    // Scheduling clock step
+    // ========================================================================
+
+    // Outputs are sampled and inputs driven 100 ps after each edge, so the
+    // design always sees the previous step's inputs at its next edge.
+    static task automatic sched_step();
+      bit granted;
+      bit accepted;
+
+      cycle++;
+      capture_telemetry();
+      if (drive.cmpl0_valid)
+        completion_arrived(int'(drive.cmpl0_tag));
+      if (drive.cmpl1_valid)
+        completion_arrived(int'(drive.cmpl1_tag));
+      if (drive.cmpl0_valid && drive.cmpl1_valid)
+        both_buses++;
+
+      ready_streak = drive.grant_ready ? ready_streak + 1 : 0;
+      granted      = seen_grant_valid && drive.grant_ready;
+      if (granted)
+        observe_grant(seen_grant_data);
+      if (seen_grant_valid && !drive.grant_ready && !knob.garbage_phase && drive.rst_n && !in_reset_grace()
+          && cycle > reset_fall_cycle + knob.reset_grace + 2)
+        if (!grant_valid || grant_data != seen_grant_data)
+          fail("grant changed or withdrawn while grant_ready was low");
+
+      accepted = drive.desc_valid && seen_desc_ready;
+      if (accepted)
+        accept_descriptor(drive.desc_data);
+      check_reset_ports();
+
+      seen_grant_valid = grant_valid;
+      seen_grant_data  = grant_data;
+      seen_desc_ready  = desc_ready;
+
+      if (!knob.garbage_phase) begin
+        drive_grant_ready();
+        drive_descriptor(accepted);
+        drive_completions();
+        drive_telemetry();
+      end
+      -> pins_changed;
+      -> step_done;
+    endtask
+
+    static task automatic wait_cycles(input int count);
+      repeat (count) @(step_done);
+    endtask
+
+    // ========================================================================
+    // Descriptor generator
+    // ========================================================================
+
+    static function automatic logic [15:0] usable_trees();
+      logic [15:0] trees;
+      for (int tree = 0; tree < TREES; tree++)
+        trees[tree] = !tree_empty[tree];
+      return trees;
+    endfunction
+
+    static function automatic void push_descriptor(input logic [127:0] word);
+      descriptor_queue.push_back(word);
+      queued[word[7:0]] = 1'b1;
+    endfunction
+
+    static function automatic int free_collective();
+      for (int step = 0; step < COLLECTIVES; step++) begin
+        int collective;
+        collective = (generator_pointer + step) % COLLECTIVES;
+        if (!live[collective] && !queued[collective] && cycle > last_completion[collective] + 64) begin
+          generator_pointer = (collective + 1) % COLLECTIVES;
+          return collective;
+        end
+      end
+      return -1;
+    endfunction
+
+    static function automatic logic [127:0] random_descriptor(input int collective);
+      logic [15:0] usable;
+      logic [15:0] mask;
+      int          chunks;
+      int          size;
+      usable = usable_trees();
+      mask   = 16'($urandom()) & usable;
+      if (mask == '0)
+        mask = usable;
+      chunks = $urandom_range(knob.generator_total_max, knob.generator_total_min);
+      size   = knob.generator_quanta[$urandom_range(knob.generator_quanta.size() - 1)];
+      if ($urandom_range(99) < knob.generator_reject_percent)
+        case ($urandom_range(2))
+          0:       chunks = 0;
+          1:       size   = 0;
+          default: mask   = '0;
+        endcase
+      return descriptor_word(collective, chunks, mask, $urandom(), size, 48'({$urandom(), $urandom()}));
+    endfunction
+
+    // ========================================================================
+    // APB master
+    // ========================================================================
+
+    localparam int CHECK_NONE  = 0;
+    localparam int CHECK_OKAY  = 1;
+    localparam int CHECK_VALUE = 2;
+    localparam int CHECK_ERROR = 3;
+
+    static task automatic apb_call(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            input logic [3:0] strobe, input bit start_now, input int check,
+                            input logic [31:0] expected, input logic [31:0] mask, input string what,
+                            output logic [31:0] read_data, output bit error, output bit completed);
+      int    waited;
+      bit    delayed;
+      string kind;
+      completed = 1'b0;
+      error     = 1'b0;
+      read_data = '0;
+      delayed   = 1'b0;
+      while (apb_busy) begin
+        @(posedge pclk);
+        delayed = 1'b1;
+      end
+      apb_busy = 1'b1;
+      if (write && choice_register(address)) begin
+        choice_settle_until = NEVER;
+        clear_expectations();
+      end
+      if (delayed)
+        #0.1;
+      else if (!start_now) begin
+        @(posedge pclk);
+        #0.1;
+      end
+
+      // setup phase
+      if (drive.presetn) begin
+        last_apb_start_ns = $realtime;
+        drive.apb_psel    = 1'b1;
+        drive.apb_penable = 1'b0;
+        -> pins_changed;
+        drive.apb_pwrite  = write;
+        drive.apb_paddr   = address;
+        drive.apb_pwdata  = write ? data : $urandom();
+        drive.apb_pstrb   = write ? strobe : 4'h0;
+        drive.apb_pprot   = 3'($urandom());
+        -> pins_changed;
+        @(posedge pclk);
+        #0.1;
+      end
+
+      // access phase
+      if (drive.presetn)
+        drive.apb_penable = 1'b1;
+        -> pins_changed;
+      waited = 0;
+      while (drive.presetn && !completed) begin
+        if (apb_pready) begin
+          read_data = apb_prdata;
+          error     = apb_pslverr;
+          completed = 1'b1;
+          @(posedge pclk);
+          #0.1;
+          drive.apb_psel    = 1'b0;
+          drive.apb_penable = 1'b0;
+          -> pins_changed;
+        end else begin
+          @(posedge pclk);
+          #0.1;
+          waited++;
+          if (waited > 400) begin
+            fail($sformatf("APB transfer to %03h never completed", address));
+            break;
+          end
+        end
+      end
+      if (!completed) begin
+        drive.apb_psel    = 1'b0;
+        drive.apb_penable = 1'b0;
+        -> pins_changed;
+      end
+
+      // response
+      kind = write ? "write to" : "read of";
+      case (check)
+        CHECK_OKAY, CHECK_VALUE: begin
+          if (!completed)
+            fail($sformatf("APB %s %03h cut short", kind, address));
+          else if (error)
+            fail($sformatf("APB %s %03h ended with PSLVERR", kind, address));
+          else if (write)
+            note_register_write(address, data, strobe);
+          else if (check == CHECK_VALUE && (read_data & mask) != (expected & mask))
+            fail($sformatf("%s reads %08h, expected %08h (mask %08h)", what, read_data, expected, mask));
+        end
+        CHECK_ERROR: begin
+          if (!completed || !error)
+            fail($sformatf("APB %s %03h did not end with PSLVERR", kind, address));
+          else if (!write && read_data != '0)
+            fail($sformatf("APB read of %03h with PSLVERR returned %08h", address, read_data));
+        end
+        default: ;
+      endcase
+      if (write && choice_register(address))
+        choice_settle_until = cycle + SETTLE;
+      apb_busy = 1'b0;
+    endtask
+
+    static task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                input logic [3:0] strobe, input bit start_now,
+                                output logic [31:0] read_data, output bit error, output bit completed);
+      apb_call(write, address, data, strobe, start_now, CHECK_NONE, '0, '0, "", read_data, error, completed);
+    endtask
+
+    static task automatic apb_write(input logic [11:0] address, input logic [31:0] data,
+                             input logic [3:0] strobe = 4'hF);
+      logic [31:0] ignored;
+      bit          error;
+      bit          completed;
+      apb_call(1'b1, address, data, strobe, 1'b0, CHECK_OKAY, '0, '0, "", ignored, error, completed);
+    endtask
+
+    static task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+      bit error;
+      bit completed;
+      apb_call(1'b0, address, '0, 4'h0, 1'b0, CHECK_OKAY, '0, '0, "", data, error, completed);
+    endtask
+
+    static task automatic apb_expect(input logic [11:0] address, input logic [31:0] expected,
+                              input logic [31:0] mask, input string what);
+      logic [31:0] data;
+      bit          error;
+      bit          completed;
+      apb_call(1'b0, address, '0, 4'h0, 1'b0, CHECK_VALUE, expected, mask, what, data, error, completed);
+    endtask
+
+    static task automatic apb_expect_error(input bit write, input logic [11:0] address, input logic [31:0] data);
+      logic [31:0] read_data;
+      bit          error;
+      bit          completed;
+      apb_call(write, address, data, 4'hF, 1'b0, CHECK_ERROR, '0, '0, "", read_data, error, completed);
+    endtask
+
+    static task automatic read_status(output logic [31:0] status);
+      apb_read(ADDRESS_STATUS, status);
+    endtask
+
+    static function automatic logic [31:0] merge_strobes(input logic [31:0] old, input logic [31:0] data,
+                                                  input logic [3:0] strobe);
+      logic [31:0] merged;
+      merged = old;
+      for (int lane = 0; lane < 4; lane++)
+        if (strobe[lane])
+          merged[8 * lane +: 8] = data[8 * lane +: 8];
+      return merged;
+    endfunction
+
+    static function automatic bit choice_register(input logic [11:0] address);
+      return address == ADDRESS_CTRL || address == ADDRESS_HOLD_THRESHOLD
+          || (address >= ADDRESS_TREE_MASK && address < ADDRESS_COST);
+    endfunction
+
+    // Applies an accepted write to the bench model.
+    static function automatic void note_register_write(input logic [11:0] address, input logic [31:0] data,
+                                                input logic [3:0] strobe);
+      if (address == ADDRESS_CTRL) begin
+        average_shift = int'(merge_strobes(32'(average_shift), data, strobe) & 32'h3);
+      end else if (address == ADDRESS_HOLD_THRESHOLD) begin
+        hold_threshold = int'(merge_strobes(32'(hold_threshold), data, strobe) & 32'h7FFF);
+      end else if (address >= ADDRESS_TREE_MASK && address < ADDRESS_COST) begin
+        int tree;
+        int half;
+        tree = int'(address - ADDRESS_TREE_MASK) / 8;
+        half = int'(address[2]);
+        tree_mask[tree][32 * half +: 32] = merge_strobes(tree_mask[tree][32 * half +: 32], data, strobe);
+        recompute_costs();
+      end
+    endfunction
+
+    // ========================================================================
+    // Register checks
+    // ========================================================================
+
+    static function automatic int chunks_in_flight();
+      int count;
+      count = 0;
+      for (int collective = 0; collective < COLLECTIVES; collective++)
+        if (live[collective])
+          count++;
+      return count + descriptor_queue.size() + intake.size() + int'(drive.desc_valid);
+    endfunction
+
+    static task automatic check_counters(input string where);
+      logic [31:0] status;
+      apb_expect(ADDRESS_GRANT_COUNT,       32'(expected_grants),  '1,      {where, ": GRANT_COUNT"});
+      apb_expect(ADDRESS_RETIRE_COUNT,      32'(expected_retires), '1,      {where, ": RETIRE_COUNT"});
+      apb_expect(ADDRESS_CMPL_STRAY_COUNT,  32'(expected_strays),  '1,      {where, ": CMPL_STRAY_COUNT"});
+      apb_expect(ADDRESS_DESC_REJECT_COUNT, 32'(expected_rejects), '1,      {where, ": DESC_REJECT_COUNT"});
+      apb_expect(ADDRESS_TELEM_DROP_COUNT,  32'(expected_drops),   '1,      {where, ": TELEM_DROP_COUNT"});
+      apb_expect(ADDRESS_OUTSTANDING,       32'(outstanding),      '1,      {where, ": OUTSTANDING"});
+      for (int word = 0; word < 8; word++) begin
+        logic [31:0] active;
+        for (int bit_index = 0; bit_index < 32; bit_index++)
+          active[bit_index] = live[32 * word + bit_index];
+        apb_expect(ADDRESS_ACTIVE + 12'(4 * word), active, '1, $sformatf("%s: ACTIVE[%0d]", where, word));
+      end
+      read_status(status);
+      if (status[STATUS_INTAKE_WAITING])
+        fail({where, ": STATUS.INTAKE_WAITING set while idle"});
+    endtask
+
+    static task automatic check_model_registers(input string where);
+      for (int port = 0; port < PORTS; port++)
+        apb_expect(ADDRESS_AVERAGE + 12'(4 * port), 32'(average[port]), '1,
+                   $sformatf("%s: AVERAGE[%0d]", where, port));
+      for (int tree = 0; tree < TREES; tree++)
+        apb_expect(ADDRESS_COST + 12'(4 * tree), {15'h0, tree_empty[tree], 4'h0, cost[tree]}, '1,
+                   $sformatf("%s: COST[%0d]", where, tree));
+    endtask
+
+    static task automatic check_reset_values(input string where);
+      apb_expect(ADDRESS_ID,             ID_VALUE,        '1,       {where, ": ID"});
+      apb_expect(ADDRESS_CTRL,           SHIFT_RESET,     '1,    {where, ": CTRL"});
+      apb_expect(ADDRESS_HOLD_THRESHOLD, THRESHOLD_RESET, '1, {where, ": HOLD_THRESHOLD"});
+      for (int word = 0; word < 2 * TREES; word++)
+        apb_expect(ADDRESS_TREE_MASK + 12'(4 * word), '0, '1,
+                   $sformatf("%s: TREE_MASK[%0d][%0d]", where, word / 2, word % 2));
+      check_counters(where);
+      check_model_registers(where);
+    endtask
+
+    // Waits until every accepted collective is granted and acknowledged.
+    static task automatic wait_quiet(input int limit, input string where);
+      int waited;
+      waited = 0;
+      while ((chunks_in_flight() != 0 || pending.size() != 0) && waited <= limit) begin
+        wait_cycles(1);
+        waited++;
+      end
+      if (waited > limit)
+        fail($sformatf("%s: traffic did not drain in %0d cycles (%0d collectives left)", where, limit,
+                       chunks_in_flight()));
+      wait_cycles(SETTLE);
+    endtask
+
+    static task automatic drain_and_check(input int limit, input string where);
+      bit was_on;
+      was_on           = knob.generator_on;
+      knob.generator_on     = 1'b0;
+      knob.ready_percent    = 100;
+      knob.responder_paused = 1'b0;
+      wait_quiet(limit, where);
+      check_counters(where);
+      knob.generator_on = was_on;
+    endtask
+
+    static task automatic wait_drain_end(input string where);
+      logic [31:0] status;
+      longint      release_cycle;
+      int          polls;
+      release_cycle = reset_release_cycle;
+      polls         = 0;
+      do begin
+        read_status(status);
+        polls++;
+      end while (status[STATUS_DRAIN] && polls <= 100);
+      if (status[STATUS_DRAIN])
+        fail({where, ": STATUS.DRAIN never cleared"});
+      else if (cycle < release_cycle + DRAIN_CYCLES)
+        fail($sformatf("%s: STATUS.DRAIN cleared %0d cycles after release", where, cycle - release_cycle));
+    endtask
+
+    // ========================================================================
+    // Waits
+    // ========================================================================
+
+    static task automatic wait_grants_of(input int collective, input int count, input int limit, input string where);
+      int waited;
+      waited = 0;
+      while (grants_of[collective] < count) begin
+        wait_cycles(1);
+        waited++;
+        if (waited > limit) begin
+          fail($sformatf("%s: collective %0d reached %0d of %0d grants", where, collective,
+                         grants_of[collective], count));
+          return;
+        end
+      end
+    endtask
+
+    static task automatic wait_accepted(input int collective, input int limit, input string where);
+      int waited;
+      waited = 0;
+      while (!live[collective]) begin
+        wait_cycles(1);
+        waited++;
+        if (waited > limit) begin
+          fail($sformatf("%s: descriptor for collective %0d not accepted", where, collective));
+          return;
+        end
+      end
+    endtask
+
+    static task automatic measure_window(input int cycles, output int grants);
+      longint start;
+      start = grant_total;
+      wait_cycles(cycles);
+      grants = int'(grant_total - start);
+    endtask
+
+    // ========================================================================
+    // Resets
+    // ========================================================================
+
+    static task automatic first_cycle_read_after_rst_n();
+      logic [31:0] data;
+      bit          error;
+      bit          completed;
+      apb_transfer(1'b0, ADDRESS_ID, '0, 4'h0, 1'b1, data, error, completed);
+      if (!completed)
+        fail("APB read after rst_n release cut short");
+      else if (error && data != '0)
+        fail($sformatf("APB read with PSLVERR after rst_n release returned %08h", data));
+      else if (!error && data != ID_VALUE)
+        fail($sformatf("APB read of ID after rst_n release returned %08h", data));
+    endtask
+
+    static task automatic pulse_scheduler_reset(input real length_ns, input bit descriptor_after,
+                                         input logic [127:0] descriptor, input bit access_after);
+      drive.rst_n = 1'b0;
+      scheduler_reset_begin();
+      -> pins_changed;
+      #(length_ns);
+      drive.rst_n         = 1'b1;
+      reset_release_cycle = cycle;
+      reset_release_ns    = $realtime;
+      -> pins_changed;
+      if (descriptor_after) begin
+        drive.desc_data  = descriptor;
+        drive.desc_valid = 1'b1;
+        queued[descriptor[7:0]] = 1'b1;
+        -> pins_changed;
+        fork
+          begin
+            wait_cycles(5);
+            if (drive.rst_n && drive.desc_valid && drive.desc_data == descriptor)
+              fail("descriptor presented at rst_n release not taken by the fifth edge");
+          end
+        join_none
+      end
+      if (access_after)
+        fork
+          first_cycle_read_after_rst_n();
+        join_none
+      repeat (5) @(posedge pclk);
+    endtask
+
+    // The APB master shares presetn, so it drops its transfer on assertion.
+    static task automatic pulse_bridge_reset(input real length_ns);
+      drive.presetn     = 1'b0;
+      drive.apb_psel    = 1'b0;
+      drive.apb_penable = 1'b0;
+      -> pins_changed;
+      fork
+        #(length_ns);
+        begin
+          repeat (3) @(posedge pclk);
+          repeat (4) begin
+            #0.1;
+            if (apb_pready || apb_pslverr || apb_prdata != '0)
+              fail($sformatf("APB outputs %0b %0b %08h while presetn is low", apb_pready, apb_pslverr, apb_prdata));
+            @(posedge pclk);
+          end
+        end
+      join
+      drive.presetn = 1'b1;
+      -> pins_changed;
+    endtask
+
+    static task automatic first_cycle_access_after_presetn(input logic [11:0] address, input logic [31:0] expected,
+                                                    input logic [31:0] mask, input bit in_reset_allowed);
+      logic [31:0] data;
+      bit          error;
+      bit          completed;
+      apb_transfer(1'b0, address, '0, 4'h0, 1'b1, data, error, completed);
+      if (!completed)
+        fail("APB read after presetn release cut short");
+      else if (error && !in_reset_allowed)
+        fail($sformatf("APB read of %03h after presetn release ended with PSLVERR", address));
+      else if (error && data != '0)
+        fail($sformatf("APB read with PSLVERR after presetn release returned %08h", data));
+      else if (!error && (data & mask) != (expected & mask))
+        fail($sformatf("APB read of %03h after presetn release returned %08h, expected %08h", address, data,
+                       expected));
+    endtask
+
+    // ========================================================================
+    // Setup
+    // ========================================================================
+
+    static task automatic program_masks_single_port();
+      for (int tree = 0; tree < TREES; tree++) begin
+        apb_write(ADDRESS_TREE_MASK + 12'(8 * tree) + 12'(4 * ((4 * tree) / 32)), 32'h3 << ((4 * tree) % 32));
+      end
+    endtask
+
+    static task automatic program_masks_random(input int empty_tree);
+      for (int tree = 0; tree < TREES; tree++) begin
+        logic [63:0] mask;
+        mask = {$urandom(), $urandom()} & {$urandom(), $urandom()};
+        if (tree == empty_tree)
+          mask = '0;
+        else if (mask == '0)
+          mask = 64'h1 << tree;
+        if (mask[31:0] != tree_mask[tree][31:0])
+          apb_write(ADDRESS_TREE_MASK + 12'(8 * tree), mask[31:0]);
+        if (mask[63:32] != tree_mask[tree][63:32])
+          apb_write(ADDRESS_TREE_MASK + 12'(8 * tree + 4), mask[63:32]);
+      end
+    endtask
+
+    // Drives one sample and returns the edge at which the design captures it.
+    static task automatic drive_sample(input int port, input int depth, output longint capture);
+      logic [7:0]  valid;
+      logic [47:0] ports;
+      logic [95:0] depths;
+      valid  = '0;
+      ports  = '0;
+      depths = '0;
+      valid[port / 8]                 = 1'b1;
+      ports[6 * (port / 8) +: 6]      = 6'(port);
+      depths[12 * (port / 8) +: 12]   = 12'(depth);
+      request_valid     = valid;
+      request_port      = ports;
+      request_depth     = depths;
+      telemetry_request = 1'b1;
+      while (telemetry_request)
+        @(step_done);
+      capture = request_capture_cycle;
+    endtask
+
+    // Moves one port's average to target with the shift in force.
+    static task automatic set_average(input int port, input int target);
+      longint capture;
+      for (int attempt = 0; attempt < 16 && int'(average[port]) != target; attempt++) begin
+        int wanted;
+        wanted = int'(average[port]) + ((target - int'(average[port])) <<< (average_shift + 1));
+        if (wanted < 0)
+          wanted = 0;
+        if (wanted > FULL_COST)
+          wanted = FULL_COST;
+        drive_sample(port, wanted, capture);
+        wait_cycles(1);
+      end
+      if (int'(average[port]) != target)
+        fail($sformatf("bench could not move AVERAGE[%0d] to %0d", port, target));
+    endtask
+
+    static task automatic power_up();
+      logic [31:0] capability;
+      clear_scheduler_model();
+      stale_tags.delete();
+      for (int port = 0; port < PORTS; port++)
+        depth_base[port] = $urandom_range(3800, 100);
+      drive.rst_n   = 1'b0;
+      drive.presetn = 1'b0;
+      -> pins_changed;
+      fork
+        begin
+          #(PRESETN_MINIMUM_NS);
+          drive.presetn = 1'b1;
+          -> pins_changed;
+        end
+        begin
+          #(RST_N_MINIMUM_NS);
+          drive.rst_n         = 1'b1;
+          reset_release_cycle = cycle;
+          reset_release_ns    = $realtime;
+          -> pins_changed;
+        end
+      join
+
+      // APB accesses are served normally from the fifth pclk edge after rst_n.
+      repeat (5) @(posedge pclk);
+      apb_expect(ADDRESS_ID, ID_VALUE, '1, "ID");
+      apb_read(ADDRESS_CAPABILITY, capability);
+      lanes          = int'(capability[3:0]);
+      refresh_cycles = int'(capability[11:8]);
+      if (!(lanes inside {2, 4, 8}) || refresh_cycles != 16 / lanes)
+        fail($sformatf("CAPABILITY %08h: LANES %0d, REFRESH_CYCLES %0d", capability, lanes, refresh_cycles));
+      if (capability[15:12] != RESIDENTS || capability[31:16] != DRAIN_CYCLES)
+        fail($sformatf("CAPABILITY %08h: RESIDENTS or DRAIN_CYCLES", capability));
+      if (refresh_cycles < 1 || refresh_cycles > 8)
+        refresh_cycles = 4;
+      latency_limit = refresh_cycles + 11;
+      note($sformatf("LANES %0d, refresh %0d cycles, sample-to-grant limit %0d cycles", lanes, refresh_cycles,
+                     latency_limit));
+    endtask
+
+    // ========================================================================
+    // Vector scripts
+    // ========================================================================
+
+
+    static task automatic run_script(input string path);
+      int index;
+      int limit;
+      for (int entry = 0; entry < 4096; entry++)
+        records[entry] = {8'hFF, 248'h0};
+      $readmemh(path, records);
+      if (records[0][255:248] == 8'hFF) begin
+        fail({"cannot read ", path});
+        return;
+      end
+      note({"vectors ", path});
+
+      index = 0;
+      forever begin
+        logic [255:0] record;
+        logic [7:0]   operation;
+        logic [7:0]   a;
+        logic [15:0]  b;
+        logic [31:0]  c;
+        logic [191:0] payload;
+        record    = records[index];
+        operation = record[255:248];
+        a         = record[247:240];
+        b         = record[239:224];
+        c         = record[223:192];
+        payload   = record[191:0];
+        if (operation == OP_END)
+          break;
+
+        case (operation)
+          OP_CASE: note($sformatf("case %0d", c));
+
+          OP_RESET: begin
+            pulse_scheduler_reset(RST_N_MINIMUM_NS, 1'b0, '0, 1'b0);
+            wait_drain_end("script reset");
+            knob.responder_manual = 1'b0;
+          end
+
+          OP_MASK: begin
+            apb_write(ADDRESS_TREE_MASK + 12'(8 * a), payload[31:0]);
+            apb_write(ADDRESS_TREE_MASK + 12'(8 * a + 4), payload[63:32]);
+          end
+
+          OP_SHIFT:     apb_write(ADDRESS_CTRL, 32'(b));
+          OP_THRESHOLD: apb_write(ADDRESS_HOLD_THRESHOLD, 32'(b));
+
+          OP_SAMPLES: begin
+            clear_expectations();
+            request_valid     = a;
+            request_depth     = payload[95:0];
+            request_port      = payload[143:96];
+            telemetry_request = 1'b1;
+            while (telemetry_request)
+              @(step_done);
+          end
+
+          OP_IDLE: wait_cycles(int'(b));
+
+          OP_EXPECT_AVERAGE: begin
+            if (average[a] != b[11:0])
+              fail($sformatf("bench model AVERAGE[%0d] %0d differs from vectors %0d", a, average[a], b));
+            apb_expect(ADDRESS_AVERAGE + 12'(4 * a), 32'(b), '1, $sformatf("AVERAGE[%0d]", a));
+          end
+
+          OP_EXPECT_COST:
+            apb_expect(ADDRESS_COST + 12'(4 * a), {15'h0, c[0], 4'h0, b[11:0]}, '1,
+                       $sformatf("COST[%0d]", a));
+
+          OP_DESCRIPTOR: push_descriptor(payload[127:0]);
+
+          OP_EXPECT_TREE: begin
+            expect_valid[a] = 1'b1;
+            expect_tree[a]  = int'(b);
+            expect_hold[a]  = c[0];
+          end
+
+          OP_EXPECT_SHARE: begin
+            int members  [$];
+            int expected [$];
+            while (records[index][255:248] == OP_EXPECT_SHARE) begin
+              members.push_back(int'(records[index][247:240]));
+              expected.push_back(int'(records[index][239:224]));
+              index++;
+            end
+            index--;
+            measure_shares(members, expected, int'(c));
+          end
+
+          OP_EXPECT_REGISTER: apb_expect(b[11:0], c, '1, $sformatf("register %03h", b));
+
+          OP_DRAIN: drain_and_check(20000, "script drain");
+
+          OP_COMPLETE: begin
+            for (int bus = 0; bus < 2; bus++) begin
+              int grant_index;
+              grant_index = bus == 0 ? int'(b) : int'(c);
+              manual_valid[bus] = a[bus];
+              manual_tag[bus]   = '0;
+              if (a[bus] && grant_index >= case_tags.size())
+                fail($sformatf("vectors complete grant %0d of %0d", grant_index, case_tags.size()));
+              else if (a[bus])
+                manual_tag[bus] = 10'(case_tags[grant_index]);
+            end
+            manual_request = 1'b1;
+            while (manual_request)
+              @(step_done);
+          end
+
+          OP_STRAY: begin
+            for (int bus = 0; bus < 2; bus++) begin
+              int tag;
+              do
+                tag = $urandom_range(TAGS - 1);
+              while (tag_busy[tag] || (bus == 1 && a[0] && 10'(tag) == manual_tag[0]));
+              manual_valid[bus] = a[bus];
+              manual_tag[bus]   = 10'(tag);
+            end
+            manual_request = 1'b1;
+            while (manual_request)
+              @(step_done);
+          end
+
+          OP_WAIT_GRANTS: begin
+            limit = 0;
+            while (case_tags.size() < int'(b) && limit < 4000) begin
+              wait_cycles(1);
+              limit++;
+            end
+            if (case_tags.size() < int'(b))
+              fail($sformatf("only %0d of %0d grants arrived", case_tags.size(), b));
+          end
+
+          OP_MANUAL: knob.responder_manual = c[0];
+
+          default: begin
+            fail($sformatf("unknown vector operation %02h at record %0d", operation, index));
+            break;
+          end
+        endcase
+        index++;
+      end
+    endtask
+
+    // Counts grants in a window that opens at a turn of the first member,
+    // once every member has been granted, and checks each whole turn.
+    static task automatic measure_shares(input int members [$], input int expected [$], input int window);
+      int counts [COLLECTIVES];
+      int seen;
+      int previous;
+      int run_collective;
+      int run_length;
+      int taken;
+      int waited;
+      bit started;
+
+      foreach (members[index])
+        grants_of[members[index]] = 0;
+      for (int collective = 0; collective < COLLECTIVES; collective++)
+        counts[collective] = 0;
+      share_log.delete();
+      knob.share_logging  = 1'b1;
+      previous       = -1;
+      started        = 1'b0;
+      taken          = 0;
+      waited         = 0;
+      run_collective = -1;
+      run_length     = 0;
+
+      while (taken < window) begin
+        int collective;
+        if (share_log.size() == 0) begin
+          wait_cycles(1);
+          waited++;
+          if (waited > 20 * window + 2000) begin
+            fail($sformatf("share window of %0d grants did not fill", window));
+            break;
+          end
+          continue;
+        end
+        collective = share_log.pop_front();
+
+        if (!started) begin
+          seen = 0;
+          foreach (members[index])
+            if (grants_of[members[index]] > 0)
+              seen++;
+          if (seen == members.size() && collective == members[0] && previous != members[0])
+            started = 1'b1;
+          previous = collective;
+          if (!started)
+            continue;
+        end
+
+        counts[collective]++;
+        taken++;
+        if (collective == run_collective) begin
+          run_length++;
+        end else begin
+          if (run_collective >= 0 && members.size() > 1 && run_length != quantum[run_collective])
+            fail($sformatf("collective %0d had a turn of %0d grants at quantum %0d", run_collective,
+                           run_length, quantum[run_collective]));
+          run_collective = collective;
+          run_length     = 1;
+        end
+      end
+      knob.share_logging = 1'b0;
+
+      foreach (members[index])
+        if (counts[members[index]] != expected[index])
+          fail($sformatf("collective %0d had %0d of %0d grants, expected %0d", members[index],
+                         counts[members[index]], window, expected[index]));
+    endtask
+
+    // ========================================================================
+    // Latency probes
+    // ========================================================================
+
+    static task automatic arm_probe(input int collective, input int tree, input longint edge_after);
+      probe_collective  = collective;
+      probe_tree        = tree;
+      probe_after       = edge_after;
+      probe_grant_cycle = 0;
+    endtask
+
+    // Waits for the first grant of collective on tree after the capture edge.
+    static task automatic wait_probe(input int collective, input int tree, input longint capture, output int latency,
+                              output bit seen);
+      int waited;
+      arm_probe(collective, tree, capture);
+      waited = 0;
+      while (probe_grant_cycle == 0 && waited < 400) begin
+        wait_cycles(1);
+        waited++;
+      end
+      seen    = probe_grant_cycle != 0;
+      latency = int'(probe_grant_cycle - capture);
+      probe_collective = -1;
+    endtask
+
+    // One collective grants every cycle on the cheaper of two single-port
+    // trees. Each probe raises the cheaper tree past the other with one
+    // sample and times the first grant on the other tree.
+    static task automatic probe_latency(input int probes, output int worst);
+      localparam int COLLECTIVE = 200;
+      localparam int TREE_LOW   = 2;
+      localparam int TREE_HIGH  = 9;
+      int          ports [2];
+      int          trees [2];
+      logic [31:0] probe_weights;
+      longint      capture;
+
+      ports = '{4 * TREE_LOW, 4 * TREE_HIGH};
+      trees = '{TREE_LOW, TREE_HIGH};
+      worst = 0;
+      probe_weights = '0;
+      foreach (trees[index]) begin
+        logic [63:0] mask;
+        mask = 64'h1 << ports[index];
+        apb_write(ADDRESS_TREE_MASK + 12'(8 * trees[index]), mask[31:0]);
+        apb_write(ADDRESS_TREE_MASK + 12'(8 * trees[index] + 4), mask[63:32]);
+      end
+      apb_write(ADDRESS_CTRL, 32'h0);
+      set_average(ports[0], 100);
+      set_average(ports[1], 200);
+      wait_cycles(32);
+      push_descriptor(descriptor_word(COLLECTIVE, 40 * probes + 300, 16'(1 << TREE_LOW) | 16'(1 << TREE_HIGH),
+                                      probe_weights, 255, '0));
+      wait_grants_of(COLLECTIVE, 20, 2000, "latency probe");
+
+      for (int probe = 0; probe < probes; probe++) begin
+        int  best;
+        int  other;
+        int  target;
+        int  latency;
+        bit  seen;
+
+        wait_cycles(24 + $urandom_range(2 * refresh_cycles));
+        best   = cost[trees[0]] <= cost[trees[1]] ? 0 : 1;
+        other  = 1 - best;
+        target = int'(average[ports[other]]) + 150;
+        if (target > 3900) begin
+          set_average(ports[0], 100);
+          set_average(ports[1], 200);
+          wait_cycles(32);
+          best   = 0;
+          other  = 1;
+          target = 350;
+        end
+        drive_sample(ports[best], 2 * target - int'(average[ports[best]]), capture);
+        wait_probe(COLLECTIVE, trees[other], capture, latency, seen);
+        if (!seen) begin
+          fail($sformatf("latency probe %0d: no grant on tree %0d", probe, trees[other]));
+          continue;
+        end
+        if (latency > worst)
+          worst = latency;
+        if (latency > latency_limit)
+          fail($sformatf("sample took %0d cycles to reach a grant, limit %0d", latency, latency_limit));
+      end
+      drain_and_check(40 * probes + 4000, "latency probe");
+    endtask
+
+    // ========================================================================
+    // Test support
+    // ========================================================================
+
+    static task automatic send_completions(input int first, input int second);
+      manual_valid[0] = first >= 0;
+      manual_tag[0]   = 10'(first < 0 ? 0 : first);
+      manual_valid[1] = second >= 0;
+      manual_tag[1]   = 10'(second < 0 ? 0 : second);
+      manual_request  = 1'b1;
+      while (manual_request)
+        @(step_done);
+    endtask
+
+    static task automatic enter_idle();
+      knob.ready_percent     = 0;
+      knob.responder_paused  = 1'b1;
+      knob.telemetry_percent = 0;
+      wait_cycles(32);
+    endtask
+
+    static task automatic leave_idle(input int telemetry);
+      knob.ready_percent     = 100;
+      knob.responder_paused  = 1'b0;
+      knob.telemetry_percent = telemetry;
+    endtask
+
+    static task automatic switch_rate(input bit reduced);
+      logic [31:0] status;
+      int          polls;
+      drive.rate_sel = reduced;
+      -> pins_changed;
+      polls = 0;
+      do begin
+        read_status(status);
+        polls++;
+      end while (status[STATUS_RATE] != reduced && polls < 50);
+      if (status[STATUS_RATE] != reduced)
+        fail($sformatf("STATUS.RATE did not follow rate_sel %0b", reduced));
+      #200;
+      wait (!clk_full && !clk_reduced);
+      drive.reduced_mode = reduced;
+      -> pins_changed;
+      wait_cycles(4);
+    endtask
+
+    static function automatic int due_completions();
+      int count;
+      count = 0;
+      foreach (pending[index])
+        if (pending[index].due <= 64'(cycle))
+          count++;
+      return count;
+    endfunction
+
+    // Bursts of completions keep both buses busy while the backlog drains.
+    static task automatic completion_bursts();
+      while (knob.burst_on) begin
+        knob.responder_paused = 1'b1;
+        wait_cycles(48);
+        knob.responder_paused = 1'b0;
+        while (knob.burst_on && due_completions() >= 2)
+          wait_cycles(1);
+      end
+      knob.responder_paused = 1'b0;
+    endtask
+
+    static task automatic apb_background();
+      while (knob.apb_background_on) begin
+        logic [31:0] data;
+        logic [11:0] address;
+        bit          error;
+        bit          completed;
+        bit          write;
+        longint      start_fall;
+        int          choice;
+
+        choice     = $urandom_range(5);
+        write      = choice == 5;
+        start_fall = reset_fall_cycle;
+        case (choice)
+          0:       address = ADDRESS_ID;
+          1:       address = ADDRESS_CTRL;
+          2:       address = ADDRESS_HOLD_THRESHOLD;
+          3:       address = ADDRESS_GRANT_COUNT;
+          4:       address = ADDRESS_COST + 12'(4 * $urandom_range(15));
+          default: address = ADDRESS_HOLD_THRESHOLD;
+        endcase
+        apb_transfer(write, address, THRESHOLD_RESET, 4'hF, 1'b0, data, error, completed);
+        if (completed) begin
+          bit reset_near;
+          reset_near = !drive.rst_n || reset_fall_cycle != start_fall
+                    || last_apb_start_ns < reset_release_ns + 50.0;
+          if (error && !reset_near)
+            fail($sformatf("APB access to %03h ended with PSLVERR outside reset", address));
+          else if (error && !write && data != '0)
+            fail($sformatf("APB read of %03h with PSLVERR returned %08h", address, data));
+          else if (!error && !reset_near && !write) begin
+            if (address == ADDRESS_ID && data != ID_VALUE)
+              fail($sformatf("ID reads %08h", data));
+            if (address == ADDRESS_CTRL && data[1:0] != 2'(average_shift))
+              fail($sformatf("CTRL reads %08h, expected %0d", data, average_shift));
+            if (address == ADDRESS_HOLD_THRESHOLD && data[14:0] != 15'(hold_threshold))
+              fail($sformatf("HOLD_THRESHOLD reads %08h, expected %04h", data, hold_threshold));
+          end
+        end
+        repeat ($urandom_range(3)) @(posedge pclk);
+      end
+    endtask
+
+    // ========================================================================
+    // Test: sustained workload
+    // ========================================================================
+
+    static task automatic test_workload();
+      int single_grants;
+      int mixed_grants;
+      int worst;
+
+      program_masks_random(13);
+      knob.latency_minimum   = 2;
+      knob.latency_maximum   = 48;
+      knob.telemetry_percent = 40;
+      knob.ready_percent     = 100;
+
+      // quantum 1
+      knob.generator_quanta    = '{1};
+      knob.generator_target    = 24;
+      knob.generator_total_min = 20;
+      knob.generator_total_max = 80;
+      knob.generator_on        = 1'b1;
+      wait_cycles(600);
+      measure_window(1000, single_grants);
+      note($sformatf("quantum 1: %0d grants in 1000 cycles", single_grants));
+
+      // mixed quanta
+      knob.generator_quanta = '{1, 2, 3, 5, 8, 16, 32, 64, 255};
+      knob.generator_target = 32;
+      wait_cycles(600);
+      measure_window(1000, mixed_grants);
+      note($sformatf("mixed quanta: %0d grants in 1000 cycles", mixed_grants));
+
+      // holds and backpressure
+      apb_write(ADDRESS_HOLD_THRESHOLD, 32'd6000);
+      wait_cycles(1000);
+      knob.ready_percent = 70;
+      wait_cycles(1000);
+      apb_write(ADDRESS_HOLD_THRESHOLD, THRESHOLD_RESET);
+      knob.ready_percent = 100;
+      wait_cycles(500);
+
+      knob.generator_on      = 1'b0;
+      knob.telemetry_percent = 0;
+      drain_and_check(20000, "workload");
+      check_model_registers("workload");
+
+      probe_latency(16, worst);
+      $display("FIGURE grants_per_kcycle %0d", single_grants < mixed_grants ? single_grants : mixed_grants);
+      $display("FIGURE sample_to_grant_cycles %0d", worst);
+      $display("FIGURE refresh_cycles %0d", refresh_cycles);
+    endtask
+
+    // ========================================================================
+    // Test: averages, costs and tree choice vectors
+    // ========================================================================
+
+    static task automatic test_telemetry();
+      knob.ready_percent = 100;
+      run_script("tests/cases/telemetry.hex");
+      run_script("tests/cases/tree_choice.hex");
+      drain_and_check(4000, "telemetry");
+    endtask
+
+    // ========================================================================
+    // Test: deficit round-robin shares
+    // ========================================================================
+
+    static task automatic test_shares();
+      int grants;
+      knob.ready_percent = 100;
+      run_script("tests/cases/shares.hex");
+
+      // quantum 1, one and two collectives
+      push_descriptor(descriptor_word(60, 1300, 16'hFFFF, '0, 1, '0));
+      wait_grants_of(60, 50, 2000, "quantum 1 alone");
+      measure_window(1000, grants);
+      if (grants != 1000)
+        fail($sformatf("one collective at quantum 1: %0d grants in 1000 cycles", grants));
+      drain_and_check(4000, "quantum 1 alone");
+
+      push_descriptor(descriptor_word(61, 700, 16'hFFFF, '0, 1, '0));
+      push_descriptor(descriptor_word(65, 700, 16'hFFFF, '0, 1, '0));
+      wait_grants_of(65, 20, 2000, "quantum 1 pair");
+      measure_window(1000, grants);
+      if (grants != 1000)
+        fail($sformatf("two collectives at quantum 1: %0d grants in 1000 cycles", grants));
+      drain_and_check(4000, "quantum 1 pair");
+    endtask
+
+    // ========================================================================
+    // Test: completions, strays and intake order
+    // ========================================================================
+
+    static task automatic test_completions();
+      int          grants;
+      int          busy_before;
+      logic [31:0] status;
+
+      knob.ready_percent = 100;
+      run_script("tests/cases/completions.hex");
+      program_masks_random(-1);
+
+      // one collective, both completion buses busy
+      knob.latency_minimum = 4;
+      knob.latency_maximum = 12;
+      knob.burst_on        = 1'b1;
+      fork
+        completion_bursts();
+      join_none
+      push_descriptor(descriptor_word(70, 2600, 16'hFFFF, $urandom(), 1, '0));
+      wait_grants_of(70, 100, 2000, "completion bursts");
+      busy_before = both_buses;
+      measure_window(1000, grants);
+      if (grants != 1000)
+        fail($sformatf("one collective with completion bursts: %0d grants in 1000 cycles", grants));
+      note($sformatf("both completion buses busy in %0d of 1000 cycles", both_buses - busy_before));
+      if (both_buses - busy_before < 450)
+        fail("completion bursts did not keep both buses busy");
+      knob.burst_on = 1'b0;
+      drain_and_check(6000, "completion bursts");
+
+      // collectives of one context bank
+      knob.burst_on = 1'b1;
+      fork
+        completion_bursts();
+      join_none
+      for (int index = 0; index < 8; index++)
+        push_descriptor(descriptor_word(4 * index + 1, 250, 16'hFFFF, $urandom(), 1 << (index % 4), '0));
+      wait_cycles(1200);
+      knob.burst_on = 1'b0;
+      drain_and_check(6000, "one bank");
+
+      // intake waits for retirement
+      knob.latency_minimum = 150;
+      knob.latency_maximum = 250;
+      push_descriptor(descriptor_word(5, 40, 16'hFFFF, '0, 4, '0));
+      wait_grants_of(5, 40, 2000, "intake wait");
+      push_descriptor(descriptor_word(5, 30, 16'h00FF, '0, 2, '0));
+      push_descriptor(descriptor_word(6, 10, 16'h00FF, '0, 2, '0));
+      wait_cycles(40);
+      read_status(status);
+      if (!status[STATUS_INTAKE_WAITING])
+        fail("STATUS.INTAKE_WAITING clear while a descriptor waits for its collective");
+      apb_expect(ADDRESS_ACTIVE, 32'h20, 32'h60, "ACTIVE[0] while collective 5 is outstanding");
+      wait_accepted(6, 2000, "intake wait");
+      knob.latency_minimum = 2;
+      knob.latency_maximum = 40;
+      drain_and_check(4000, "intake wait");
+    endtask
+
+    // ========================================================================
+    // Test: holds and fresh tree choice
+    // ========================================================================
+
+    static task automatic test_holds();
+      longint capture;
+      int     latency;
+      int     worst;
+      int     earlier;
+      int     grants;
+      bit     seen;
+
+      knob.ready_percent   = 100;
+      knob.latency_minimum = 4;
+      knob.latency_maximum = 40;
+      program_masks_single_port();
+      apb_write(ADDRESS_CTRL, 32'h0);
+      for (int tree = 0; tree < TREES; tree++)
+        set_average(4 * tree, 3000);
+
+      // long turn changes tree, then holds
+      set_average(8, 100);
+      set_average(36, 200);
+      wait_cycles(32);
+      push_descriptor(descriptor_word(17, 800, 16'h0204, '0, 255, '0));
+      wait_grants_of(17, 40, 2000, "long turn");
+      if (first_tree[17] != 2)
+        fail($sformatf("long turn started on tree %0d, expected 2", first_tree[17]));
+      drive_sample(8, 500, capture);
+      wait_probe(17, 9, capture, latency, seen);
+      if (!seen)
+        fail("long turn never moved to tree 9");
+      else if (latency > latency_limit)
+        fail($sformatf("tree change took %0d cycles, limit %0d", latency, latency_limit));
+      worst = latency;
+
+      apb_write(ADDRESS_HOLD_THRESHOLD, 32'd250);
+      wait_cycles(SETTLE);
+      drive_sample(36, 600, capture);
+      wait_cycles(latency_limit + 40);
+      note($sformatf("hold reached %0d cycles after the sample", int'(last_grant_cycle[17] - capture)));
+      if (last_grant_cycle[17] > capture + latency_limit)
+        fail($sformatf("grant %0d cycles after the sample that holds the collective",
+                       int'(last_grant_cycle[17] - capture)));
+      earlier = grants_of[17];
+      wait_cycles(200);
+      if (grants_of[17] != earlier)
+        fail("held collective granted");
+      apb_write(ADDRESS_HOLD_THRESHOLD, THRESHOLD_RESET);
+      drain_and_check(4000, "long turn");
+
+      // seven held, one granting
+      set_average(16, 100);
+      apb_write(ADDRESS_HOLD_THRESHOLD, 32'd2000);
+      wait_cycles(SETTLE);
+      for (int index = 0; index < 7; index++)
+        push_descriptor(descriptor_word(33 + index, 60, 16'h0008, '0, $urandom_range(16, 1), '0));
+      push_descriptor(descriptor_word(40, 1500, 16'h0010, '0, 5, '0));
+      wait_grants_of(40, 100, 2000, "seven held");
+      earlier = grants_of[40];
+      wait_cycles(1000);
+      grants = grants_of[40] - earlier;
+      if (grants != 1000)
+        fail($sformatf("unheld collective got %0d grants in 1000 cycles beside seven held", grants));
+      for (int index = 0; index < 7; index++)
+        if (grants_of[33 + index] != 0)
+          fail($sformatf("held collective %0d granted", 33 + index));
+      apb_write(ADDRESS_HOLD_THRESHOLD, THRESHOLD_RESET);
+      drain_and_check(4000, "seven held");
+
+      // tree rises while waiting
+      set_average(0, 100);
+      set_average(24, 100);
+      set_average(28, 500);
+      apb_write(ADDRESS_HOLD_THRESHOLD, 32'd1000);
+      wait_cycles(SETTLE);
+      push_descriptor(descriptor_word(50, 800, 16'h0001, '0, 255, '0));
+      wait_grants_of(50, 20, 2000, "waiting candidate");
+      push_descriptor(descriptor_word(51, 4, 16'h00C0, '0, 4, '0));
+      wait_accepted(51, 200, "waiting candidate");
+      wait_cycles(10);
+      if (grants_of[51] != 0)
+        fail("waiting collective granted inside another's turn");
+      set_average(24, 1500);
+      wait_grants_of(51, 1, 1000, "waiting candidate");
+      if (grants_of[50] != 255)
+        fail($sformatf("turn of quantum 255 gave %0d grants before the next collective", grants_of[50]));
+      if (first_tree[51] != 7)
+        fail($sformatf("waiting collective started on tree %0d, expected 7", first_tree[51]));
+      wait_grants_of(51, 4, 200, "waiting candidate");
+
+      // both trees rise while waiting
+      earlier = grants_of[50];
+      wait_grants_of(50, earlier + 10, 400, "held candidate");
+      push_descriptor(descriptor_word(52, 8, 16'h00C0, '0, 4, '0));
+      wait_accepted(52, 200, "held candidate");
+      set_average(28, 1500);
+      wait_cycles(300);
+      if (grants_of[52] != 0)
+        fail("collective granted while both its trees are above the threshold");
+      apb_write(ADDRESS_HOLD_THRESHOLD, THRESHOLD_RESET);
+      wait_grants_of(52, 1, 1000, "held candidate");
+      if (first_tree[52] != 6)
+        fail($sformatf("released collective started on tree %0d, expected 6", first_tree[52]));
+      drain_and_check(4000, "waiting candidate");
+
+      $display("FIGURE sample_to_grant_cycles %0d", worst);
+    endtask
+
+    // ========================================================================
+    // Test: error inputs and backpressure
+    // ========================================================================
+
+    static task automatic test_errors();
+      logic [11:0] unmapped  [$] = '{12'h014, 12'h018, 12'h01C, 12'h038, 12'h03C, 12'h060, 12'h0FC,
+                                     12'h1C0, 12'h1FC, 12'h300, 12'h7FC, 12'hFFC,
+                                     12'h001, 12'h00E, 12'h203};
+      logic [11:0] read_only [$] = '{ADDRESS_ID, ADDRESS_CAPABILITY, ADDRESS_STATUS, ADDRESS_GRANT_COUNT,
+                                     ADDRESS_RETIRE_COUNT, ADDRESS_TELEM_DROP_COUNT, ADDRESS_CMPL_STRAY_COUNT,
+                                     ADDRESS_DESC_REJECT_COUNT, ADDRESS_OUTSTANDING, ADDRESS_ACTIVE + 12'h00C,
+                                     ADDRESS_COST + 12'h01C, ADDRESS_AVERAGE + 12'h024};
+      logic [31:0] earlier;
+      logic [31:0] first_count;
+      logic [31:0] second_count;
+      logic [31:0] data;
+
+      program_masks_random(5);
+
+      // unmapped and read-only registers
+      foreach (unmapped[index]) begin
+        apb_expect_error(1'b0, unmapped[index], '0);
+        apb_expect_error(1'b1, unmapped[index], $urandom());
+      end
+      foreach (read_only[index]) begin
+        apb_read(read_only[index], earlier);
+        apb_expect_error(1'b1, read_only[index], ~earlier);
+        apb_expect(read_only[index], earlier, '1, $sformatf("read-only register %03h after a write", read_only[index]));
+      end
+      apb_expect(ADDRESS_HOLD_THRESHOLD, THRESHOLD_RESET, '1, "HOLD_THRESHOLD after bad writes");
+      apb_expect(ADDRESS_CTRL, SHIFT_RESET, '1, "CTRL after bad writes");
+
+      // write strobes
+      apb_write(ADDRESS_HOLD_THRESHOLD, 32'h0000_1234, 4'b0001);
+      apb_expect(ADDRESS_HOLD_THRESHOLD, 32'h7F34, '1, "HOLD_THRESHOLD after a byte 0 write");
+      apb_write(ADDRESS_HOLD_THRESHOLD, 32'h0000_5600, 4'b0010);
+      apb_expect(ADDRESS_HOLD_THRESHOLD, 32'h5634, '1, "HOLD_THRESHOLD after a byte 1 write");
+      apb_write(ADDRESS_HOLD_THRESHOLD, 32'hFFFF_FFFF, 4'b1100);
+      apb_expect(ADDRESS_HOLD_THRESHOLD, 32'h5634, '1, "HOLD_THRESHOLD after an upper byte write");
+      apb_write(ADDRESS_HOLD_THRESHOLD, 32'hFFFF_FFFF);
+      apb_expect(ADDRESS_HOLD_THRESHOLD, 32'h7FFF, '1, "HOLD_THRESHOLD after a full write");
+      apb_write(ADDRESS_CTRL, 32'h2, 4'b0000);
+      apb_expect(ADDRESS_CTRL, SHIFT_RESET, '1, "CTRL after an empty strobe");
+      apb_write(ADDRESS_CTRL, 32'h3);
+      apb_expect(ADDRESS_CTRL, 32'h3, '1, "CTRL after a write");
+      apb_write(ADDRESS_CTRL, 32'h1);
+      data = $urandom();
+      apb_write(ADDRESS_TREE_MASK + 12'h024, data, 4'b0101);
+      apb_expect(ADDRESS_TREE_MASK + 12'h024, tree_mask[4][63:32], '1, "TREE_MASK[4][1] after a strobed write");
+      program_masks_random(5);
+
+      // error inputs in traffic
+      knob.telemetry_percent        = 50;
+      knob.telemetry_error_percent  = 10;
+      knob.duplicate_percent        = 5;
+      knob.generator_reject_percent = 5;
+      knob.ready_percent            = 60;
+      knob.generator_target         = 16;
+      knob.generator_on             = 1'b1;
+      wait_cycles(3000);
+
+      // long backpressure
+      knob.ready_percent = 0;
+      wait_cycles(16);
+      apb_read(ADDRESS_GRANT_COUNT, first_count);
+      wait_cycles(2000);
+      apb_read(ADDRESS_GRANT_COUNT, second_count);
+      if (first_count != second_count)
+        fail($sformatf("GRANT_COUNT moved from %0d to %0d while grant_ready was low", first_count, second_count));
+      if (second_count < 32'(expected_grants) || second_count > 32'(expected_grants + 2))
+        fail($sformatf("GRANT_COUNT %0d with %0d grants taken and a two-entry skid", second_count, expected_grants));
+      apb_expect(ADDRESS_OUTSTANDING, 32'(outstanding + (second_count - 32'(expected_grants))), '1,
+                 "OUTSTANDING under backpressure");
+      knob.ready_percent = 100;
+      wait_cycles(1000);
+
+      knob.generator_on             = 1'b0;
+      knob.telemetry_percent        = 0;
+      knob.duplicate_percent        = 0;
+      knob.generator_reject_percent = 0;
+      drain_and_check(8000, "error traffic");
+      check_model_registers("error traffic");
+
+      // Sparse traffic often leaves a lone grant in the skid while grant_ready is low.
+      knob.generator_total_min = 1;
+      knob.generator_total_max = 3;
+      knob.generator_target    = 1;
+      knob.generator_on        = 1'b1;
+      knob.ready_percent       = 25;
+      wait_cycles(2000);
+      knob.generator_on = 1'b0;
+      knob.ready_percent = 0;
+      push_descriptor(descriptor_word(250, 1, 16'hFFFF, '0, 1, '0));
+      wait_cycles(300);
+      knob.generator_total_min = 16;
+      knob.generator_total_max = 96;
+      knob.generator_target    = 16;
+      drain_and_check(4000, "sparse backpressure");
+
+      // strays and late duplicates while idle
+      for (int index = 0; index < 12; index++) begin
+        int tag;
+        tag = $urandom_range(TAGS - 1);
+        case (index % 3)
+          0:       send_completions(tag, -1);
+          1:       send_completions(-1, tag);
+          default: send_completions(tag, tag);
+        endcase
+      end
+      wait_cycles(SETTLE);
+      check_counters("strays");
+    endtask
+
+    // ========================================================================
+    // Test: rate switch
+    // ========================================================================
+
+    static task automatic test_rate();
+      logic [31:0] earlier;
+      logic [31:0] final_value;
+      logic [31:0] status;
+      int          grants;
+
+      program_masks_random(-1);
+      knob.telemetry_percent = 30;
+      knob.ready_percent     = 100;
+      knob.generator_quanta  = '{1, 2, 4, 8, 16, 64};
+      knob.generator_target  = 8;
+      knob.generator_on      = 1'b1;
+      wait_cycles(1500);
+
+      // full to reduced, state in flight
+      knob.generator_on = 1'b0;
+      for (int index = 0; index < 4; index++)
+        push_descriptor(descriptor_word(100 + index, 400, usable_trees(), $urandom(), 1 << index, '0));
+      for (int index = 0; index < 4; index++)
+        wait_grants_of(100 + index, 10, 3000, "rate switch");
+      enter_idle();
+      apb_read(ADDRESS_GRANT_COUNT, earlier);
+      switch_rate(1'b1);
+      apb_read(ADDRESS_GRANT_COUNT, final_value);
+      if (earlier != final_value)
+        fail($sformatf("GRANT_COUNT moved from %0d to %0d across the switch", earlier, final_value));
+      apb_expect(ADDRESS_OUTSTANDING, 32'(outstanding + (final_value - 32'(expected_grants))), '1,
+                 "OUTSTANDING across the switch");
+      leave_idle(30);
+      wait_cycles(100);
+      measure_window(400, grants);
+      if (grants != 400)
+        fail($sformatf("reduced rate: %0d grants in 400 cycles", grants));
+
+      // rst_n alone in reduced mode
+      wait_cycles(200);
+      knob.generator_on = 1'b0;
+      pulse_scheduler_reset(RST_N_MINIMUM_NS, 1'b1, descriptor_word(3, 30, 16'hFFFF, '0, 4, '0), 1'b1);
+      program_masks_random(-1);
+      read_status(status);
+      if (!status[STATUS_RATE])
+        fail("rst_n changed the clock selection");
+      wait_drain_end("reduced rst_n");
+      wait_grants_of(3, 30, 2000, "reduced rst_n");
+      knob.generator_on = 1'b1;
+      wait_cycles(1000);
+
+      // reduced to full
+      knob.generator_on = 1'b0;
+      for (int index = 0; index < 3; index++)
+        push_descriptor(descriptor_word(110 + index, 300, usable_trees(), $urandom(), 3, '0));
+      for (int index = 0; index < 3; index++)
+        wait_grants_of(110 + index, 10, 3000, "rate switch back");
+      enter_idle();
+      apb_read(ADDRESS_GRANT_COUNT, earlier);
+      switch_rate(1'b0);
+      apb_read(ADDRESS_GRANT_COUNT, final_value);
+      if (earlier != final_value)
+        fail($sformatf("GRANT_COUNT moved from %0d to %0d across the switch back", earlier, final_value));
+      leave_idle(30);
+      wait_cycles(100);
+      measure_window(400, grants);
+      if (grants != 400)
+        fail($sformatf("full rate after the switch: %0d grants in 400 cycles", grants));
+      knob.telemetry_percent = 0;
+      drain_and_check(8000, "rate switch");
+    endtask
+
+    // ========================================================================
+    // Test: resets in mid-traffic
+    // ========================================================================
+
+    static task automatic rst_n_with_stale_completions(input string where);
+      logic [31:0] status;
+      int          stale [$];
+      int          busy [$];
+      int          sent;
+
+      knob.generator_on      = 1'b0;
+      knob.telemetry_percent = 0;
+      pulse_scheduler_reset(RST_N_MINIMUM_NS, 1'b1, descriptor_word(3, 24, 16'h0001, '0, 4, '0), 1'b1);
+      stale = stale_tags;
+      stale_tags.delete();
+      note($sformatf("%s: %0d tags outstanding at reset", where, stale.size()));
+      knob.responder_manual = 1'b1;
+
+      // stale tags inside the drain
+      apb_write(ADDRESS_TREE_MASK, '1);
+      apb_write(ADDRESS_TREE_MASK + 12'h004, '1);
+      sent = 0;
+      while (sent < stale.size() && cycle < reset_release_cycle + 200) begin
+        send_completions(stale[sent], sent + 1 < stale.size() ? stale[sent + 1] : -1);
+        sent += 2;
+      end
+      if (cycle < reset_release_cycle + 150) begin
+        read_status(status);
+        if (!status[STATUS_DRAIN])
+          fail($sformatf("%s: STATUS.DRAIN clear inside the drain window", where));
+      end
+      wait_drain_end(where);
+      apb_expect(ADDRESS_CMPL_STRAY_COUNT, '0, '1, {where, ": CMPL_STRAY_COUNT after the drain"});
+
+      // stale tags after the drain
+      wait_grants_of(3, 24, 2000, where);
+      wait_cycles(DRAIN_MARGIN);
+      apb_expect(ADDRESS_OUTSTANDING, 32'd24, '1, {where, ": OUTSTANDING before completions"});
+      foreach (stale[index])
+        if (!tag_busy[stale[index]])
+          send_completions(stale[index], -1);
+      wait_cycles(32);
+      apb_expect(ADDRESS_CMPL_STRAY_COUNT, 32'(expected_strays), '1, {where, ": CMPL_STRAY_COUNT after stale tags"});
+      apb_expect(ADDRESS_OUTSTANDING, 32'd24, '1, {where, ": OUTSTANDING after stale tags"});
+      apb_expect(ADDRESS_ACTIVE, 32'h8, 32'h8, {where, ": collective 3 active after stale tags"});
+      busy.delete();
+      for (int tag = 0; tag < TAGS; tag++)
+        if (tag_busy[tag])
+          busy.push_back(tag);
+      for (int index = 0; index + 1 < busy.size(); index++)
+        send_completions(busy[index], -1);
+      wait_cycles(32);
+      apb_expect(ADDRESS_ACTIVE, 32'h8, 32'h8, {where, ": collective 3 active before its last completion"});
+      apb_expect(ADDRESS_RETIRE_COUNT, '0, '1, {where, ": RETIRE_COUNT before the last completion"});
+      send_completions(busy[busy.size() - 1], -1);
+      wait_cycles(32);
+      apb_expect(ADDRESS_ACTIVE, '0, 32'h8, {where, ": collective 3 retired"});
+      apb_expect(ADDRESS_RETIRE_COUNT, 32'd1, '1, {where, ": RETIRE_COUNT after the last completion"});
+      knob.responder_manual = 1'b0;
+    endtask
+
+    static task automatic test_resets();
+      knob.ready_percent     = 90;
+      knob.latency_minimum   = 4;
+      knob.latency_maximum   = 60;
+      knob.generator_target  = 16;
+      knob.apb_background_on = 1'b1;
+      fork
+        apb_background();
+      join_none
+
+      for (int round = 0; round < 2; round++) begin
+        program_masks_random(-1);
+        knob.telemetry_percent = 30;
+        knob.generator_on      = 1'b1;
+        wait_cycles(1200 + $urandom_range(300));
+
+        // rst_n alone
+        rst_n_with_stale_completions($sformatf("rst_n round %0d", round));
+        program_masks_random(-1);
+        knob.telemetry_percent = 30;
+        knob.generator_on      = 1'b1;
+        wait_cycles(800 + $urandom_range(300));
+
+        // presetn alone
+        while (!apb_busy)
+          @(posedge pclk);
+        #($urandom_range(40, 1) * 1.0);
+        pulse_bridge_reset(PRESETN_MINIMUM_NS);
+        first_cycle_access_after_presetn(ADDRESS_CTRL, 32'(average_shift), 32'h3, 1'b0);
+        wait_cycles(800 + $urandom_range(300));
+
+        // both together
+        knob.generator_on      = 1'b0;
+        knob.telemetry_percent = 0;
+        while (!apb_busy)
+          @(posedge pclk);
+        #($urandom_range(40, 1) * 1.0);
+        fork
+          pulse_scheduler_reset(RST_N_MINIMUM_NS, 1'b1, descriptor_word(7, 12, 16'h0003, '0, 2, '0), 1'b1);
+          begin
+            pulse_bridge_reset(PRESETN_MINIMUM_NS);
+            first_cycle_access_after_presetn(ADDRESS_ID, ID_VALUE, '1, 1'b1);
+          end
+        join
+        stale_tags.delete();
+        program_masks_random(-1);
+        wait_drain_end("both resets");
+        wait_grants_of(7, 12, 2000, "both resets");
+      end
+
+      knob.apb_background_on = 1'b0;
+      knob.generator_on      = 1'b0;
+      knob.telemetry_percent = 0;
+      while (apb_busy)
+        @(posedge pclk);
+      drain_and_check(8000, "resets");
+    endtask
+
+    // ========================================================================
+    // Test: resets in every cycle of an APB transfer
+    // ========================================================================
+
+    static task automatic sweep_step(input int variant, input int offset);
+      logic [31:0] value;
+      logic [31:0] earlier;
+      logic [31:0] read_data;
+      logic [31:0] final_value;
+      bit          write;
+      bit          error;
+      bit          completed;
+      bit          wait_for_grants;
+
+      value           = 32'h100 + 32'(7 * offset + variant);
+      write           = offset % 2 == 0;
+      earlier         = 32'(hold_threshold);
+      wait_for_grants = variant == 0 && offset % 4 == 0;
+
+      fork
+        begin
+          apb_transfer(write, ADDRESS_HOLD_THRESHOLD, value, 4'hF, 1'b0, read_data, error, completed);
+        end
+        begin
+          @(posedge pclk);
+          #0.1;
+          #(offset * full_period_ns);
+          case (variant)
+            0: pulse_scheduler_reset(RST_N_MINIMUM_NS, 1'b1, descriptor_word(3, 4, 16'h0001, '0, 4, '0), 1'b1);
+            1: begin
+              pulse_bridge_reset(PRESETN_MINIMUM_NS);
+              first_cycle_access_after_presetn(ADDRESS_ID, ID_VALUE, '1, 1'b0);
+            end
+            default: fork
+              pulse_scheduler_reset(RST_N_MINIMUM_NS, 1'b1, descriptor_word(3, 4, 16'h0001, '0, 4, '0), 1'b1);
+              begin
+                pulse_bridge_reset(PRESETN_MINIMUM_NS);
+                first_cycle_access_after_presetn(ADDRESS_ID, ID_VALUE, '1, 1'b1);
+              end
+            join
+          endcase
+        end
+      join
+      while (apb_busy)
+        @(posedge pclk);
+
+      // cut transfer
+      if (variant == 0 && !completed)
+        fail($sformatf("sweep %0d/%0d: transfer lost across rst_n", variant, offset));
+      if (completed && error && !write && read_data != '0)
+        fail($sformatf("sweep %0d/%0d: read with PSLVERR returned %08h", variant, offset, read_data));
+      if (completed && !error && !write && read_data[14:0] != earlier[14:0]
+          && !(variant != 1 && read_data[14:0] == 15'(THRESHOLD_RESET)))
+        fail($sformatf("sweep %0d/%0d: read returned %08h, expected %04h", variant, offset, read_data, earlier));
+      apb_read(ADDRESS_HOLD_THRESHOLD, final_value);
+      case (variant)
+        0: begin
+          if (final_value != THRESHOLD_RESET)
+            fail($sformatf("sweep rst_n/%0d: HOLD_THRESHOLD %08h after the reset", offset, final_value));
+        end
+        1: begin
+          if (final_value[14:0] != earlier[14:0] && !(write && final_value[14:0] == value[14:0]))
+            fail($sformatf("sweep presetn/%0d: HOLD_THRESHOLD %04h, expected %04h or the cut write", offset,
+                           final_value, earlier));
+        end
+        default: begin
+          if (final_value != THRESHOLD_RESET)
+            fail($sformatf("sweep both/%0d: HOLD_THRESHOLD %04h after the resets", offset, final_value));
+        end
+      endcase
+      hold_threshold      = int'(final_value[14:0]);
+      choice_settle_until = cycle + SETTLE;
+
+      // first-cycle descriptor
+      if (variant != 1) begin
+        stale_tags.delete();
+        if (wait_for_grants) begin
+          apb_write(ADDRESS_TREE_MASK, 32'h1);
+          wait_drain_end("sweep");
+          wait_grants_of(3, 4, 1000, "sweep");
+          wait_quiet(1000, "sweep");
+          check_counters($sformatf("sweep %0d/%0d", variant, offset));
+        end
+      end
+    endtask
+
+    static task automatic test_reset_sweep();
+      real length;
+      int  steps;
+
+      knob.ready_percent = 100;
+      program_masks_random(-1);
+      apb_write(ADDRESS_HOLD_THRESHOLD, THRESHOLD_RESET);
+      length = $realtime - last_apb_start_ns;
+      steps  = int'(length / full_period_ns) + 4;
+      note($sformatf("APB write takes %0.1f ns, sweeping %0d offsets", length, steps));
+
+      // presetn alone
+      knob.generator_target = 3;
+      knob.generator_on     = 1'b1;
+      for (int offset = 0; offset <= steps; offset++)
+        sweep_step(1, offset);
+      knob.generator_on = 1'b0;
+      drain_and_check(4000, "presetn sweep");
+
+      for (int offset = 0; offset <= steps; offset++)
+        sweep_step(0, offset);
+      for (int offset = 0; offset <= steps; offset++)
+        sweep_step(2, offset);
+      wait_drain_end("sweep end");
+      stale_tags.delete();
+      check_reset_values("sweep end");
+    endtask
+
+    // ========================================================================
+    // Test: resets from a random start state
+    // ========================================================================
+
+    static task automatic drive_garbage(input int cycles);
+      knob.garbage_phase = 1'b1;
+      fork
+        repeat (cycles) begin
+          @(step_done);
+          drive.telem_valid = 8'($urandom());
+          drive.telem_port  = 48'({$urandom(), $urandom()});
+          drive.telem_depth = {$urandom(), $urandom(), $urandom()};
+          drive.desc_valid  = $urandom_range(1);
+          drive.desc_data   = {$urandom(), $urandom(), $urandom(), $urandom()};
+          drive.grant_ready = $urandom_range(1);
+          drive.cmpl0_valid = $urandom_range(1);
+          drive.cmpl0_tag   = 10'($urandom());
+          drive.cmpl1_valid = $urandom_range(1);
+          drive.cmpl1_tag   = 10'($urandom());
+        end
+        repeat (cycles / 8) begin
+          @(posedge pclk);
+          #0.1;
+          if (drive.presetn) begin
+            drive.apb_psel    = $urandom_range(1);
+            drive.apb_penable = $urandom_range(1);
+            drive.apb_pwrite  = $urandom_range(1);
+            drive.apb_paddr   = 12'($urandom());
+            drive.apb_pwdata  = $urandom();
+            drive.apb_pstrb   = 4'($urandom());
+            drive.apb_pprot   = 3'($urandom());
+            -> pins_changed;
+          end
+        end
+      join
+    endtask
+
+    // Both resets at their minimum lengths, from whatever state garbage left.
+    static task automatic reset_both_minimum();
+      drive.apb_psel      = 1'b0;
+      drive.apb_penable   = 1'b0;
+      knob.garbage_phase = 1'b0;
+      -> pins_changed;
+      fork
+        pulse_scheduler_reset(RST_N_MINIMUM_NS, 1'b0, '0, 1'b0);
+        pulse_bridge_reset(PRESETN_MINIMUM_NS);
+      join
+      stale_tags.delete();
+      wait_cycles(40);
+      check_reset_values("reset from random state");
+      wait_drain_end("reset from random state");
+    endtask
+
+    static task automatic test_reset_random();
+      logic [31:0] capability;
+      clear_scheduler_model();
+      for (int port = 0; port < PORTS; port++)
+        depth_base[port] = $urandom_range(3800, 100);
+      drive.rst_n   = 1'b1;
+      drive.presetn = 1'b1;
+      -> pins_changed;
+      drive_garbage(200);
+      knob.reset_grace = POWER_GRACE;
+      reset_both_minimum();
+      knob.reset_grace = RESET_GRACE;
+      apb_read(ADDRESS_CAPABILITY, capability);
+      refresh_cycles = int'(capability[11:8]);
+      if (refresh_cycles < 1 || refresh_cycles > 8)
+        refresh_cycles = 4;
+      latency_limit = refresh_cycles + 11;
+
+      for (int round = 0; round < 3; round++) begin
+        program_masks_random(-1);
+        knob.ready_percent     = 80;
+        knob.telemetry_percent = 30;
+        knob.generator_target  = 12;
+        knob.generator_on      = 1'b1;
+        wait_cycles(1000);
+        knob.generator_on      = 1'b0;
+        knob.telemetry_percent = 0;
+        drain_and_check(6000, $sformatf("random start %0d", round));
+        drive_garbage(300 + $urandom_range(200));
+        reset_both_minimum();
+      end
+    endtask
+
+  endclass
+
+  // ==========================================================================
+  // Processes
+  // ==========================================================================
+
+  initial begin
+    forever begin
+      @(posedge bench_clock);
+      #0.1;
+      Bench::sched_step();
+      if (errors >= 20)
+        Bench::finish_bench();
+    end
+  end
+
+  initial begin
+    forever begin
+      @(step_done);
+      if (knob.generator_on && !Bench::inputs_blocked() && descriptor_queue.size() < 2
+          && collectives_with_chunks + descriptor_queue.size() < knob.generator_target) begin
+        int collective;
+        collective = Bench::free_collective();
+        if (collective >= 0)
+          Bench::push_descriptor(Bench::random_descriptor(collective));
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  initial begin : main
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
+    knob.generator_quanta = '{1, 2, 3, 4, 8, 16, 32, 255};
+    void'($urandom(seed));
+    Bench::note($sformatf("test %s, seed %0d", test_name, seed));
+
+    case (test_name)
+      "workload":     begin Bench::power_up(); Bench::test_workload();     end
+      "telemetry":    begin Bench::power_up(); Bench::test_telemetry();    end
+      "shares":       begin Bench::power_up(); Bench::test_shares();       end
+      "completions":  begin Bench::power_up(); Bench::test_completions();  end
+      "holds":        begin Bench::power_up(); Bench::test_holds();        end
+      "errors":       begin Bench::power_up(); Bench::test_errors();       end
+      "rate":         begin Bench::power_up(); Bench::test_rate();         end
+      "resets":       begin Bench::power_up(); Bench::test_resets();       end
+      "reset_sweep":  begin Bench::power_up(); Bench::test_reset_sweep();  end
+      "reset_random": Bench::test_reset_random();
+      default: Bench::fail({"unknown test ", test_name});
+    endcase
+    Bench::finish_bench();
+  end
+
+endmodule
