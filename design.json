@@ -73,9 +73,25 @@
       "tb/csched_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/telemetry.hex",
+      "tests/cases/tree_choice.hex",
+      "tests/cases/shares.hex",
+      "tests/cases/completions.hex"
+    ],
+    "seconds": 12,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=telemetry",
+      "+test=shares",
+      "+test=completions",
+      "+test=holds",
+      "+test=errors",
+      "+test=rate",
+      "+test=resets",
+      "+test=reset_sweep",
+      "+test=reset_random +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },
   "spec": "doc/specification.rst",
