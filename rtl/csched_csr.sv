@@ -406,14 +406,20 @@ module csched_csr #(
   always_ff @(posedge clock) begin
     if (reset) begin
       bridge_acknowledge <= 1'b0;
-      bridge_error       <= 1'b0;
-      bridge_read_data   <= '0;
     end else if (access_stage[4]) begin
       bridge_acknowledge <= 1'b1;
-      bridge_error       <= access_error;
-      bridge_read_data   <= access_error ? 32'd0 : gathered_value;
     end else if (~request_seen) begin
       bridge_acknowledge <= 1'b0;
+    end
+  end
+
+  // The response has no reset. The bridge can still act on an acknowledge
+  // that rst_n has already cleared here, for as long as its synchronizer
+  // holds it, so the response must not change until the next access.
+  always_ff @(posedge clock) begin
+    if (access_stage[4] & ~reset) begin
+      bridge_error     <= access_error;
+      bridge_read_data <= access_error ? 32'd0 : gathered_value;
     end
   end
 
