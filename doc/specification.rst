@@ -366,8 +366,8 @@ each port of a bank in one cycle is fixed by the following priorities.
      - Context read of the next candidate
      - none
    * - L write
-     - Grant loop (one write per grant, and the write-back of a collective
-       that leaves its slot)
+     - Grant loop (write-back of a collective that leaves its slot, at most
+       one per cycle)
      - Descriptor load when the port is free
    * - H read
      - Context read of the next candidate
@@ -378,6 +378,11 @@ each port of a bank in one cycle is fixed by the following priorities.
    * - H write
      - Merge cache
      - Descriptor load when the port is free
+
+A resident collective keeps its counters in the slot flops, and its word L is
+written only when it leaves its slot. The written issued count and deficit are
+the values after its last grant. The deficit is kept when the collective leaves
+on a hold and is 0 when it has issued all its chunks or spent its last credit.
 
 A descriptor load writes both words when neither write port of its bank is
 claimed. After 16 cycles of waiting it takes both write ports for one cycle

@@ -104,11 +104,7 @@ module csched_grant_loop #(
   // Current turn
   // ===========================================================================
 
-  logic [15:0] current_total;
   logic [15:0] current_issued;
-  logic [15:0] current_allowed;
-  logic [7:0]  current_quantum;
-  logic [7:0]  current_deficit;
   logic [3:0]  current_tree;
   logic        current_hold;
   logic        current_first;
@@ -117,11 +113,7 @@ module csched_grant_loop #(
 
   always_comb begin
     current_collective  = '0;
-    current_total       = '0;
     current_issued      = '0;
-    current_allowed     = '0;
-    current_quantum     = '0;
-    current_deficit     = '0;
     current_tree        = '0;
     current_hold        = 1'b0;
     current_first       = 1'b0;
@@ -129,11 +121,7 @@ module csched_grant_loop #(
     current_last_credit = 1'b0;
     for (int k = 0; k < RESIDENTS; k++) begin
       current_collective  = current_collective | (slot_collective[k] & {8{turn_slot[k]}});
-      current_total       = current_total | (slot_total[k] & {16{turn_slot[k]}});
       current_issued      = current_issued | (slot_issued[k] & {16{turn_slot[k]}});
-      current_allowed     = current_allowed | (slot_allowed[k] & {16{turn_slot[k]}});
-      current_quantum     = current_quantum | (slot_quantum[k] & {8{turn_slot[k]}});
-      current_deficit     = current_deficit | (slot_deficit[k] & {8{turn_slot[k]}});
       current_tree        = current_tree | (slot_tree[k] & {4{turn_slot[k]}});
       current_hold        = current_hold | (slot_hold[k] & turn_slot[k]);
       current_first       = current_first | (slot_first[k] & turn_slot[k]);
@@ -239,9 +227,7 @@ module csched_grant_loop #(
   // Displaced resident
   // ===========================================================================
 
-  // A held resident stays in its slot until a candidate needs the slot. It
-  // then leaves without a write, because its word L already matches the last
-  // grant or hold of its own turn.
+  // A held resident stays in its slot until a candidate needs the slot
   logic [RESIDENTS-1:0] evict;
 
   assign evict = target & {RESIDENTS{take_held}};
@@ -258,8 +244,9 @@ module csched_grant_loop #(
   // Slot updates
   // ===========================================================================
 
-  logic [RESIDENTS-1:0] slot_grant;
-  logic [RESIDENTS-1:0] slot_clear;
+  logic [RESIDENTS-1:0]       slot_grant;
+  logic [RESIDENTS-1:0]       slot_clear;
+  logic [RESIDENTS-1:0][15:0] slot_issued_next;
 
   assign slot_grant = turn_slot & {RESIDENTS{grant}};
   assign slot_clear = turn_slot & {RESIDENTS{finish}};
@@ -284,11 +271,12 @@ module csched_grant_loop #(
       end
     end
 
-    assign issued_next      = slot_issued[k] + 16'd1;
-    assign last_chunk_next  = (issued_next + 16'd1) == slot_total[k];
-    assign last_credit_next = slot_deficit[k] == 8'd2;
-    assign renewed_sum      = {1'b0, slot_deficit[k]} + {1'b0, slot_quantum[k]};
-    assign renewed          = renewed_sum[8] ? 8'hFF : renewed_sum[7:0];
+    assign issued_next         = slot_issued[k] + 16'd1;
+    assign slot_issued_next[k] = issued_next;
+    assign last_chunk_next     = (issued_next + 16'd1) == slot_total[k];
+    assign last_credit_next    = slot_deficit[k] == 8'd2;
+    assign renewed_sum         = {1'b0, slot_deficit[k]} + {1'b0, slot_quantum[k]};
+    assign renewed             = renewed_sum[8] ? 8'hFF : renewed_sum[7:0];
 
     // The candidate's last-credit flag belongs to its renewed deficit. Every
     // turn start rewrites the flag, so a candidate loaded without a turn can
@@ -328,22 +316,51 @@ module csched_grant_loop #(
   end
 
   // ===========================================================================
-  // Grant, tag entry and word L write
+  // Grant and tag entry
   // ===========================================================================
 
   assign grant_data = {current_last_chunk, current_first, current_issued, free_tag, current_tree, current_collective};
 
-  logic [15:0] written_issued;
-  logic [7:0]  written_deficit;
-
-  assign written_issued  = grant ? current_issued + 16'd1 : current_issued;
-  assign written_deficit = grant ? current_deficit - 8'd1 : current_deficit;
-
-  assign write_valid      = grant | hold_end;
-  assign write_collective = current_collective;
-  assign write_word_l     = {written_deficit, current_quantum, current_allowed, written_issued, current_total};
-
   assign current_leave    = finish | take_current;
   assign current_finished = finish;
+
+  // ===========================================================================
+  // Word L write-back
+  // ===========================================================================
+
+  // Word L is written only when a collective leaves its slot, which leaves
+  // the port to the descriptor load in almost every cycle. A grant in the
+  // leaving cycle is the last chunk or the last credit, so the deficit
+  // written after it is zero.
+  logic [RESIDENTS-1:0] leave_slot;
+  logic                 leave_grant;
+  logic [15:0]          leave_total;
+  logic [15:0]          leave_issued;
+  logic [15:0]          leave_allowed;
+  logic [7:0]           leave_quantum;
+  logic [7:0]           leave_deficit;
+
+  assign leave_slot  = evict | (turn_slot & {RESIDENTS{current_leave}});
+  assign leave_grant = grant & current_leave;
+
+  always_comb begin
+    write_collective = '0;
+    leave_total      = '0;
+    leave_issued     = '0;
+    leave_allowed    = '0;
+    leave_quantum    = '0;
+    leave_deficit    = '0;
+    for (int k = 0; k < RESIDENTS; k++) begin
+      write_collective = write_collective | (slot_collective[k] & {8{leave_slot[k]}});
+      leave_total      = leave_total | (slot_total[k] & {16{leave_slot[k]}});
+      leave_issued     = leave_issued | ((leave_grant ? slot_issued_next[k] : slot_issued[k]) & {16{leave_slot[k]}});
+      leave_allowed    = leave_allowed | (slot_allowed[k] & {16{leave_slot[k]}});
+      leave_quantum    = leave_quantum | (slot_quantum[k] & {8{leave_slot[k]}});
+      leave_deficit    = leave_deficit | (slot_deficit[k] & {8{leave_slot[k]}});
+    end
+  end
+
+  assign write_valid  = current_leave | evict_valid;
+  assign write_word_l = {leave_grant ? 8'd0 : leave_deficit, leave_quantum, leave_allowed, leave_issued, leave_total};
 
 endmodule
