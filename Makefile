@@ -15,11 +15,6 @@ BUILD       := $(CURDIR)/build/flow
 RESULTS     := $(BUILD)/results/asap7/csched/base
 STAMPS      := $(BUILD)/stamps
 
-PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
-IMAGE_LEFS   := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
-                $(foreach vt,L R SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-                $(PLATFORM_LEF)/fakeregfile_64x64.lef $(PLATFORM_LEF)/fakeram7_256x34.lef
-
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
           DESIGN_CONFIG=$(FLOW_CONFIG) NUM_CORES=$(NUM_CORES)
 
@@ -68,7 +63,7 @@ GLOBAL_STEPS = \
 
 PLACE_STEPS = \
   PLACE_STEP=detail $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/place.tcl RUN_LOG_NAME_STEM=3_3_place_dp run && \
-  $(PYTHON_EXE) flow/image.py $(RESULTS)/3_place.def $(BUILD)/placed.png $(IMAGE_LEFS)
+  openroad -python -exit flow/image.py $(RESULTS)/3_place.odb $(BUILD)/placed.png
 
 # ============================================================================
 # Targets
@@ -90,3 +85,27 @@ place: global_place
 
 check_floorplan: place
 	openroad -python -exit scripts/check_floorplan.py $(RESULTS)/3_place.odb flow/config.mk
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+SIGNOFF     := signoff run signoff/csched.toml -j $(NUM_CORES)
+CHECK_BUILD := $(CURDIR)/build/checks
+
+.PHONY: bench early clock_switch ci signoff
+
+bench:
+	$(SIGNOFF) --only lock,design,bench,mutants --out $(CHECK_BUILD)/function
+
+early: global_place
+	$(SIGNOFF) --early $(RESULTS)/3_2_place_scan.odb --out $(CHECK_BUILD)/early
+
+clock_switch:
+	$(PYTHON_EXE) tests/clock_switch/clock_switch.py --seeds 20
+
+ci: bench clock_switch early
+	openroad -python -exit scripts/check_floorplan.py $(RESULTS)/3_2_place_scan.odb flow/config.mk
+
+signoff: place
+	$(SIGNOFF) --out $(CHECK_BUILD)/signoff

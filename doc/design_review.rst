@@ -210,8 +210,9 @@ specification and listed as open.
      - Short collectives all in one bank. Each descriptor load waits for a
        cycle in which the loop does not write that bank's word L.
      - medium
-     - None. The load takes the port after 16 cycles of waiting, which bounds
-       the delay.
+     - The loop writes word L only when a collective leaves its slot, so a
+       load waits only for a write-back in its own bank. The load still takes
+       the port after 16 cycles of waiting, which bounds the delay.
      - specification, memories
    * - R20
      - All outputs of a tree are cleared while a collective is granting on it.

@@ -171,8 +171,8 @@ cases that make a collective leave never coincide (section 4.2).
 The grant loop keeps the contexts of up to four collectives in flops, one per
 resident slot. A turn starts by setting the collective's deficit to
 min(deficit + quantum, 255). The loop then grants one chunk per cycle, with
-issued + 1 and deficit - 1, a new tag, a tracker entry and a word L write for
-each grant. The turn ends after the grant that brings the deficit to 0 or issues
+issued + 1 and deficit - 1, a new tag and a tracker entry for each grant. Word
+L is written once, when the collective leaves its slot. The turn ends after the grant that brings the deficit to 0 or issues
 the last chunk, or on a hold. The next turn starts in the same cycle, so a turn
 change costs no grant. It goes to the first of these that exists:
 
@@ -195,8 +195,8 @@ its turn when the rotation reaches that slot. The slot is chosen as follows:
 2. With every slot taken, the lowest slot whose resident is held. That
    resident leaves the path and its held bit is set.
 3. With every slot taken and no resident held, the slot of the collective whose
-   turn ends in this cycle. That collective is written back by the grant of
-   this cycle and leaves the path without a hold.
+   turn ends in this cycle. Its counters after this cycle's grant are written
+   back to word L and it leaves the path without a hold.
 
 A held candidate that finds no open slot is dropped and its held bit is set.
 A collective that has issued all of its chunks leaves its slot. The cases in
@@ -262,8 +262,8 @@ grant of a turn, is at most two cycles old.
 
 A collective is held when no tree of its allowed mask is usable or when its
 lowest weighted cost exceeds ``HOLD_THRESHOLD``. A hold is taken on the
-collective's select output. It ends the turn without a grant, writes word L
-and keeps the deficit. The collective stays in its slot with its select
+collective's select output. It ends the turn without a grant and keeps the
+deficit, which reaches word L when the collective leaves its slot. The collective stays in its slot with its select
 running, and the rotation skips it while the select holds it. A resident
 therefore takes part in the rotation again within the two cycles of its
 select after its cost falls. Its turn starts one cycle later, so the first
@@ -480,8 +480,9 @@ The block sustains one grant per cycle for any quantum of 1 or more with
 
 * A turn change happens in the cycle of the last grant of a turn, and the next
   turn comes from a slot without a context read.
-* The grant loop owns the word L write port of each bank, and its tracker
-  write has priority in the tracker bank.
+* The grant loop writes word L only when a collective leaves its slot, so a
+  descriptor load finds the port free in almost every cycle and seldom takes
+  it by force. The loop's tracker write has priority in the tracker bank.
 * The free-tag lookahead is registered and offers a tag every cycle while tags
   are free.
 * Two retire pipes free up to two tags per cycle, twice the grant rate.

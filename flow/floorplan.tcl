@@ -159,7 +159,7 @@ proc macro_size {name} {
   return [list [um [$master getWidth]] [um [$master getHeight]]]
 }
 
-lassign [macro_size [lindex $context 0 2]] context_width context_height
+lassign [macro_size [lindex $context 0 2]] context_width
 lassign [macro_size [lindex $tracker 0 1]] tracker_width tracker_height
 
 # Face-to-face pairs share a channel for their bank logic. Back-to-back
@@ -175,15 +175,14 @@ set tracker_pair  [expr {2 * $tracker_width + $pair_channel}]
 set context_right [expr {$core_middle - $center_width / 2.0}]
 set context_left  [expr {$context_right - 4 * $context_pair - 3 * $pair_gap}]
 set tracker_left  [expr {$core_middle + $center_width / 2.0}]
-set tracker_right [expr {$tracker_left + 2 * $tracker_pair + $pair_gap}]
 
 # West macro of a pair is mirrored so that its pins face the channel
 set placements {}
-foreach {l h} $context {
-  set bank [lindex $l 0]
+foreach {word_l word_h} $context {
+  set bank [lindex $word_l 0]
   set x [expr {$context_left + $bank * ($context_pair + $pair_gap)}]
-  lappend placements [list [lindex $l 2] $x MY]
-  lappend placements [list [lindex $h 2] [expr {$x + $context_width + $pair_channel}] R0]
+  lappend placements [list [lindex $word_l 2] $x MY]
+  lappend placements [list [lindex $word_h 2] [expr {$x + $context_width + $pair_channel}] R0]
 }
 foreach {west east} $tracker {
   set pair [expr {[lindex $west 0] / 2}]
@@ -252,7 +251,7 @@ spread_pins [concat desc_ready desc_valid [port_names desc_data*]] west $core_bo
 
 # Clocks and resets at the middle of the south edge, grants west of them and
 # completions east towards the tracker, all in the gap between the macro groups
-set middle_half [expr {2.0}]
+set middle_half 2.0
 set gap_half    [expr {$center_width / 2.0 - $halo}]
 spread_pins {clk_reduced clk_full rst_n rate_sel} south \
   [expr {$core_middle - $middle_half}] [expr {$core_middle + $middle_half}]

@@ -107,22 +107,20 @@ check_power_grid -net VSS
 orfs_write_db  $::env(RESULTS_DIR)/3_3_place_dp.odb
 orfs_write_db  $::env(RESULTS_DIR)/3_place.odb
 orfs_write_sdc $::env(RESULTS_DIR)/3_place.sdc
-write_def      $::env(RESULTS_DIR)/3_place.def
 
 # ============================================================================
 # Reports
 # ============================================================================
 
+# Legalization moved the cells since the repair estimated its parasitics
+estimate_parasitics -placement
+
 set reports $::env(REPORTS_DIR)
 report_design_area
 report_wns > $reports/3_place_wns.txt
 report_tns > $reports/3_place_tns.txt
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
   -format end > $reports/3_place_endpoints.txt
 report_checks -path_delay max -group_path_count 3 -fields {fanout capacitance slew} \
   -format full_clock_expanded > $reports/3_place_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_drv.txt
-
-# Routing estimate only, the placed database is already written
-global_route -allow_congestion -congestion_iterations 30 \
-  -congestion_report_file $reports/3_place_congestion.rpt

@@ -135,10 +135,22 @@ for inst in macros:
             fail(f"{name} pins face {other.getName()}")
 print(f"macros {len(macros)}, orientations {sorted(set(inst.getOrient() for inst in macros))}")
 
+# The rows stop at every halo, which keeps cells out once legalization has
+# snapped them to the rows. A global placement is judged on the rows only.
+for row in block.getRows():
+    for name, keepout in keepouts:
+        if overlaps(box(row.getBBox()), keepout):
+            fail(f"row {row.getName()} enters the halo of {name}")
+            break
+
+site = block.getRows()[0].getSite()
+cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock() and inst.isPlaced()]
+legalized = all((inst.getLocation()[0] - core.xMin()) % site.getWidth() == 0
+                and (inst.getLocation()[1] - core.yMin()) % site.getHeight() == 0 for inst in cells)
+print(f"keep-outs judged on rows{' and cells' if legalized else ', cells not yet legalized'}")
+
 intruders = 0
-for inst in block.getInsts():
-    if inst.getMaster().isBlock() or not inst.isPlaced():
-        continue
+for inst in cells if legalized else []:
     outline = box(inst.getBBox())
     for name, keepout in keepouts:
         if overlaps(outline, keepout):
@@ -148,7 +160,17 @@ for inst in block.getInsts():
 if intruders:
     fail(f"{intruders} cells inside macro halos")
 
-# Port groups stay in their regions
+# Port groups stay in their regions. Members are judged by their centres, so
+# that a global placement is held to the same rule as a legalized one.
+def centre(inst):
+    outline = inst.getBBox()
+    return ((outline.xMin() + outline.xMax()) // 2, (outline.yMin() + outline.yMax()) // 2)
+
+
+def inside(point, rect):
+    return rect[0] < point[0] < rect[2] and rect[1] < point[1] < rect[3]
+
+
 for region in block.getRegions():
     bounds = [box(rect) for rect in region.getBoundaries()]
     outside = 0
@@ -156,9 +178,7 @@ for region in block.getRegions():
     for group in region.getGroups():
         for inst in group.getInsts():
             members += 1
-            outline = box(inst.getBBox())
-            if not any(b[0] <= outline[0] and outline[2] <= b[2] and b[1] <= outline[1] and outline[3] <= b[3]
-                       for b in bounds):
+            if not any(inside(centre(inst), b) for b in bounds):
                 outside += 1
     if outside:
         fail(f"{outside} of {members} cells outside region {region.getName()}")
@@ -264,6 +284,32 @@ def continuation(net):
     return None
 
 
+def is_buffer(inst):
+    return re.match(r"(BUF|HB)", inst.getMaster().getName()) is not None
+
+
+def ports_driven(net):
+    """Ports that a net reaches, through buffers."""
+    names = [bterm.getName() for bterm in net.getBTerms()]
+    for iterm in net.getITerms():
+        if iterm.isInputSignal() and is_buffer(iterm.getInst()):
+            output = next(term for term in iterm.getInst().getITerms() if term.isOutputSignal())
+            if output.getNet() is not None:
+                names += ports_driven(output.getNet())
+    return names
+
+
+def ports_driving(net):
+    """Ports that drive a net, through buffers."""
+    names = [bterm.getName() for bterm in net.getBTerms()]
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal() and is_buffer(iterm.getInst()):
+            source = next(term for term in iterm.getInst().getITerms() if term.isInputSignal())
+            if source.getNet() is not None:
+                names += ports_driving(source.getNet())
+    return names
+
+
 def output_net(inst, pin):
     term = inst.findITerm(pin)
     return term.getNet() if term else None
@@ -296,13 +342,13 @@ for chain in range(chains):
         fail(f"chain {chain} does not reach scan_out[{chain}]")
         continue
     gate = step[1]
-    pins = {term.getMTerm().getName(): term.getNet() for term in gate.getITerms() if term.getNet()}
-    drives = [bterm.getName() for term in gate.getITerms() if term.isOutputSignal() and term.getNet()
-              for bterm in term.getNet().getBTerms()]
+    drives = [name for term in gate.getITerms() if term.isOutputSignal() and term.getNet()
+              for name in ports_driven(term.getNet())]
     if f"scan_out[{chain}]" not in drives:
         fail(f"chain {chain} ends on {gate.getName()}, which drives {drives}")
-    if not any(net.getBTerms() and any(b.getName() == "test_mode" for b in net.getBTerms())
-               for net in pins.values()):
+    gated = [name for term in gate.getITerms() if term.isInputSignal() and term.getNet()
+             for name in ports_driving(term.getNet())]
+    if "test_mode" not in gated:
         fail(f"scan_out[{chain}] is not gated by test_mode")
     lengths.append(length)
 
