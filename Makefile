@@ -93,7 +93,7 @@ check_floorplan: place
 SIGNOFF     := signoff run signoff/csched.toml -j $(NUM_CORES)
 CHECK_BUILD := $(CURDIR)/build/checks
 
-.PHONY: bench early clock_switch ci signoff
+.PHONY: bench model early clock_switch ci signoff
 
 bench:
 	$(SIGNOFF) --only lock,design,bench,mutants --out $(CHECK_BUILD)/function
@@ -104,7 +104,10 @@ early: global_place
 clock_switch:
 	$(PYTHON_EXE) tests/clock_switch/clock_switch.py --seeds 20
 
-ci: bench clock_switch early
+model:
+	$(PYTHON_EXE) model/csched_model.py --self-test
+
+ci: bench model clock_switch early
 	openroad -python -exit scripts/check_floorplan.py $(RESULTS)/3_2_place_scan.odb flow/config.mk
 
 signoff: place
