@@ -28,3 +28,15 @@ set_input_delay  {*}$sched_edge -max $scan_budget [get_ports scan_in*]
 set_input_delay  {*}$sched_edge -min 0            [get_ports scan_in*]
 set_output_delay {*}$sched_edge -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$sched_edge -min 0            [get_ports scan_out*]
+
+# ============================================================================
+# Asynchronous pins
+# ============================================================================
+
+# Each asynchronous pin gets an input delay on the clock of its first
+# synchronizer stage, so that the flow's unconstrained-endpoint check sees its
+# path. The mode SDC's set_max_delay still sets the bound.
+set_input_delay 0 -clock clk_reduced [get_ports rate_sel]
+set_input_delay 0 -clock sched_clk   [get_ports rst_n]
+set_input_delay 0 -clock pclk        [get_ports rst_n] -add_delay
+set_input_delay 0 -clock pclk        [get_ports presetn]
