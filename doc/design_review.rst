@@ -10,8 +10,7 @@ requirements and the plan. Each finding below comes with a concrete failing
 case worked through the plan. Findings R1 to R8 came from the first review, and
 R9 to R12 from a second review of the corrected plan. All twelve were confirmed
 and are fixed in the design. The runs named in the last column are the
-testbench runs and flow steps that show each fix, and this column is kept in
-step with the testbench as runs are added or renamed.
+testbench runs and flow steps that show each fix.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +30,7 @@ step with the testbench as runs are added or renamed.
      - A collective has at most one place in the grant path. Pick skips a
        collective that is queued, read, waiting or resident, or whose last
        write has not landed.
-     - ``test=chunk_once`` (one to three ready collectives in one bank at
+     - ``test=shares`` (one to three ready collectives in one bank at
        quantum 1 and 8, every chunk granted once)
    * - R2
      - One collective at quantum 1 with completions in each cycle. The context
@@ -43,7 +42,7 @@ step with the testbench as runs are added or renamed.
      - Tags are freed when the tracker entry is read. A 4-entry merge cache per
        context bank adds the counts, forwards its last writes, and takes the read
        port only when full. Word H carries a copy of total.
-     - ``test=completion_burst`` (both buses in each cycle, one collective and one
+     - ``test=completions`` (both buses in each cycle, one collective and one
        bank), ``test=workload``
    * - R3
      - Quantum 1. The loop grants in one cycle and loads the next candidate in
@@ -61,15 +60,15 @@ step with the testbench as runs are added or renamed.
      - A select runs in each cycle on the live cost table for the collective
        being granted. Held collectives get a held bit that lasts until the end
        of the refresh round.
-     - ``test=cost_step`` (``bench_max_sample_to_grant_cycles``),
-       ``test=hold_seven``
+     - ``test=workload`` and ``test=holds`` (``bench_max_sample_to_grant_cycles``),
+       ``test=holds`` (seven held, the eighth granted every cycle)
    * - R5
      - The latency steps add up to 16/LANES + 7, not + 6, and the lane maximum
        from the end columns leaves 20 ps of the cycle after 150 um of wire.
      - medium
      - A hop register at the cost unit. The path is now 16/LANES + 8 cycles
        with 3 to spare.
-     - Setup at SS after placement, ``test=cost_step``
+     - Setup at SS after placement (run r04), ``test=workload``
    * - R6
      - ``rate_sel`` goes to reduced and back within 5 ns. The two sides act on
        different samples and both gates are open for about 2 ns.
@@ -77,8 +76,8 @@ step with the testbench as runs are added or renamed.
      - A selection register accepts a new value only after the previous switch
        has completed on both sides. ``rate_sel`` must be stable for 16
        ``clk_reduced`` cycles.
-     - Netlist switch simulation full, reduced, full (shortest phase),
-       ``test=rate_sel_glitch``
+     - RTL clock switch bench (100 seeds, shortest phase 625 ps); the netlist
+       switch simulation is not run yet
    * - R7
      - ``rst_n`` in reduced mode forced the mux to full rate. The clock paused
        with ``grant_valid`` high, the receiver took one grant two or three
@@ -86,8 +85,9 @@ step with the testbench as runs are added or renamed.
      - high
      - The mux has no reset and neither reset changes its selection. The mux
        settles within 16 cycles of each source from any state.
-     - ``test=reset_sched`` in each rate mode, with a descriptor and an APB
-       access in the first cycle after release
+     - ``test=rate`` (``rst_n`` in reduced mode) and ``test=resets``, with a
+       descriptor and an APB access in the first cycle after release; the
+       reset sweep runs in full rate only
    * - R8
      - Tag 0x012 is granted one cycle before ``rst_n``. After the reset the
        same tag goes to a new chunk, and the old completion retires that chunk
@@ -96,7 +96,7 @@ step with the testbench as runs are added or renamed.
      - After ``rst_n`` completions are dropped and no grant is made for a drain
        window that covers the fabric's longest completion latency
        (``DRAIN_CYCLES``).
-     - ``test=stale_completion`` (stale completions during and after the
+     - ``test=resets`` (stale completions during and after the
        window)
    * - R9
      - A at quantum 1 and B at quantum 4 are the only ready collectives. After
@@ -105,7 +105,7 @@ step with the testbench as runs are added or renamed.
      - high
      - Up to four collectives stay in resident slots in the loop and take
        their turns from there, with renewal only when no other turn is due.
-     - ``test=drr_shares`` (A and B alone, then three and four ready
+     - ``test=shares`` (A and B alone, then three and four ready
        collectives)
    * - R10
      - A descriptor arrives for a collective that is still active. The old
@@ -114,7 +114,7 @@ step with the testbench as runs are added or renamed.
      - high
      - The intake holds such a descriptor until the active bit clears.
        ``ACTIVE`` and ``STATUS.INTAKE_WAITING`` are readable.
-     - ``test=descriptor_active``
+     - ``test=completions`` (intake waiting for the retirement)
    * - R11
      - The first two grants of a turn use the tree of the previous collective
        or a stale tree, which at quantum 1 can be a tree the collective does not
@@ -122,14 +122,15 @@ step with the testbench as runs are added or renamed.
      - high
      - Each resident slot and the waiting candidate have a separate select
        running in each cycle.
-     - ``test=turn_first_tree`` (tree of each grant checked against the model)
+     - ``test=holds`` (the waiting collective's tree rises above the
+       threshold)
    * - R12
      - With a threshold above 4095 an empty tree (cost 4095) beats real
        weighted costs, and chunks are granted on a tree with no outputs.
      - high
      - Each select removes empty trees from the allowed mask. A collective with
        no usable tree is held.
-     - ``test=empty_tree``
+     - ``test=telemetry`` (empty-tree case from the model's vectors)
 
 Review of the resident-slot change
 ----------------------------------

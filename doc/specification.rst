@@ -1069,8 +1069,9 @@ more than 35% of the cells may be SLVT, and LVT is the main flavor.
 13 Figures to be measured
 =========================
 
-The figures below are measured by the flow and the testbench and will be entered
-here from the runs. Figures that rest on the macro models are estimates.
+The figures below were measured by the flow and the testbench, each in the run
+named beside it (records in the runs folder). Figures that rest on the macro
+models are estimates. Figures not yet measured say so.
 
 .. list-table::
    :header-rows: 1
@@ -1081,34 +1082,36 @@ here from the runs. Figures that rest on the macro models are estimates.
      - Measured
    * - Cells, placed
      - about 50,000
-     - measured at first synthesis
+     - 90,884 without taps (run r04), 88,613 at synthesis
    * - Cell area
      - about 7,000 um2
-     - measured at first synthesis
+     - 13,641 um2 at synthesis (run r04)
    * - ``LANES``
      - nearest 50,000 cells
-     - set at first synthesis
+     - 2, the smallest accepted count (run r02)
    * - Core outline
-     - 296 x 66 um
-     - frozen at RTL freeze
+     - 296 x 66 um (plan)
+     - core 355.05 x 77.22 um, die 357.21 x 79.38 um at 53.04% (run r04);
+       not yet frozen
    * - ``bench_grants_per_kcycle``
      - at least 1,000
-     - measured by the workload run
+     - 1,000 (``test=workload``)
    * - ``bench_max_sample_to_grant_cycles`` - ``bench_refresh_cycles``
      - at most 11
-     - measured by the testbench
+     - 15 - 8 = 7 (``test=workload``)
    * - ``sched_clk`` insertion, full and reduced
      - at most 350 ps
-     - measured at first clock tree
+     - not measured, no clock tree yet
    * - ``sched_clk`` skew, full and reduced
      - at most 80 ps
-     - measured at first clock tree
+     - not measured, no clock tree yet
    * - Shortest ``sched_clk`` phase in the switch simulation
      - at least 625 ps
-     - measured by the netlist simulation
+     - 625 ps in the RTL clock switch bench (100 seeds); the netlist
+       simulation is not run yet
    * - Static IR drop per rail
      - at most 2.5%
-     - measured at sign-off (estimate, macro power assumed)
+     - not measured, no routed layout yet
    * - SLVT share of cells
      - at most 35%
-     - measured after routing
+     - 19.7% of placed cells (run r04)
