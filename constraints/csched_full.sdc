@@ -115,6 +115,17 @@ set_input_delay  {*}$apb_edge   -min    0 $apb_inputs
 set_output_delay {*}$apb_edge   -max 5000 $apb_outputs
 set_output_delay {*}$apb_edge   -min    0 $apb_outputs
 
+# Scan ports
+# scan_in reaches only the scan flops' SI pins and scan_out is gated off by
+# test_mode, so neither carries data in this mode. Both get half a period so
+# the stitched netlist has no unconstrained port.
+set scan_budget 625
+
+set_input_delay  {*}$sched_edge -max $scan_budget [get_ports scan_in*]
+set_input_delay  {*}$sched_edge -min 0            [get_ports scan_in*]
+set_output_delay {*}$sched_edge -max $scan_budget [get_ports scan_out*]
+set_output_delay {*}$sched_edge -min 0            [get_ports scan_out*]
+
 # ============================================================================
 # Crossings and asynchronous inputs
 # ============================================================================
