@@ -60,10 +60,27 @@ debug read path, and one is in the tracker's tag state (-2.2 ps).
      - -0.199
      - 19.7%
 
-The placed WNS is within 5% of the period (-0.062 ns). ``signoff run --early``
-on the stitched database passed lock and placement (taps) and ran its timing
-checks in all three modes; ``scripts/check_floorplan.py`` passed (53.04%
-utilization at floorplan, aspect 4.500, macros R0 and MY, 8 chains).
+The placed WNS is within 5% of the period (-0.062 ns).
+``scripts/check_floorplan.py`` passed (53.04% utilization at floorplan, aspect
+4.500, macros R0 and MY, 8 chains).
+
+``signoff run --early`` on the stitched database failed twice before it passed.
+The first run failed constrained, because the stitched chains made scan_in
+reach the SI pins in modes full and reduced, where it had no input delay:
+
+.. code-block:: text
+
+   fail input_delay/full: 8 inputs have no set_input_delay: scan_in[0], ...
+
+With half a period of input delay in both SDCs, the second run failed sdc,
+because the specification's limits budget the scan ports in mode shift only:
+
+.. code-block:: text
+
+   fail input_delay/full: scan_in[0], ...: no [[timing.port]] gives input_ns
+
+The sign-off configuration now gives scan_in the same half period in modes
+full and reduced, which only adds a budget that the limits leave open.
 
 Not run: clock tree, hold, routing, global-route overflow. The slew report
 lists a few pins at up to 373 ps against 320 ps, left for the clock tree

@@ -31,6 +31,23 @@ name = "shift"
 sdc  = ["constraints/csched_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Scan ports in the functional modes
+# ----------------------------------------------------------------------------
+
+# The specification budgets the scan ports in mode shift only. Once the chains
+# are stitched, scan_in reaches the scan flops' SI pins in every mode, so it
+# gets half a period in the functional modes as well.
+[[timing.port]]
+name     = ["scan_in*"]
+modes    = ["full"]
+input_ns = [0.0, 0.625]
+
+[[timing.port]]
+name     = ["scan_in*"]
+modes    = ["reduced"]
+input_ns = [0.0, 1.0]
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 
