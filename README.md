@@ -52,7 +52,8 @@ Only `signoff`'s SIGNOFF PASS counts as signed off.
 | `make signoff` | the whole sign-off run; it fails today because the flow stops at placement |
 | `python3 model/csched_model.py --self-test` | the reference model's own checks |
 
-The test command that CI runs is `make ci` (through `.ci/run`).
+The test command that CI runs is `make ci` (through `.ci/run`). It takes about
+35 minutes on 15 cores, mostly synthesis and global placement.
 
 ## Layout of the repository
 
