@@ -14,6 +14,54 @@ set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */SDFH*]
 
 # ============================================================================
+# Checks
+# ============================================================================
+
+# Macros stay inside the core, on the manufacturing grid and apart
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core  [$block getCoreArea]
+  set grid  [[ord::get_db_tech] getManufacturingGrid]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] \
+          || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      utl::error FLW 22 "macro [$inst getName] leaves the core"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+      utl::error FLW 23 "macro [$inst getName] is off the manufacturing grid"
+    }
+    foreach other $boxes {
+      if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax] \
+            && [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
+        utl::error FLW 24 "macro [$inst getName] overlaps another macro"
+      }
+    }
+    lappend boxes $box
+  }
+}
+
+# Every supply pin is on its net, new port and repair buffers included
+proc check_supplies {} {
+  global_connect
+  set open_supplies 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        incr open_supplies
+      }
+    }
+  }
+  if {$open_supplies > 0} {
+    utl::error FLW 25 "$open_supplies supply pins are unconnected"
+  }
+}
+
+# ============================================================================
 # Global placement
 # ============================================================================
 
@@ -25,6 +73,9 @@ if {$step eq "global"} {
   global_placement \
     -density $::env(PLACE_DENSITY) \
     -routability_driven
+
+  check_macros
+  check_supplies
 
   estimate_parasitics -placement
   report_design_area
@@ -53,50 +104,8 @@ detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
 optimize_mirroring
 check_placement -verbose
 
-# Port and repair buffers join the supplies here
-global_connect
-
-# ============================================================================
-# Checks
-# ============================================================================
-
-# Macros stay inside the core, on the manufacturing grid and apart
-set core  [$block getCoreArea]
-set grid  [[ord::get_db_tech] getManufacturingGrid]
-set boxes {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] \
-        || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-    utl::error FLW 22 "macro [$inst getName] leaves the core"
-  }
-  if {[$box xMin] % $grid || [$box yMin] % $grid} {
-    utl::error FLW 23 "macro [$inst getName] is off the manufacturing grid"
-  }
-  foreach other $boxes {
-    if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax] \
-          && [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
-      utl::error FLW 24 "macro [$inst getName] overlaps another macro"
-    }
-  }
-  lappend boxes $box
-}
-
-# Every supply pin is on its net, and both nets reach every cell
-set open_supplies 0
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      incr open_supplies
-    }
-  }
-}
-if {$open_supplies > 0} {
-  utl::error FLW 25 "$open_supplies supply pins are unconnected"
-}
+check_macros
+check_supplies
 check_power_grid -net VDD
 check_power_grid -net VSS
 
