@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# Makefile    Synthesis, floorplan and placement of csched
+# Makefile    Build, layout and checks of csched
 # ----------------------------------------------------------------------------
 
 SHELL       := /usr/bin/env bash
@@ -13,10 +13,15 @@ export TMPDIR = /tmp
 FLOW_CONFIG := $(CURDIR)/flow/config.mk
 BUILD       := $(CURDIR)/build/flow
 RESULTS     := $(BUILD)/results/asap7/csched/base
-STAMPS      := $(BUILD)/stamps
+STAMPS      := build/flow/stamps
 
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
           DESIGN_CONFIG=$(FLOW_CONFIG) NUM_CORES=$(NUM_CORES)
+
+# Clock tree and later stages add their settings on top of the flow's
+BACKEND_CONFIG := $(CURDIR)/flow/backend.mk
+ORFS_BACKEND   := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                    DESIGN_CONFIG=$(BACKEND_CONFIG) NUM_CORES=$(NUM_CORES)
 
 # ============================================================================
 # Stage inputs
@@ -27,6 +32,12 @@ FLOORPLAN_INPUTS = $(STAMPS)/synth flow/config.mk flow/csched_flow.sdc constrain
                    flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl
 GLOBAL_INPUTS    = $(STAMPS)/floorplan flow/config.mk flow/place.tcl flow/scan.tcl
 PLACE_INPUTS     = $(STAMPS)/global_place flow/config.mk flow/place.tcl flow/image.py
+CONSTRAINTS      = flow/csched_flow.sdc $(wildcard constraints/*.sdc)
+TREE_INPUTS      = $(STAMPS)/place flow/backend.mk flow/cts.tcl $(CONSTRAINTS)
+CTS_INPUTS       = $(STAMPS)/tree flow/backend.mk flow/cts.tcl $(CONSTRAINTS)
+GRT_INPUTS       = $(STAMPS)/cts flow/backend.mk
+ROUTE_INPUTS     = $(STAMPS)/grt flow/backend.mk
+FINISH_INPUTS    = $(STAMPS)/route flow/backend.mk flow/image.py
 
 # A stage runs again when the content of its inputs changes, whatever their
 # dates. Its stamp holds the hash of those inputs once it has succeeded.
@@ -65,11 +76,29 @@ PLACE_STEPS = \
   PLACE_STEP=detail $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/place.tcl RUN_LOG_NAME_STEM=3_3_place_dp run && \
   openroad -python -exit flow/image.py $(RESULTS)/3_place.odb $(BUILD)/placed.png
 
+TREE_STEPS = \
+  CTS_STEP=tree $(ORFS_BACKEND) RUN_SCRIPT=$(CURDIR)/flow/cts.tcl RUN_LOG_NAME_STEM=4_1_cts_tree run
+
+CTS_STEPS = \
+  CTS_STEP=repair $(ORFS_BACKEND) RUN_SCRIPT=$(CURDIR)/flow/cts.tcl RUN_LOG_NAME_STEM=4_1_cts run && \
+  cp $(RESULTS)/4_1_cts.odb $(RESULTS)/4_cts.odb
+
+GRT_STEPS = \
+  $(ORFS_BACKEND) do-5_1_grt
+
+ROUTE_STEPS = \
+  $(ORFS_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+FINISH_STEPS = \
+  $(ORFS_BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && \
+  $(ORFS_BACKEND) do-gds && \
+  openroad -python -exit flow/image.py $(RESULTS)/6_final.odb $(BUILD)/routed.png
+
 # ============================================================================
 # Targets
 # ============================================================================
 
-.PHONY: synth floorplan global_place place check_floorplan
+.PHONY: synth floorplan global_place place check_floorplan tree cts grt route finish
 
 synth:
 	$(call stage,synth,$(SYNTH_INPUTS),$(SYNTH_STEPS))
@@ -82,6 +111,21 @@ global_place: floorplan
 
 place: global_place
 	$(call stage,place,$(PLACE_INPUTS),$(PLACE_STEPS))
+
+tree: place
+	$(call stage,tree,$(TREE_INPUTS),$(TREE_STEPS))
+
+cts: tree
+	$(call stage,cts,$(CTS_INPUTS),$(CTS_STEPS))
+
+grt: cts
+	$(call stage,grt,$(GRT_INPUTS),$(GRT_STEPS))
+
+route: grt
+	$(call stage,route,$(ROUTE_INPUTS),$(ROUTE_STEPS))
+
+finish: route
+	$(call stage,finish,$(FINISH_INPUTS),$(FINISH_STEPS))
 
 check_floorplan: place
 	openroad -python -exit scripts/check_floorplan.py $(RESULTS)/3_place.odb flow/config.mk
