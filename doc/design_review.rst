@@ -160,8 +160,11 @@ specification and listed as open.
      - A candidate only enters a slot and the turn always passes to the next
        resident in slot order. Open residue: a collective displaced from its
        slot waits until pick's pointer wraps past the newcomers' numbers, at
-       most 256 picks.
-     - unit bench run ``newcomers``; open
+       most 255 picks of other collectives. A priority for displaced
+       collectives in pick was not built, because on its own it starves the
+       collectives outside the slots whenever more than four are ready.
+     - scheduler unit testbench, run ``newcomers`` (237 picks measured);
+       open
    * - R14
      - A held collective alone, LANES = 4. Its held bit clears, it is picked
        and selected, and the select says hold just before a lower cost lands.
@@ -172,7 +175,7 @@ specification and listed as open.
        rotation, so it grants within 16/LANES + 9 cycles of the sample (13
        measured). Open residue: a held collective that had to give up its slot
        waits for the next full refresh and the pick pipeline.
-     - unit bench runs ``release`` and ``residual``; open
+     - scheduler unit testbench, runs ``release`` and ``residual``; open
    * - R15
      - The cost unit, arbiter and resident selects were planned in the centre
        of the south band, at 148% of the area that is free there.
@@ -191,7 +194,7 @@ specification and listed as open.
      - None. The measured shares are stated in the specification as the
        fairness for more than four ready collectives. A round bit would fix it
        and is not built.
-     - unit bench run ``mix``; open
+     - scheduler unit testbench, runs ``mix``; open
    * - R17
      - A second descriptor for an active collective blocks the intake, so
        descriptors for other collectives behind it wait until it retires.

@@ -244,7 +244,9 @@ With more than four ready collectives a larger quantum earns less than its
 proportional share. A collective that has left its slot is picked again within
 one sweep of pick over the collective numbers. A steady stream of new
 collectives with rising numbers can therefore keep it out of the path for the
-whole sweep, which is up to 255 picks.
+whole sweep, which is up to 255 picks of other collectives. With three long
+collectives and a new four-chunk collective every 4 cycles, the scheduler unit
+testbench measures 237 picks.
 
 4.3 Tree select
 ---------------
@@ -280,9 +282,9 @@ next round. After its held bit clears, the collective passes through pick,
 read and the waiting select like a newly ready collective. When a slot is open
 and no other collective waits ahead of it, its first grant then reaches
 ``grant_data`` at most 2R + 19 cycles after the sample that ends the hold,
-plus the turns of the residents that come before its slot in the rotation. A
-simulation of the scheduler unit at four lanes, with three residents at
-quantum 1, measured 21 cycles.
+plus the turns of the residents that come before its slot in the rotation. The
+scheduler unit testbench, at four lanes with three residents at quantum 1,
+measures 23 cycles against a bound of 30.
 
 Note that the reset value of ``HOLD_THRESHOLD`` (32,767) lies above the largest
 weighted cost (4095 << 3 = 32,760), so after reset only a collective without a

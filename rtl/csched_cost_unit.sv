@@ -71,7 +71,9 @@ module csched_cost_unit #(
   // ===========================================================================
 
   // Lane maxima are registered on arrival because the end groups sit about
-  // 150 um away, which leaves no room for the maximum in the same cycle.
+  // 150 um away, which leaves no room for the maximum in the same cycle. The
+  // shallow maximum is used here because its result still fans out to the
+  // table entries of its lane within the same stage.
   logic [8*LANES*12-1:0] arrived;
 
   always_ff @(posedge clock)
@@ -90,7 +92,9 @@ module csched_cost_unit #(
       assign values[12*group +: 12] = arrived[(group*LANES+lane)*12 +: 12];
     end
 
-    csched_max_tree u_maximum (
+    csched_max_tree #(
+      .SHALLOW (1'b1)
+    ) u_maximum (
       .values  (values),
       .valid   (8'hFF),
       .maximum (maximum)

@@ -2,7 +2,9 @@
 // csched_max_tree.sv    Maximum of eight valid 12-bit values
 // ----------------------------------------------------------------------------
 
-module csched_max_tree (
+module csched_max_tree #(
+  parameter bit SHALLOW = 1'b0
+) (
   input  logic [8*12-1:0] values,
   input  logic [7:0]      valid,
   output logic [11:0]     maximum
@@ -35,7 +37,6 @@ module csched_max_tree (
   endfunction
 
   logic [3:0][11:0] first_level;
-  logic [1:0][11:0] second_level;
 
   // ---------------------------------------------------------------------------
   // First level, with valid flags
@@ -58,13 +59,42 @@ module csched_max_tree (
   end
 
   // ---------------------------------------------------------------------------
-  // Second and third levels
+  // Remaining levels
   // ---------------------------------------------------------------------------
 
-  for (genvar i = 0; i < 2; i++) begin : second_pair
-    assign second_level[i] = greater(first_level[2*i], first_level[2*i+1]) ? first_level[2*i] : first_level[2*i+1];
-  end
+  if (SHALLOW) begin : all_pairs
+    // All six pairs are compared at once and the value that wins each of its
+    // own comparisons is selected, which trades three comparators for one
+    // compare and mux level. Both sides of a pair use the same comparison of
+    // the higher index against the lower, and a tie goes to the lower index,
+    // so exactly one value wins.
+    logic [3:0] winner;
 
-  assign maximum = greater(second_level[0], second_level[1]) ? second_level[0] : second_level[1];
+    always_comb begin
+      for (int i = 0; i < 4; i++) begin
+        winner[i] = 1'b1;
+        for (int j = 0; j < 4; j++) begin
+          if (j < i)
+            winner[i] = winner[i] & greater(first_level[i], first_level[j]);
+          else if (j > i)
+            winner[i] = winner[i] & !greater(first_level[j], first_level[i]);
+        end
+      end
+    end
+
+    always_comb begin
+      maximum = '0;
+      for (int i = 0; i < 4; i++)
+        maximum = maximum | (first_level[i] & {12{winner[i]}});
+    end
+  end else begin : pairs
+    logic [1:0][11:0] second_level;
+
+    for (genvar i = 0; i < 2; i++) begin : second_pair
+      assign second_level[i] = greater(first_level[2*i], first_level[2*i+1]) ? first_level[2*i] : first_level[2*i+1];
+    end
+
+    assign maximum = greater(second_level[0], second_level[1]) ? second_level[0] : second_level[1];
+  end
 
 endmodule

@@ -102,12 +102,20 @@ module csched_port_group #(
   // ===========================================================================
 
   logic [15:0][7:0] mask;
+  logic [3:0]       write_tree;
+
+  // The CSR's tree select is copied here for the same reason as the shift.
+  // mask_write is registered in the CSR a cycle after the select, so the
+  // copy is ready when the write comes.
+  (* keep *)
+  always_ff @(posedge clock)
+    write_tree <= mask_tree;
 
   always_ff @(posedge clock) begin
     if (reset)
       mask <= '0;
     else if (mask_write)
-      mask[mask_tree] <= mask_data;
+      mask[write_tree] <= mask_data;
   end
 
   always_ff @(posedge clock) begin
@@ -158,9 +166,21 @@ module csched_port_group #(
   // Debug read
   // ===========================================================================
 
+  logic [2:0] select_port;
+  logic [3:0] select_tree;
+
+  // Local copies of the read selects, kept apart like the shift copies. The
+  // CSR gathers the result on the third edge after it sets the selects, so
+  // the copy fits within the access.
+  (* keep *)
   always_ff @(posedge clock) begin
-    read_average <= average[read_port];
-    read_mask    <= mask[read_tree];
+    select_port <= read_port;
+    select_tree <= read_tree;
+  end
+
+  always_ff @(posedge clock) begin
+    read_average <= average[select_port];
+    read_mask    <= mask[select_tree];
   end
 
 endmodule

@@ -6,7 +6,6 @@ module csched_tag_bank (
   input  logic        clock,
   input  logic        reset,
   input  logic        reserve,
-  input  logic [7:0]  reserve_row,
   input  logic        release_done,
   input  logic [1:0]  complete,
   input  logic [15:0] complete_row,
@@ -20,6 +19,7 @@ module csched_tag_bank (
 
   logic [255:0] outstanding;
   logic [255:0] completed;
+  logic [7:0]   reserve_row;
   logic [255:0] reserve_mask;
   logic [255:0] candidate_mask;
   logic [255:0] release_mask;
@@ -37,6 +37,11 @@ module csched_tag_bank (
   // ---------------------------------------------------------------------------
   // State update
   // ---------------------------------------------------------------------------
+
+  // The row held one cycle is the one the lookahead took from this bank, so
+  // the reserve needs no row from the tracker and stays a short local path.
+  always_ff @(posedge clock)
+    reserve_row <= free_row;
 
   csched_row_decoder u_reserve_decoder (
     .enable (reserve),
@@ -66,14 +71,17 @@ module csched_tag_bank (
   assign release_mask  = candidate_mask & {256{release_done}};
 
   // Reserve only meets a free tag and release only a completed one, so the
-  // set and clear terms never address the same row
+  // set and clear terms never address the same row. A completion is gated by
+  // its own row's outstanding bit here instead of by the 256-way lookup, which
+  // keeps that lookup off the path into the 256 flops. Setting a bit that is
+  // already set changes nothing, so a duplicate needs no gating.
   always_ff @(posedge clock) begin
     if (reset) begin
       outstanding <= '0;
       completed   <= '0;
     end else begin
       outstanding <= (outstanding | reserve_mask) & ~release_mask;
-      completed   <= (completed | complete_mask) & ~release_mask;
+      completed   <= (completed | (complete_mask & outstanding)) & ~release_mask;
     end
   end
 

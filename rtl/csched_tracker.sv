@@ -80,23 +80,23 @@ module csched_tracker #(
   logic [3:0]      bank_release;
   logic [3:0][1:0] bank_complete;
   logic [1:0]      accept;
+  logic [1:0]      reserved;
 
   logic            out_valid;
   logic [9:0]      out_tag;
   logic            out_taken;
 
   // A tag moved into the lookahead is marked outstanding one cycle later, from
-  // registers, which keeps tag_allocate off the 1,024 state flops
+  // registers, which keeps tag_allocate off the 1,024 state flops. The bank
+  // takes the completion state check itself, row by row.
   for (genvar b = 0; b < 4; b++) begin : tag_bank
-    assign bank_reserve[b]     = out_taken & (out_tag[9:8] == 2'(b));
-    assign bank_complete[b][0] = accept[0] & (completion_tag[0][9:8] == 2'(b));
-    assign bank_complete[b][1] = accept[1] & (completion_tag[1][9:8] == 2'(b));
+    assign bank_complete[b][0] = completion_valid[0] & ~reserved[0] & (completion_tag[0][9:8] == 2'(b));
+    assign bank_complete[b][1] = completion_valid[1] & ~reserved[1] & (completion_tag[1][9:8] == 2'(b));
 
     csched_tag_bank u_state (
       .clock          (clock),
       .reset          (reset),
       .reserve        (bank_reserve[b]),
-      .reserve_row    (out_tag[7:0]),
       .release_done   (bank_release[b]),
       .complete       (bank_complete[b]),
       .complete_row   ({completion_tag[1][7:0], completion_tag[0][7:0]}),
@@ -114,7 +114,6 @@ module csched_tracker #(
   // ===========================================================================
 
   logic [1:0] pending;
-  logic [1:0] reserved;
   logic       same_tag;
 
   assign pending[0] = bank_pending_0[completion_tag[0][9:8]];
@@ -163,13 +162,17 @@ module csched_tracker #(
     end
   end
 
+  // The bank of each load is registered per bank, which keeps the bank
+  // compare of out_tag off the reserve decoders ahead of the free search
   always_ff @(posedge clock) begin
     if (reset) begin
-      out_valid <= 1'b0;
-      out_taken <= 1'b0;
-      last_bank <= 2'd3;
+      out_valid    <= 1'b0;
+      out_taken    <= 1'b0;
+      bank_reserve <= '0;
+      last_bank    <= 2'd3;
     end else begin
-      out_taken <= refill & next_found;
+      out_taken    <= refill & next_found;
+      bank_reserve <= {4{refill & next_found}} & (4'b0001 << next_bank);
       if (refill) begin
         out_valid <= next_found;
       end
