@@ -137,7 +137,7 @@ check_floorplan: place
 SIGNOFF     := signoff run signoff/csched.toml -j $(NUM_CORES)
 CHECK_BUILD := $(CURDIR)/build/checks
 
-.PHONY: bench model early clock_switch ci signoff
+.PHONY: bench model early clock_switch ci signoff scheduler_bench
 
 bench:
 	$(SIGNOFF) --only lock,design,bench,mutants --out $(CHECK_BUILD)/function
@@ -150,6 +150,26 @@ clock_switch:
 
 model:
 	$(PYTHON_EXE) model/csched_model.py --self-test
+
+scheduler_bench:
+	$(PYTHON_EXE) tests/scheduler/scheduler_bench.py --build $(CHECK_BUILD)/scheduler
+
+# ============================================================================
+# Netlist simulations
+# ============================================================================
+
+NETLIST ?= $(RESULTS)/6_final.v
+
+.PHONY: scan_shift four_state clock_switch_netlist
+
+scan_shift:
+	$(PYTHON_EXE) tests/netlist/scan_shift.py $(NETLIST) --chains $(BUILD)/reports/asap7/csched/base/scan_chains.txt
+
+four_state:
+	$(PYTHON_EXE) tests/netlist/four_state.py $(NETLIST)
+
+clock_switch_netlist:
+	$(PYTHON_EXE) tests/netlist/clock_switch_netlist.py $(NETLIST)
 
 ci: bench model clock_switch early
 	openroad -python -exit scripts/check_floorplan.py $(RESULTS)/3_2_place_scan.odb flow/config.mk

@@ -14,3 +14,10 @@ export MIN_CLK_ROUTING_LAYER = M5
 export CLOCK_MACRO_BUFFER    = BUFx12f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE      = 40
 export CTS_CLUSTER_DIAMETER  = 80
+
+# ============================================================================
+# Routing and finishing
+# ============================================================================
+
+# The stock metric reports time every path once more in each stage
+export SKIP_REPORT_METRICS = 1
