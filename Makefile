@@ -38,6 +38,7 @@ CTS_INPUTS       = $(STAMPS)/tree flow/backend.mk flow/cts.tcl $(CONSTRAINTS)
 GRT_INPUTS       = $(STAMPS)/cts flow/backend.mk
 ROUTE_INPUTS     = $(STAMPS)/grt flow/backend.mk
 FINISH_INPUTS    = $(STAMPS)/route flow/backend.mk flow/image.py
+VIEWS_INPUTS     = $(STAMPS)/finish flow/backend.mk flow/views.tcl $(CONSTRAINTS)
 
 # A stage runs again when the content of its inputs changes, whatever their
 # dates. Its stamp holds the hash of those inputs once it has succeeded.
@@ -94,11 +95,22 @@ FINISH_STEPS = \
   $(ORFS_BACKEND) do-gds && \
   openroad -python -exit flow/image.py $(RESULTS)/6_final.odb $(BUILD)/routed.png
 
+# Each timing model is written in a session of its own, since with both
+# corners loaded the fast model takes the slow clock-to-output
+VIEW_MODELS := full_slow full_fast reduced_slow reduced_fast
+
+VIEWS_STEPS = \
+  VIEWS_STEP=layout $(ORFS_BACKEND) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_layout run && \
+  for model in $(VIEW_MODELS); do \
+    VIEWS_STEP=model VIEWS_MODE=$${model%_*} VIEWS_CORNER=$${model\#*_} \
+      $(ORFS_BACKEND) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$model run || exit 1; \
+  done
+
 # ============================================================================
 # Targets
 # ============================================================================
 
-.PHONY: synth floorplan global_place place check_floorplan tree cts grt route finish
+.PHONY: synth floorplan global_place place check_floorplan tree cts grt route finish views
 
 synth:
 	$(call stage,synth,$(SYNTH_INPUTS),$(SYNTH_STEPS))
@@ -126,6 +138,9 @@ route: grt
 
 finish: route
 	$(call stage,finish,$(FINISH_INPUTS),$(FINISH_STEPS))
+
+views: finish
+	$(call stage,views,$(VIEWS_INPUTS),$(VIEWS_STEPS))
 
 check_floorplan: place
 	openroad -python -exit scripts/check_floorplan.py $(RESULTS)/3_place.odb flow/config.mk
@@ -174,5 +189,36 @@ clock_switch_netlist:
 ci: bench model clock_switch early
 	openroad -python -exit scripts/check_floorplan.py $(RESULTS)/3_2_place_scan.odb flow/config.mk
 
-signoff: place
-	$(SIGNOFF) --out $(CHECK_BUILD)/signoff
+# ============================================================================
+# Layout figures
+# ============================================================================
+
+VIEWS := $(BUILD)/views
+
+.PHONY: clock_report utilization slvt_share
+
+clock_report: views
+	$(PYTHON_EXE) scripts/clock_report.py $(RESULTS)/6_final.odb \
+	  --spef slow=$(VIEWS)/csched_slow.spef --spef fast=$(VIEWS)/csched_fast.spef \
+	  --out $(BUILD)/reports/clock_report.rpt
+
+utilization: finish
+	openroad -python -exit scripts/utilization.py $(RESULTS)/2_floorplan.odb $(RESULTS)/6_final.odb
+
+slvt_share: finish
+	openroad -python -exit scripts/slvt_share.py $(RESULTS)/6_final.odb
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# Every check runs, and the target fails if any of them failed
+OWN_CHECKS = scan_shift four_state clock_switch_netlist clock_report utilization slvt_share
+
+signoff: views
+	status=0; \
+	$(SIGNOFF) --out $(CHECK_BUILD)/signoff || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
+	done; \
+	exit $$status

@@ -938,12 +938,27 @@ activity of the sustained workload run.
 
 The clocks enter at the middle of the south edge and are routed, matched, to the
 glitch-free mux and the test mux at the center of the die, since insertion delay
-is counted from the mux inputs. ``sched_clk`` drives a buffered horizontal trunk
-on M6 at mid height, symmetric about the center, with one tap above each port
-group column. The tree builder makes the leaf trees below the taps, and the
-macro clock pins hang on the register tree. The trunk uses LVT buffers on wide
-M6 and M7 wires to stay within the insertion target. ``pclk`` enters at the east
-edge with the APB pins, and its test mux sits beside the bridge.
+is counted from the mux inputs. The mux cells and every flop on the two source
+clocks are placed there as one cluster, and the test mux is sized up to a
+two-drive LVT cell because it drives the trunk root.
+
+``sched_clk`` drives a buffered horizontal trunk on M6, symmetric about the
+center. The tracker macros reach 43 um, past mid height, so the trunk runs just
+above them. The trunk has three levels of LVT buffers. The root stands at the
+center, a half buffer at the center of each half of the die, and a tap above the
+center of each port group column. Each half buffer drives the four taps of its
+half, and each tap drives every register in its column. The root and half nets
+carry a rule of double width and spacing.
+
+The tree builder makes the leaf trees below the taps, with clusters of up to 40
+sinks within 80 um. Its own root buffer behind each tap is removed, so a tap
+drives the first level of its tree. A macro clock pin loads 25 fF, as much as a
+leaf cluster, so each macro gets a buffer of its own on the net that feeds the
+nearest leaf buffer. The macros then see the same depth as the registers
+without slowing a leaf. Clock nets are routed on M5 to M7.
+
+``pclk`` enters at the east edge with the APB pins, and its test mux sits beside
+the bridge. The tree builder makes its tree from the test mux output.
 
 11.7 Scan
 ---------

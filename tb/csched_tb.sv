@@ -141,6 +141,7 @@ module csched_tb;
     logic [31:0]  apb_pwdata   = '0;
     logic [3:0]   apb_pstrb    = '0;
     logic [2:0]   apb_pprot    = '0;
+    logic         test_mode    = 1'b0;
     logic         reduced_mode = 1'b0;
   } drive_t;
 
@@ -168,6 +169,7 @@ module csched_tb;
     apb_pwdata   = drive.apb_pwdata;
     apb_pstrb    = drive.apb_pstrb;
     apb_pprot    = drive.apb_pprot;
+    test_mode    = drive.test_mode;
     reduced_mode = drive.reduced_mode;
   end
 
@@ -503,7 +505,7 @@ module csched_tb;
       changed = 1'b0;
       for (int lane = 0; lane < 8; lane++) begin
         int port;
-        if (!drive.telem_valid[lane] || knob.garbage_phase || !drive.rst_n)
+        if (!drive.telem_valid[lane] || knob.garbage_phase || !drive.rst_n || drive.test_mode)
           continue;
         port = int'(drive.telem_port[6 * lane +: 6]);
         if (port / 8 != lane) begin
@@ -671,6 +673,15 @@ module csched_tb;
         fail("desc_ready high during reset");
       if (grants_forbidden() && grant_valid)
         fail("grant_valid high during reset or drain");
+    endfunction
+
+    // The sched_clk outputs come from flops on the rising edge of the
+    // selected source, so they must hold their values over its falling edge.
+    static function automatic void check_falling_edge();
+      if (cycle <= POWER_GRACE || drive.rate_sel != drive.reduced_mode || drive.test_mode)
+        return;
+      if (desc_ready !== seen_desc_ready || grant_valid !== seen_grant_valid || grant_data !== seen_grant_data)
+        fail("desc_ready or grant outputs changed at the falling edge of the clock");
     endfunction
 
     // ========================================================================
@@ -1338,6 +1349,70 @@ module csched_tb;
         fail($sformatf("bench could not move AVERAGE[%0d] to %0d", port, target));
     endtask
 
+    // Moves one port of each group to its target, all groups together. A
+    // negative position leaves that group alone.
+    static task automatic set_lane_averages(input int positions [8], input int targets [8]);
+      for (int attempt = 0; attempt < 16; attempt++) begin
+        logic [7:0]  valid;
+        logic [47:0] sampled_ports;
+        logic [95:0] depths;
+        valid         = '0;
+        sampled_ports = '0;
+        depths        = '0;
+        for (int lane = 0; lane < 8; lane++) begin
+          int port;
+          int wanted;
+          if (positions[lane] < 0)
+            continue;
+          port = 8 * lane + positions[lane];
+          if (int'(average[port]) == targets[lane])
+            continue;
+          wanted = int'(average[port]) + ((targets[lane] - int'(average[port])) <<< (average_shift + 1));
+          if (wanted < 0)
+            wanted = 0;
+          if (wanted > FULL_COST)
+            wanted = FULL_COST;
+          valid[lane]                  = 1'b1;
+          sampled_ports[6 * lane +: 6] = 6'(port);
+          depths[12 * lane +: 12]      = 12'(wanted);
+        end
+        if (valid == '0)
+          break;
+        request_valid     = valid;
+        request_port      = sampled_ports;
+        request_depth     = depths;
+        telemetry_request = 1'b1;
+        while (telemetry_request)
+          @(step_done);
+        wait_cycles(1);
+      end
+      for (int lane = 0; lane < 8; lane++)
+        if (positions[lane] >= 0 && int'(average[8 * lane + positions[lane]]) != targets[lane])
+          fail($sformatf("bench could not move AVERAGE[%0d] to %0d", 8 * lane + positions[lane], targets[lane]));
+    endtask
+
+    static task automatic set_two_averages(input int first_port, input int first_target, input int second_port,
+                                           input int second_target);
+      int positions [8];
+      int targets   [8];
+      for (int lane = 0; lane < 8; lane++) begin
+        positions[lane] = -1;
+        targets[lane]   = 0;
+      end
+      positions[first_port / 8]  = first_port % 8;
+      targets[first_port / 8]    = first_target;
+      positions[second_port / 8] = second_port % 8;
+      targets[second_port / 8]   = second_target;
+      set_lane_averages(positions, targets);
+    endtask
+
+    static task automatic write_tree_mask(input int tree, input logic [63:0] mask);
+      if (mask[31:0] != tree_mask[tree][31:0])
+        apb_write(ADDRESS_TREE_MASK + 12'(8 * tree), mask[31:0]);
+      if (mask[63:32] != tree_mask[tree][63:32])
+        apb_write(ADDRESS_TREE_MASK + 12'(8 * tree + 4), mask[63:32]);
+    endtask
+
     static task automatic power_up();
       logic [31:0] capability;
       clear_scheduler_model();
@@ -1700,6 +1775,11 @@ module csched_tb;
         @(step_done);
     endtask
 
+    static task automatic send_tags(input int tags [$]);
+      for (int index = 0; index < tags.size(); index += 2)
+        send_completions(tags[index], index + 1 < tags.size() ? tags[index + 1] : -1);
+    endtask
+
     static task automatic enter_idle();
       knob.ready_percent     = 0;
       knob.responder_paused  = 1'b1;
@@ -1857,6 +1937,82 @@ module csched_tb;
       run_script("tests/cases/telemetry.hex");
       run_script("tests/cases/tree_choice.hex");
       drain_and_check(4000, "telemetry");
+      maximum_sweep();
+    endtask
+
+    // Trees 4k and 4k+1, one for each lane, cover all ports of a tested group,
+    // and trees 4k+2 and 4k+3 one port of an idle group. Two ports of every
+    // tested group take 2^bit and 2^bit - 1 where one compare of the group
+    // maximum meets them, with the idle port at 2^bit - 1. Each collective
+    // is allowed a tested tree and the reference above it, so it must leave
+    // the tested tree as long as the compare finds the larger value.
+    static task automatic maximum_sweep();
+      localparam int CHUNKS = 480;
+      int     nodes     [7][2];
+      int     positions [8];
+      int     targets   [8];
+      longint checked;
+
+      nodes = '{'{0, 1}, '{2, 3}, '{4, 5}, '{6, 7}, '{0, 2}, '{4, 6}, '{0, 4}};
+      apb_write(ADDRESS_CTRL, 32'h0);
+      apb_write(ADDRESS_HOLD_THRESHOLD, THRESHOLD_RESET);
+      for (int position = 0; position < 8; position++) begin
+        for (int lane = 0; lane < 8; lane++) begin
+          positions[lane] = position;
+          targets[lane]   = 0;
+        end
+        set_lane_averages(positions, targets);
+      end
+
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int block = 0; block < 4; block++) begin
+          int tested;
+          int idle;
+          tested = 4 * pass + block;
+          idle   = tested ^ 4;
+          write_tree_mask(4 * block,     64'hFF << (8 * tested));
+          write_tree_mask(4 * block + 1, 64'hFF << (8 * tested));
+          write_tree_mask(4 * block + 2, 64'h1 << (8 * idle));
+          write_tree_mask(4 * block + 3, 64'h1 << (8 * idle));
+        end
+        wait_cycles(SETTLE);
+        for (int block = 0; block < 4; block++)
+          for (int cost_lane = 0; cost_lane < 2; cost_lane++) begin
+            int collective;
+            collective = 130 + 8 * pass + 2 * block + cost_lane;
+            grants_of[collective] = 0;
+            push_descriptor(descriptor_word(collective, CHUNKS, 16'(16'h5 << (4 * block + cost_lane)), '0, 1, '0));
+          end
+        wait_grants_of(130 + 8 * pass + 7, 1, 400, "maximum sweep");
+
+        foreach (nodes[node])
+          for (int position = 11; position >= -1; position--) begin
+            int larger;
+            int smaller;
+            larger  = position < 0 ? 0 : 1 << position;
+            smaller = position < 0 ? 0 : larger - 1;
+            for (int lane = 0; lane < 8; lane++) begin
+              positions[lane] = lane / 4 == pass ? nodes[node][0] : 0;
+              targets[lane]   = lane / 4 == pass ? larger : smaller;
+            end
+            set_lane_averages(positions, targets);
+            for (int lane = 0; lane < 8; lane++) begin
+              positions[lane] = lane / 4 == pass ? nodes[node][1] : -1;
+              targets[lane]   = smaller;
+            end
+            set_lane_averages(positions, targets);
+            if (position < 0)
+              continue;
+            checked = choice_checks;
+            wait_cycles(latency_limit + 16);
+            if (choice_checks < checked + 16)
+              fail($sformatf("maximum sweep: %0d grants checked for positions %0d and %0d at bit %0d",
+                             choice_checks - checked, nodes[node][0], nodes[node][1], position));
+          end
+        note($sformatf("maximum sweep: %0d chunks of collective %0d left", CHUNKS - grants_of[130 + 8 * pass],
+                       130 + 8 * pass));
+        drain_and_check(8000, "maximum sweep");
+      end
     endtask
 
     // ========================================================================
@@ -1864,7 +2020,12 @@ module csched_tb;
     // ========================================================================
 
     static task automatic test_shares();
-      int grants;
+      // The first collective's turns last one grant, so the second is granted
+      // once it has passed the intake, pick, read and select stages.
+      localparam int PAIR_LIMIT = 32;
+      int     grants;
+      longint accepted;
+
       knob.ready_percent = 100;
       run_script("tests/cases/shares.hex");
 
@@ -1876,14 +2037,45 @@ module csched_tb;
         fail($sformatf("one collective at quantum 1: %0d grants in 1000 cycles", grants));
       drain_and_check(4000, "quantum 1 alone");
 
+      share_log.delete();
+      knob.share_logging = 1'b1;
       push_descriptor(descriptor_word(61, 700, 16'hFFFF, '0, 1, '0));
       push_descriptor(descriptor_word(65, 700, 16'hFFFF, '0, 1, '0));
+      wait_accepted(65, 100, "quantum 1 pair");
+      accepted = cycle;
+      wait_grants_of(65, 1, 400, "quantum 1 pair");
+      if (cycle > accepted + PAIR_LIMIT)
+        fail($sformatf("second collective at quantum 1 first granted %0d cycles after its descriptor, limit %0d",
+                       cycle - accepted, PAIR_LIMIT));
       wait_grants_of(65, 20, 2000, "quantum 1 pair");
       measure_window(1000, grants);
+      knob.share_logging = 1'b0;
       if (grants != 1000)
         fail($sformatf("two collectives at quantum 1: %0d grants in 1000 cycles", grants));
+      check_alternation(65, 400);
       drain_and_check(4000, "quantum 1 pair");
     endtask
+
+    // The second collective joins while the first renews its turn in every
+    // cycle. Both then hold one-grant turns, so no collective is granted
+    // twice in a row from the first grant of the second.
+    static function automatic void check_alternation(input int second, input int span);
+      int start;
+      start = -1;
+      foreach (share_log[index])
+        if (start < 0 && share_log[index] == second)
+          start = index;
+      if (start < 0 || start + span >= share_log.size()) begin
+        fail($sformatf("collective %0d not granted %0d times beside a resident", second, span / 2));
+        return;
+      end
+      for (int index = start + 1; index <= start + span; index++)
+        if (share_log[index] == share_log[index - 1]) begin
+          fail($sformatf("collective %0d granted twice in a row beside a resident at quantum 1",
+                         share_log[index]));
+          return;
+        end
+    endfunction
 
     // ========================================================================
     // Test: completions, strays and intake order
@@ -1928,6 +2120,22 @@ module csched_tb;
       knob.burst_on = 1'b0;
       drain_and_check(6000, "one bank");
 
+      // single chunks, one context bank at a time
+      // A collective of one chunk retires at its first acknowledgement, so a
+      // burst often meets one free merge entry with new collectives at the
+      // heads of both retire queues.
+      for (int bank = 0; bank < 4; bank++) begin
+        knob.burst_on = 1'b1;
+        fork
+          completion_bursts();
+        join_none
+        for (int index = 0; index < 48; index++)
+          push_descriptor(descriptor_word(4 * index + bank, 1, 16'hFFFF, '0, 1, '0));
+        wait_cycles(200);
+        knob.burst_on = 1'b0;
+        drain_and_check(2000, "single chunks");
+      end
+
       // intake waits for retirement
       knob.latency_minimum = 150;
       knob.latency_maximum = 250;
@@ -1944,6 +2152,87 @@ module csched_tb;
       knob.latency_minimum = 2;
       knob.latency_maximum = 40;
       drain_and_check(4000, "intake wait");
+
+      exhaust_tags();
+      load_into_busy_bank();
+    endtask
+
+    // One collective takes every tag, so every row of every tracker bank is
+    // allocated and later retired. The loop must stop at 1,024 grants and go
+    // on as the tags return.
+    static task automatic exhaust_tags();
+      localparam int COLLECTIVE = 9;
+      localparam int CHUNKS     = TAGS + 100;
+      int sent;
+      int waited;
+
+      knob.responder_manual = 1'b1;
+      case_tags.delete();
+      grants_of[COLLECTIVE] = 0;
+      push_descriptor(descriptor_word(COLLECTIVE, CHUNKS, 16'hFFFF, '0, 8, '0));
+      wait_grants_of(COLLECTIVE, TAGS, 3 * TAGS, "all tags out");
+      wait_cycles(64);
+      if (grants_of[COLLECTIVE] != TAGS)
+        fail($sformatf("%0d grants with no completion, expected %0d", grants_of[COLLECTIVE], TAGS));
+      apb_expect(ADDRESS_OUTSTANDING, TAGS, '1, "OUTSTANDING with every tag out");
+      apb_expect(ADDRESS_GRANT_COUNT, 32'(expected_grants), '1, "GRANT_COUNT with every tag out");
+
+      // tags return in grant order, two per cycle
+      sent   = 0;
+      waited = 0;
+      while (sent < CHUNKS && waited < 500) begin
+        if (case_tags.size() - sent >= 2) begin
+          send_completions(case_tags[sent], case_tags[sent + 1]);
+          sent += 2;
+        end else if (case_tags.size() > sent) begin
+          send_completions(case_tags[sent], -1);
+          sent++;
+        end else begin
+          wait_cycles(1);
+          waited++;
+        end
+      end
+      if (sent < CHUNKS)
+        fail($sformatf("only %0d of %0d chunks granted after the tags returned", sent, CHUNKS));
+      knob.responder_manual = 1'b0;
+      drain_and_check(2000, "all tags out");
+    endtask
+
+    // The merge cache writes word H of bank 0 in every cycle while the
+    // acknowledgements of 400 chunks arrive two per cycle. A descriptor load
+    // into that bank must take the ports after 16 cycles of waiting, so the
+    // new collective is granted long before the stream ends. The limit adds
+    // the intake, pick, read, select and skid stages to the wait.
+    static task automatic load_into_busy_bank();
+      localparam int BUSY   = 12;
+      localparam int LOADED = 16;
+      localparam int LIMIT  = 64;
+      int     tags [$];
+      longint accepted;
+
+      knob.responder_manual = 1'b1;
+      case_tags.delete();
+      grants_of[BUSY]   = 0;
+      grants_of[LOADED] = 0;
+      push_descriptor(descriptor_word(BUSY, 400, 16'hFFFF, '0, 255, '0));
+      wait_grants_of(BUSY, 400, 2000, "busy bank");
+      wait_cycles(8);
+      tags = case_tags;
+      knob.responder_manual = 1'b0;
+      fork
+        send_tags(tags);
+      join_none
+      wait_cycles(16);
+
+      push_descriptor(descriptor_word(LOADED, 8, 16'hFFFF, '0, 1, '0));
+      wait_accepted(LOADED, 100, "busy bank");
+      accepted = cycle;
+      wait_grants_of(LOADED, 1, 400, "busy bank");
+      note($sformatf("busy bank: first grant %0d cycles after the descriptor", cycle - accepted));
+      if (cycle > accepted + LIMIT)
+        fail($sformatf("load into a busy bank took %0d cycles to the first grant, limit %0d", cycle - accepted,
+                       LIMIT));
+      drain_and_check(2000, "busy bank");
     endtask
 
     // ========================================================================
@@ -2052,7 +2341,44 @@ module csched_tb;
         fail($sformatf("released collective started on tree %0d, expected 6", first_tree[52]));
       drain_and_check(4000, "waiting candidate");
 
+      compare_sweep(1'b0, 0, 11, 800);
+      compare_sweep(1'b1, 12, 14, 260);
+
       $display("FIGURE sample_to_grant_cycles %0d", worst);
+    endtask
+
+    // Four residents at quantum 1 may use trees 0, 4, 8 and 12, one from each
+    // group of four. For every pair of groups and every bit from lowest to
+    // highest, the lower group's tree costs 2^bit and the higher group's
+    // 2^bit - 1 after weighting, so every select must pick the higher group.
+    // Weight 3 reaches the top bits of the 15-bit weighted cost.
+    static task automatic compare_sweep(input bit shifted, input int lowest, input int highest, input int chunks);
+      localparam int HIGH = 4000;
+      int     shift;
+      longint checked;
+
+      shift = shifted ? 3 : 0;
+      set_two_averages(0, HIGH, 16, HIGH);
+      set_two_averages(32, HIGH, 48, HIGH);
+      for (int slot = 0; slot < RESIDENTS; slot++)
+        push_descriptor(descriptor_word(120 + 4 * int'(shifted) + slot, chunks, 16'h1111, shifted ? '1 : '0, 1,
+                                        '0));
+      for (int slot = 0; slot < RESIDENTS; slot++)
+        wait_grants_of(120 + 4 * int'(shifted) + slot, 4, 400, "compare sweep");
+
+      for (int low = 0; low < 3; low++)
+        for (int high = low + 1; high < 4; high++) begin
+          for (int position = lowest; position <= highest; position++) begin
+            set_two_averages(16 * low, 1 << (position - shift), 16 * high, (1 << (position - shift)) - 1);
+            checked = choice_checks;
+            wait_cycles(latency_limit + 12);
+            if (choice_checks < checked + 8)
+              fail($sformatf("compare sweep: %0d grants checked for groups %0d and %0d at bit %0d",
+                             choice_checks - checked, low, high, position));
+          end
+          set_two_averages(16 * low, HIGH, 16 * high, HIGH);
+        end
+      drain_and_check(4000, "compare sweep");
     endtask
 
     // ========================================================================
@@ -2238,6 +2564,43 @@ module csched_tb;
         fail($sformatf("full rate after the switch: %0d grants in 400 cycles", grants));
       knob.telemetry_percent = 0;
       drain_and_check(8000, "rate switch");
+
+      test_mode_stopped();
+    endtask
+
+    // With test_mode set, scan_clk is the root of sched_clk and of the pclk
+    // tree. The bench holds scan_clk low, so samples are not taken and an APB
+    // read waits until test_mode is cleared, then completes normally. The
+    // mode is changed while the functional clocks are low to avoid an edge.
+    static task automatic test_mode_stopped();
+      logic [31:0] data;
+      bit          error;
+      bit          completed;
+      longint      capture;
+
+      wait (!clk_full && !pclk);
+      drive.test_mode = 1'b1;
+      -> pins_changed;
+      fork
+        apb_transfer(1'b0, ADDRESS_ID, '0, 4'h0, 1'b0, data, error, completed);
+        begin
+          for (int port = 3; port < PORTS; port += 8)
+            drive_sample(port, FULL_COST - int'(average[port]), capture);
+          repeat (40) begin
+            @(posedge pclk);
+            #0.1;
+            if (apb_pready)
+              fail("APB transfer answered in test mode with scan_clk stopped");
+          end
+          wait (!clk_full && !pclk);
+          drive.test_mode = 1'b0;
+          -> pins_changed;
+        end
+      join
+      if (!completed || error || data != ID_VALUE)
+        fail($sformatf("APB read of ID across test mode: completed %0b, error %0b, data %08h", completed, error,
+                       data));
+      check_model_registers("after test mode");
     endtask
 
     // ========================================================================
@@ -2572,6 +2935,14 @@ module csched_tb;
       Bench::sched_step();
       if (errors >= 20)
         Bench::finish_bench();
+    end
+  end
+
+  initial begin
+    forever begin
+      @(negedge bench_clock);
+      #0.1;
+      Bench::check_falling_edge();
     end
   end
 

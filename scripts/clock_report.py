@@ -1,0 +1,115 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# clock_report.py    sched_clk reports in both modes at both corners
+# ----------------------------------------------------------------------------
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+
+MODES = ("full", "reduced")
+CORNERS = ("slow", "fast")
+FLOW_SETTINGS = ("SLOW_LIB_FILES", "FAST_LIB_FILES", "PLATFORM_DIR")
+THREADS = 3
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+RESULT = re.compile(r"^RESULT (\w+) (\w+) insertion ([-\d.]+) skew ([-\d.]+) "
+                    r"sinks (\d+) unreached (\d+) (PASS|FAIL)$", re.MULTILINE)
+
+
+def fail(message):
+    print(f"FAIL {message}")
+    sys.exit(1)
+
+
+# Liberty lists and platform folder as the flow resolves them
+def flow_settings():
+    if "FLOW_HOME" not in os.environ:
+        fail("FLOW_HOME is not set")
+    command = ["make", "--no-print-directory", "-f", os.path.join(os.environ["FLOW_HOME"], "Makefile"),
+               f"DESIGN_CONFIG={ROOT}/flow/config.mk"] + [f"print-{name}" for name in FLOW_SETTINGS]
+    printed = subprocess.run(command, capture_output=True, text=True, cwd=ROOT)
+    settings = {}
+    for line in printed.stdout.splitlines():
+        name, _, value = line.partition(": ")
+        if name in FLOW_SETTINGS and value.strip():
+            settings[name] = value.strip()
+    missing = [name for name in FLOW_SETTINGS if name not in settings]
+    if printed.returncode or missing:
+        fail(f"flow settings {' '.join(missing) or ''} not resolved: {printed.stderr.strip()[-300:]}")
+    return settings
+
+
+parser = argparse.ArgumentParser()
+parser.add_argument("database")
+parser.add_argument("--spef", action="append", default=[], metavar="CORNER=FILE")
+parser.add_argument("--out", required=True, help="combined report")
+arguments = parser.parse_args()
+
+if not os.path.isfile(arguments.database):
+    fail(f"cannot read {arguments.database}")
+spefs = {}
+for item in arguments.spef:
+    corner, _, path = item.partition("=")
+    if corner not in CORNERS or not path:
+        fail(f"--spef {item} is not CORNER=FILE with a corner of {', '.join(CORNERS)}")
+    spefs[corner] = os.path.abspath(path)
+
+# ============================================================================
+# Sessions
+# ============================================================================
+
+# One corner and one mode per session, because a generated clock's latency
+# mixes the corners when several are loaded
+environment = dict(os.environ, **flow_settings())
+work = os.path.splitext(os.path.abspath(arguments.out))[0]
+os.makedirs(work, exist_ok=True)
+
+rows = []
+tables = []
+for mode in MODES:
+    for corner in CORNERS:
+        stem = os.path.join(work, f"{mode}_{corner}")
+        for stale in (stem + ".rpt", stem + ".log"):
+            if os.path.exists(stale):
+                os.remove(stale)
+        session = dict(environment, CLOCK_MODE=mode, CLOCK_CORNER=corner,
+                       CLOCK_ODB=os.path.abspath(arguments.database),
+                       CLOCK_SPEF=spefs.get(corner, ""), CLOCK_REPORT=stem + ".rpt")
+        with open(stem + ".log", "w") as log:
+            run = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", str(THREADS), "-exit",
+                                  os.path.join(ROOT, "scripts", "clock_report.tcl")],
+                                 env=session, stdout=log, stderr=subprocess.STDOUT, cwd=work)
+        with open(stem + ".log") as log:
+            output = log.read()
+        found = [match for match in RESULT.finditer(output) if match.group(1, 2) == (mode, corner)]
+        if len(found) != 1 or not os.path.exists(stem + ".rpt"):
+            reason = re.findall(r"^(?:FAIL |\[ERROR )(.*)$", output, re.MULTILINE)
+            rows.append((mode, corner, "-", "-", "-", "FAIL", reason[-1] if reason else "no result"))
+            continue
+        insertion, skew, sinks, unreached, verdict = found[0].group(3, 4, 5, 6, 7)
+        if verdict == "PASS" and run.returncode:
+            verdict = "FAIL"
+        rows.append((mode, corner, insertion, skew, sinks, verdict, f"{unreached} unreached"))
+        with open(stem + ".rpt") as table:
+            tables.append(table.read())
+
+# ============================================================================
+# Summary
+# ============================================================================
+
+lines = [f"sched_clk from the mux inputs, {os.path.basename(arguments.database)}, "
+         "limits 350 ps insertion and 80 ps skew", ""]
+lines.append(f"{'mode':<8} {'corner':<6} {'insertion ps':>12} {'skew ps':>9} {'sinks':>6}  {'verdict':<7} note")
+for mode, corner, insertion, skew, sinks, verdict, note in rows:
+    lines.append(f"{mode:<8} {corner:<6} {insertion:>12} {skew:>9} {sinks:>6}  {verdict:<7} {note}")
+passed = len(rows) == len(MODES) * len(CORNERS) and all(row[5] == "PASS" for row in rows)
+lines += ["", f"clock report {'PASS' if passed else 'FAIL'}"]
+summary = "\n".join(lines)
+print(summary)
+
+with open(arguments.out, "w") as report:
+    report.write(summary + "\n\n" + "\n\n".join(tables) + "\n")
+sys.exit(0 if passed else 1)
