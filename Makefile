@@ -155,7 +155,7 @@ CHECK_BUILD := $(CURDIR)/build/checks
 .PHONY: bench model early clock_switch ci signoff scheduler_bench
 
 bench:
-	$(SIGNOFF) --only lock,design,bench,mutants --out $(CHECK_BUILD)/function
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(CHECK_BUILD)/function
 
 early: global_place
 	$(SIGNOFF) --early $(RESULTS)/3_2_place_scan.odb --out $(CHECK_BUILD)/early

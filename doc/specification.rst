@@ -820,6 +820,28 @@ The resulting core of 296 x 66 um has an aspect ratio of 4.48 and a utilization
 of 53.1%. The first synthesis fixes the cell area, the same calculation is
 repeated with it, and the outline is then frozen with the RTL.
 
+The RTL was frozen at commit 0fa7a9e. Its synthesis gives 10,496 um2 of cells,
+701 um2 more once the flops become scan flops, 3,373 um2 of macros and 5,996
+tap cells. At 53% and 4.5:1 with a margin of 1.08 um on each side, the outline
+frozen with it is listed below. Later changes keep it, and the floorplan prints
+the outline it would have sized for comparison.
+
+.. list-table:: Frozen outline
+   :header-rows: 1
+
+   * - Figure
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Die
+     - 359.640
+     - 79.920
+     - 28,742.4
+   * - Core
+     - 357.480
+     - 77.760
+     - 27,797.6
+
 11.2 Bands
 ----------
 

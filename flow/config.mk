@@ -71,6 +71,9 @@ export CORE_MARGIN        = 1.08
 export MACRO_HALO         = 2.0
 export TAP_DISTANCE       = 25
 
+# Die width and height in um, frozen with the RTL
+export FROZEN_DIE         = 359.640 79.920
+
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

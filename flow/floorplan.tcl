@@ -93,6 +93,12 @@ for {set pass 0} {$pass < 4} {incr pass} {
 set core_height [snap $core_height [expr {2 * $row_height}]]
 set die_height  [expr {$core_height + 2 * $margin}]
 set die_width   [snap [expr {$aspect * $die_height}] $site_width]
+
+# The outline was frozen with the RTL. The sized one is still printed, so a
+# later netlist shows how far it has moved from the frozen figures.
+puts [format "floorplan: sized die %.3f x %.3f um" $die_width $die_height]
+lassign $::env(FROZEN_DIE) die_width die_height
+set core_height [expr {$die_height - 2 * $margin}]
 set core_width  [expr {$die_width - 2 * $margin}]
 
 initialize_floorplan \

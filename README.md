@@ -71,6 +71,14 @@ The test command that CI runs is `make ci` (through `.ci/run`). It takes about
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, run records and the layout picture |
 
+## RTL freeze
+
+The RTL is frozen at commit 0fa7a9e. The outline frozen with it is a die of
+359.640 x 79.920 um (28,742.4 um2) and a core of 357.480 x 77.760 um
+(27,797.6 um2), sized at 4.5:1 from 53% starting utilization. From here on an
+RTL change needs a reason from a report, a review finding or a failing test,
+and CI runs coverage as well.
+
 ## Closed and open
 
 Closed: the specification, interface and review table; the RTL at full size
