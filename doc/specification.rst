@@ -977,7 +977,7 @@ sinks within 80 um. Its own root buffer behind each tap is removed, so a tap
 drives the first level of its tree. A macro clock pin loads 25 fF, as much as a
 leaf cluster, so each macro gets a buffer of its own on the net that feeds the
 nearest leaf buffer. The macros then see the same depth as the registers
-without slowing a leaf. Clock nets are routed on M5 to M7.
+without slowing a leaf. Clock nets are routed on M4 to M7.
 
 ``pclk`` enters at the east edge with the APB pins, and its test mux sits beside
 the bridge. The tree builder makes its tree from the test mux output.

@@ -10,7 +10,6 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
 export CLOCK_TRUNK_BUFFER    = BUFx16f_ASAP7_75t_L
 export CTS_BUF_LIST          = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-export MIN_CLK_ROUTING_LAYER = M5
 export CLOCK_MACRO_BUFFER    = BUFx12f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE      = 40
 export CTS_CLUSTER_DIAMETER  = 80

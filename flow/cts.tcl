@@ -17,9 +17,9 @@ set dbu   [$block getDbUnitsPerMicron]
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */SDFH*]
 
-# The platform's clock wire estimate (51 ohm/um) is the lowest layers'.
-# Clock nets are routed from M5 up.
-set_wire_rc -clock -layer $::env(MIN_CLK_ROUTING_LAYER)
+# The platform's clock wire estimate (51 ohm/um) is the lowest layers'. The
+# tree's long wires are routed on M5 and M6.
+set_wire_rc -clock -layer M5
 
 set core        [$block getCoreArea]
 set core_left   [$core xMin]

@@ -197,10 +197,35 @@ foreach {west east} $tracker {
   lappend placements [list [lindex $east 1] [expr {$x + $tracker_width + $pair_channel}] R0]
 }
 
+# The macro pins sit on M4 at the west edge. Flush with the core edge they
+# fall halfway between M4 tracks, and an off-track pin that a clock net may
+# reach only on M4 stopped detailed routing (DRT-0255). Each macro is raised
+# to the first height at which its pins' centres lie on the tracks.
+set pin_layer  [[ord::get_db_tech] findLayer M4]
+set pin_tracks [[$block findTrackGrid $pin_layer] getGridY]
+set track_origin [lindex $pin_tracks 0]
+set track_pitch  [expr {[lindex $pin_tracks 1] - $track_origin}]
+
+proc pin_center {master layer} {
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] eq $layer} {
+          return [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+      }
+    }
+  }
+  utl::error FLW 3 "[$master getName] has no pin on [$layer getName]"
+}
+
 foreach placement $placements {
   lassign $placement name x orient
   set x [snap $x $site_width]
-  place_macro -macro_name $name -location [list $x $core_bottom] -orientation $orient -exact
+  set master [[$block findInst $name] getMaster]
+  set offset [expr {[pin_center $master $pin_layer] - $track_origin}]
+  set y [expr {$track_pitch * int(ceil(([dbu $core_bottom] + $offset) / double($track_pitch))) - $offset}]
+  place_macro -macro_name $name -location [list $x [um $y]] -orientation $orient -exact
   set inst [$block findInst $name]
   $inst setHalo [dbu $halo] [dbu $halo] [dbu $halo] [dbu $halo] 0
   $inst setPlacementStatus FIRM

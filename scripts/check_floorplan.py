@@ -111,6 +111,9 @@ masters = sorted(inst.getMaster().getName() for inst in macros)
 if masters != ["fakeram7_256x34"] * 4 + ["fakeregfile_64x64"] * 8:
     fail(f"macros are {masters}")
 
+pin_tracks = block.findTrackGrid(block.getTech().findLayer("M4")).getGridY()
+pin_pitch = pin_tracks[1] - pin_tracks[0]
+
 keepouts = []
 for inst in macros:
     name = inst.getName()
@@ -119,7 +122,9 @@ for inst in macros:
         fail(f"{name} stands {inst.getOrient()}")
     if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "FIXED"):
         fail(f"{name} is {inst.getPlacementStatus()}, not fixed")
-    if outline[1] != core.yMin():
+    # Flush with the core edge, or raised by less than one M4 pitch to put
+    # the pins on track
+    if not 0 <= outline[1] - core.yMin() < pin_pitch:
         fail(f"{name} is not flush with the south core edge")
     margins = inst.getHalo()
     if margins is None or box(margins) != (halo, halo, halo, halo):
