@@ -246,7 +246,10 @@ figure assumed for IR analysis, because the macro models carry no power data.
 ================
 
 The views for chip integration are built from the routed database by
-``make handoff`` and written to ``build/handoff/``. They are listed below.
+``make views`` and written to ``build/flow/views/``. They are listed below.
+Each timing model is written in an OpenROAD session of its own, because with
+both corners loaded the fast model takes the slow corner's clock-to-output and
+hides hold misses at the top.
 
 .. list-table::
    :header-rows: 1
@@ -261,23 +264,30 @@ The views for chip integration are built from the routed database by
        layouts.
      - one
    * - LEF
-     - Abstract with the outline, signal pins on M4 and M5, supply pins on M7,
-       and obstructions on M1 to M7
+     - Abstract with the outline, signal pins, supply pins on M7, and
+       obstructions on the occupied layers
      - one
    * - Liberty
      - Timing model of the block. Figures that involve the macros are estimates,
-       because the macro models are typical only.
-     - SS (0.63 V, 100 C) and FF (0.77 V), each in the full, reduced and shift
-       modes
+       because the macro models are typical only. ``sched_clk`` is modeled on
+       the port of its source clock, so each mode has its own model.
+     - SS (0.63 V, 100 C) and FF (0.77 V), each in the full and reduced modes
    * - Netlist
-     - Routed Verilog netlist with the scan chains stitched
+     - Routed Verilog netlist with the scan chains stitched, without fill and
+       tap cells
      - one
    * - SPEF
-     - Parasitics of the routed block
-     - one
+     - Parasitics of the routed block. The kit has one set of extraction rules,
+       so both files are equal.
+     - slow, fast
    * - SDC
      - Constraints of the block
      - full, reduced, shift
+
+The mode SDCs take their port budgets from the arrival of each clock at the
+port registers, through the ``at_mean_arrival`` procedure of the sign-off
+tool's SDC library (``/opt/signoff/sdc.tcl``). A top that reads them needs
+that library as well.
 
 The results of the switching simulation and the insertion and skew reports for
 ``sched_clk`` in each mode go with the views.
