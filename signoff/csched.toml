@@ -89,29 +89,34 @@ reason   = "full gate enable, seen on clk_reduced by the switch logic and by the
 
 [[crossing]]
 scheme   = "synchroniser"
-from     = ["u_clocking.reduced_enable", "rate_selected"]
+from     = ["u_clocking.reduced_enable", "u_clocking.rate_selected"]
 to       = ["u_clocking.u_full_enable_sync*"]
-gated_by = ["rate_selected", "u_clocking.reduced_enable"]
+gated_by = ["u_clocking.rate_selected", "u_clocking.reduced_enable"]
 reason   = "full request from the selection and the reduced enable, which change on opposite clk_reduced edges"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["rate_selected"]
+from   = ["u_clocking.rate_selected"]
 reason = "mux selection read as STATUS.RATE through the CSR synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["bridge_request", "bridge_acknowledge", "scheduler_in_reset"]
-reason = "APB four-phase request and acknowledge, and the scheduling reset status"
+from   = ["u_apb_bridge.bridge_request", "u_csr.bridge_acknowledge"]
+reason = "APB four-phase request and acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_csr.scheduler_in_reset"]
+reason = "scheduling reset status, which aborts the bridge's request through its own two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["bridge_write", "bridge_address", "bridge_write_data", "bridge_strobe"]
+from   = ["u_apb_bridge.bridge_write", "u_apb_bridge.bridge_address", "u_apb_bridge.bridge_write_data", "u_apb_bridge.bridge_strobe"]
 reason = "held while bridge_request is up, and the CSR block acts only on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["bridge_read_data", "bridge_error"]
+from   = ["u_csr.bridge_read_data", "u_csr.bridge_error"]
 reason = "held while bridge_acknowledge is up, and the bridge acts only on the synchronized acknowledge"
 
 # ----------------------------------------------------------------------------

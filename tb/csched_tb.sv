@@ -665,7 +665,7 @@ module csched_tb;
     static function automatic void check_reset_ports();
       if (knob.garbage_phase)
         return;
-      if (cycle > POWER_GRACE && scan_out != '0)
+      if (cycle > POWER_GRACE && !drive.test_mode && scan_out != '0)
         fail($sformatf("scan_out %02h in functional mode", scan_out));
       if (in_reset_grace())
         return;
