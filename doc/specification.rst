@@ -970,7 +970,7 @@ above them. The trunk has three levels of LVT buffers. The root stands at the
 center, a half buffer at the center of each half of the die, and a tap above the
 center of each port group column. Each half buffer drives the four taps of its
 half, and each tap drives every register in its column. The root and half nets
-carry a rule of double width and spacing.
+are routed at double spacing.
 
 The tree builder makes the leaf trees below the taps, with clusters of up to 40
 sinks within 80 um. Its own root buffer behind each tap is removed, so a tap
@@ -1105,12 +1105,12 @@ follows the study notes "DC学习(时序分析和命令)", sections "时钟偏�
 (Modeling clock uncertainty) and "时钟延迟的建模" (Modeling clock latency). No
 more than 35% of the cells may be SLVT, and LVT is the main flavor.
 
-13 Figures to be measured
-=========================
+13 Measured figures
+===================
 
-The figures below were measured by the flow and the testbench, each in the run
-named beside it (records in the runs folder). Figures that rest on the macro
-models are estimates. Figures not yet measured say so.
+The figures below were measured by the flow, the testbench and the project's
+scripts, each in the run named beside it (records in the runs folder). Figures
+that rest on the macro models are estimates. Figures not yet measured say so.
 
 .. list-table::
    :header-rows: 1
@@ -1119,38 +1119,41 @@ models are estimates. Figures not yet measured say so.
    * - Figure
      - Target
      - Measured
-   * - Cells, placed
+   * - Cells at synthesis
      - about 50,000
-     - 90,884 without taps (run r04), 88,613 at synthesis
-   * - Cell area
+     - 90,879 (run r08, frozen RTL)
+   * - Cell area at synthesis
      - about 7,000 um2
-     - 13,641 um2 at synthesis (run r04)
+     - 13,792 um2 (run r08)
    * - ``LANES``
      - nearest 50,000 cells
      - 2, the smallest accepted count (run r02)
-   * - Core outline
-     - 296 x 66 um (plan)
-     - core 355.05 x 77.22 um, die 357.21 x 79.38 um at 53.04% (run r04);
-       not yet frozen
+   * - Outline
+     - 4.5:1 from 53%
+     - die 359.640 x 79.920 um, core 357.480 x 77.760 um, frozen (section
+       11.1)
+   * - Utilization at the floorplan
+     - 53%
+     - 52.90%, and 55.30% after global routing (run r08)
    * - ``bench_grants_per_kcycle``
      - at least 1,000
      - 1,000 (``test=workload``)
    * - ``bench_max_sample_to_grant_cycles`` - ``bench_refresh_cycles``
      - at most 11
      - 15 - 8 = 7 (``test=workload``)
-   * - ``sched_clk`` insertion, full and reduced
+   * - ``sched_clk`` insertion from the mux inputs, full and reduced
      - at most 350 ps
-     - not measured, no clock tree yet
+     - 332.2 and 328.6 ps at SS, 198.1 and 196.3 ps at FF, with global-route
+       parasitics (run r08)
    * - ``sched_clk`` skew, full and reduced
      - at most 80 ps
-     - not measured, no clock tree yet
+     - 42.6 ps at SS, 32.4 ps at FF, with global-route parasitics (run r08)
    * - Shortest ``sched_clk`` phase in the switch simulation
      - at least 625 ps
-     - 625 ps in the RTL clock switch bench (100 seeds); the netlist
-       simulation is not run yet
+     - 625 ps in the RTL bench (100 seeds) and in the netlist simulation
    * - Static IR drop per rail
      - at most 2.5%
-     - not measured, no routed layout yet
+     - not measured yet, the routed layout is not finished
    * - SLVT share of cells
      - at most 35%
-     - 19.7% of placed cells (run r04)
+     - 13.85% of 96,914 cells after global routing (run r08)

@@ -132,7 +132,9 @@ foreach iterm [$sched_root getITerms] {
 }
 
 set trunk_master [$db findMaster $::env(CLOCK_TRUNK_BUFFER)]
-create_ndr -name clock_trunk -spacing {*2} -width {*2}
+# Double spacing only: wide M5 jogs of the trunk under vias broke the kit's
+# rectangle-only rule on M5 in detailed routing
+create_ndr -name clock_trunk -spacing {*2}
 
 # A trunk buffer stands at a column boundary (position counts columns from
 # the west core edge) and drives a new net
