@@ -1134,7 +1134,7 @@ that rest on the macro models are estimates. Figures not yet measured say so.
        11.1)
    * - Utilization at the floorplan
      - 53%
-     - 52.90%, and 55.30% after global routing (run r08)
+     - 52.90%, and 55.30% routed (run r08)
    * - ``bench_grants_per_kcycle``
      - at least 1,000
      - 1,000 (``test=workload``)
@@ -1143,17 +1143,21 @@ that rest on the macro models are estimates. Figures not yet measured say so.
      - 15 - 8 = 7 (``test=workload``)
    * - ``sched_clk`` insertion from the mux inputs, full and reduced
      - at most 350 ps
-     - 332.2 and 328.6 ps at SS, 198.1 and 196.3 ps at FF, with global-route
-       parasitics (run r08)
+     - 325.9 and 323.5 ps at SS, 202.1 and 200.9 ps at FF, routed and
+       extracted (run r08)
    * - ``sched_clk`` skew, full and reduced
      - at most 80 ps
-     - 42.6 ps at SS, 32.4 ps at FF, with global-route parasitics (run r08)
+     - 48.5 ps at SS, 39.0 ps at FF, routed and extracted (run r08)
    * - Shortest ``sched_clk`` phase in the switch simulation
      - at least 625 ps
      - 625 ps in the RTL bench (100 seeds) and in the netlist simulation
    * - Static IR drop per rail
      - at most 2.5%
-     - not measured yet, the routed layout is not finished
+     - 0.80% (5.6 mV), an estimate on the macro models (run r08)
+   * - Setup and hold slack, three modes, SS and FF
+     - at least 0
+     - setup -87 ps in mode full at SS, hold -225 ps in mode shift at SS
+       (run r08, open)
    * - SLVT share of cells
      - at most 35%
-     - 13.85% of 96,914 cells after global routing (run r08)
+     - 13.85% of 96,914 routed cells (run r08)

@@ -3,9 +3,11 @@ Runs
 ====
 
 The table lists every flow run that decided something. Timing is setup at SS in
-mode full with 5% OCV and the 80 ps skew budget as uncertainty, before the clock
-tree. Hold, overflow and DRC are filled in from the first clock tree and
-routing on. Each run has a record beside this file.
+mode full with 5% OCV. Up to placement the 80 ps skew budget is added as
+uncertainty, and from the clock tree on the clocks are propagated and hold is
+the worst at SS and FF. Each run has a record beside this file.
+``signoff.csv`` holds the main figures of the last whole sign-off run and is
+written by ``signoff run signoff/csched.toml --record`` (run r08).
 
 .. list-table::
    :header-rows: 1
@@ -60,3 +62,43 @@ routing on. Each run has a record beside this file.
      - not run
      - 14,944
      - timing within 5% of the period
+   * - r05
+     - 2d08f1b
+     - detailed placement, trial netlist
+     - -0.013
+     - -1.297
+     - not run
+     - not run
+     - not run
+     - 15,024
+     - start of the first full pass
+   * - r06
+     - 9095991
+     - clock tree, trial netlist
+     - +0.010
+     - 0.000
+     - +0.013
+     - not run
+     - not run
+     - not counted
+     - trunk and tree settings
+   * - r07
+     - 9095991
+     - global route, trial netlist; detailed route stopped
+     - +0.001
+     - 0.000
+     - +0.015
+     - 0
+     - DRT-0255
+     - 
+     - macro pins on the M4 tracks
+   * - r08
+     - 0abd037
+     - GDS and whole sign-off, frozen RTL
+     - -0.087
+     - -15.55
+     - -0.225 (shift)
+     - 0
+     - 19
+     - 11,880
+     - post-route repair and trunk rule next

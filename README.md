@@ -10,11 +10,11 @@ collectives. The block is one flat level (`csched`) in ASAP7 with 12 SRAM
 macros, and runs at 800 MHz (mode `full`) or 500 MHz (mode `reduced`) behind a
 glitch-free clock mux, plus scan shift (mode `shift`), on one layout.
 
-![Placement, run r04](runs/r04_placed.png)
+![Routed layout, run r08](runs/r08_routed.png)
 
-The block is **not signed off**. The frozen RTL is in detailed routing (run
-r08), and the whole sign-off run has not been made yet. See "Closed and open"
-below.
+The block is **not signed off**. The whole sign-off run on the routed layout
+of the frozen RTL (run r08) ended in SIGNOFF FAIL, and every miss stands in
+`signoff/pending` with its figure. See "Closed and open" below.
 
 ## Targets and results
 
@@ -23,23 +23,29 @@ on the macros' typical-only models are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup WNS at SS, mode full, placed (5% OCV, 80 ps skew as uncertainty) | within 5% of 1.25 ns (-0.062 ns) | -0.006 ns (TNS -0.073 ns) | r08, commit 0abd037 |
-| Setup and hold at global route, SS and FF, flow's two-corner repair | no violation | setup +0.04 ps, hold +15.0 ps | r08 |
-| Global route overflow | none | 0 (33.8% of the tracks) | r08 |
-| sched_clk insertion from the mux inputs, global-route estimate | at most 350 ps | full 332.2 / 198.1 ps, reduced 328.6 / 196.3 ps (SS / FF) | r08, `scripts/clock_report.py` |
-| sched_clk skew, global-route estimate | at most 80 ps | 42.6 ps (SS), 32.4 ps (FF) | r08 |
-| Utilization at floorplan | 53% | 52.90% (55.30% after global route) | r08, `scripts/utilization.py` |
+| Sign-off, all three modes, one layout | SIGNOFF PASS | SIGNOFF FAIL; open after the pending rows were brought up to date: routing, drc, electrical, slack, clocks | r08, `signoff run` |
+| Setup slack at SS, modes full / reduced / shift | at least 0 | -0.087 ns (624 endpoints) / +0.401 ns / +0.413 ns | r08 |
+| Hold slack, worst corner, modes full / reduced / shift | at least 0 | -0.0003 ns (1 endpoint, FF) / -0.0003 ns / -0.225 ns | r08 |
+| sched_clk insertion from the mux inputs, SS / FF | at most 350 ps | full 325.9 / 202.1 ps, reduced 323.5 / 200.9 ps | r08, `make clock_report` |
+| sched_clk skew, SS / FF | at most 80 ps | 48.5 / 39.0 ps in both modes | r08, `make clock_report` |
+| Clock pin slew at TT | at most 60 ps | 98 ps at 168 of 9,621 pins | r08, `signoff run` |
+| Slew and capacitance | Liberty's limits | 292 pins over 0.32 ns slew, 1 over capacitance | r08 |
+| Router markers, DRC markers | none | 6 and 13, all on the double-width trunk | r08 |
+| LVS, antennas, power grid, macros, placement | clean | clean | r08 |
+| Static IR drop per rail | 2.5% | 0.80% (estimate) | r08 |
+| Power at the workload, TT | | 91.7 mW (estimate, 68.6 mW in the macro models) | r08 |
+| Utilization at floorplan | 53% | 52.90% (55.3% routed) | r08, `make utilization` |
 | Outline | 4.5:1 | die 359.640 x 79.920 um, frozen | r08 |
-| SLVT share | at most 35% of cells | 13.85% of 96,914 cells (global route) | r08, `scripts/slvt_share.py` |
-| Cells, synthesis | about 50,000 (100,000 planned in the limits) | 90,879 | r08 |
-| Grants per 1,000 cycles, workload | 1,000 | 1,000 | bench |
-| Sample to grant minus refresh cycles | at most 11 | 15 - 8 = 7 | bench |
-| Coverage, lines and branches | 90% | 100% and 99.7% | signoff coverage, commit 6de0000 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 90.0% (3 survivors, listed) | signoff mutants, commit 6de0000 |
-| Shortest sched_clk phase, netlist switch simulation | at least 625 ps | 625 ps (placed netlist of the trial RTL) | `make clock_switch_netlist` |
-| Scan shift through all 8 chains | every chain | 8 of 8 (placed netlist of the trial RTL) | `make scan_shift` |
-| No unknown control output after reset, four-state | none | none at either rate (placed netlist of the trial RTL) | `make four_state` |
-| Detailed routing, DRC, LVS, extracted timing, IR drop, power | sign-off | in progress (run r08) | |
+| SLVT share | at most 35% of cells | 13.85% of 96,914 cells | r08, `make slvt_share` |
+| Cells, synthesis / placed | about 50,000 (100,000 planned in the limits) | 90,867 / 96,914 | r08 |
+| Grants per 1,000 cycles, workload | 1,000 | 1,000 | r08, bench |
+| Sample to grant minus refresh cycles | at most 11 | 15 - 8 = 7 | r08, bench |
+| Coverage, lines and branches | 90% | 100% and 99.7% | r08, `signoff run` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 90.0% (3 survivors, listed) | r08, `signoff run` |
+| Bench on the synthesized and final netlists | pass | 20 of 20 | r08, `signoff run` |
+| Shortest sched_clk phase, netlist switch simulation | at least 625 ps | 625 ps, state kept | r08, `make clock_switch_netlist` |
+| Scan shift through all 8 chains, final netlist | every chain | 8 of 8 | r08, `make scan_shift` |
+| No unknown control output after reset, four-state, final netlist | none | none at either rate | r08, `make four_state` |
 
 ## Using it
 
@@ -93,16 +99,28 @@ and CI runs coverage as well.
 Closed: the specification, interface and review table; the RTL at full size,
 frozen; the reference model, the top-level testbench (ten runs) and the
 scheduler unit testbench (49 runs); the three SDC files; the flow from
-synthesis through scan insertion, placement, the designed clock tree and
-global routing; the clock, utilization, SLVT and floorplan scripts; the
-netlist simulations; the views stage.
+synthesis through scan insertion, placement, the designed clock tree, global
+and detailed routing to GDS and the hand-off views; one whole sign-off run on
+the routed layout in all three modes; the project's own scripts (scan shift,
+four-state, clock switch netlist simulation, clock report, utilization, SLVT
+share), each passing on the final layout.
 
 Open, with figures in `signoff/pending` and `runs/`:
 
-- The routed layout of the frozen RTL (run r08) is in detailed routing. The
-  trial netlist stopped in detailed routing because the macro pins were off
-  the M4 tracks (run r07); the floorplan now places them on track.
-- Size: 90,879 cells at synthesis against the estimate of about 50,000.
+- Setup at SS in mode full (-87 ps on 624 endpoints) and 292 slew misses: the
+  flow repairs at global route only, and detailed routing added load. A repair
+  stage after detailed routing is the next step.
+- Hold in mode shift (-225 ps) on the APB request crossing and the
+  `apb_prdata` outputs, which are same-clock paths only in shift mode.
+- Clock pin slew at TT (98 ps against 60 ps) from leaf clusters of 40 sinks,
+  and the mux's own flops on the source clocks without a buffer.
+- 6 router and 13 DRC markers on the double-width trunk. The trunk now takes
+  double spacing only (commit e8e614c); this is not yet routed. A metal-only
+  repair of the trunk (`flow/eco.tcl`) was started on the routed database and
+  ended by the memory limit, so it is not judged.
+- The trial netlist was not routed: detailed routing stopped on off-track
+  macro pins (run r07), which the floorplan now avoids.
+- Size: 90,867 cells at synthesis against the estimate of about 50,000.
 - DRR fairness with more than four ready collectives, and a displaced
   collective's wait for pick's pointer (review R13, R14 and R16).
 - Three mutants survive; two change nothing seen at the ports and one changes
