@@ -6,8 +6,11 @@ The frozen RTL (commit 0fa7a9e) went through the whole flow at commit 0abd037,
 in flow variant ``base`` of its own build folder: synthesis, the floorplan with
 the macro pins on the M4 tracks, power grid, scan swap and stitch, placement,
 the clock tree stage of run r06, global routing with repair, detailed routing,
-fill and GDS. Placement and the tree ran at 4 threads, global routing at 6 and
-detailed routing at 8.
+fill and GDS, through the Makefile's stage targets in a worktree of its own.
+The synthesis of commit 0fa7a9e was kept, because the only change to its
+inputs since then was the frozen outline in the flow settings, which
+synthesis does not read. Placement and the tree ran at 4 threads, global
+routing at 6 and detailed routing at 8.
 
 .. code-block:: text
 
