@@ -13,8 +13,10 @@ glitch-free clock mux, plus scan shift (mode `shift`), on one layout.
 ![Routed layout, run r08](runs/r08_routed.png)
 
 The block is **not signed off**. The whole sign-off run on the routed layout
-of the frozen RTL (run r08) ended in SIGNOFF FAIL, and every miss stands in
-`signoff/pending` with its figure. See "Closed and open" below.
+of the frozen RTL (run r08) ended in SIGNOFF FAIL. Thirteen of its failures
+were pending rows written before the layout existed, since removed, and the
+five checks that miss stand in `signoff/pending` with their figures. See
+"Closed and open" below.
 
 ## Targets and results
 
