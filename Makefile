@@ -15,12 +15,14 @@ BUILD       := $(CURDIR)/build/flow
 RESULTS     := $(BUILD)/results/asap7/csched/base
 STAMPS      := build/flow/stamps
 
-ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow runs one step at a time and uses NUM_CORES threads inside it. With
+# make -j, two of its targets start the same synthesis in one folder.
+ORFS := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
           DESIGN_CONFIG=$(FLOW_CONFIG) NUM_CORES=$(NUM_CORES)
 
 # Clock tree and later stages add their settings on top of the flow's
 BACKEND_CONFIG := $(CURDIR)/flow/backend.mk
-ORFS_BACKEND   := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS_BACKEND   := $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
                     DESIGN_CONFIG=$(BACKEND_CONFIG) NUM_CORES=$(NUM_CORES)
 
 # ============================================================================
