@@ -140,3 +140,9 @@ min    = 1000
 figure = "sample_to_grant_margin"
 value  = "bench_max_sample_to_grant_cycles - bench_refresh_cycles"
 max    = 11
+
+# Outline frozen with the RTL: die 359.640 x 79.920 um, 4.5:1 from 53% utilization
+[[goal]]
+figure = "die_area_um2"
+min    = 28742.0
+max    = 28743.0
