@@ -39,7 +39,8 @@ TREE_INPUTS      = $(STAMPS)/place flow/backend.mk flow/cts.tcl $(CONSTRAINTS)
 CTS_INPUTS       = $(STAMPS)/tree flow/backend.mk flow/cts.tcl $(CONSTRAINTS)
 GRT_INPUTS       = $(STAMPS)/cts flow/backend.mk
 ROUTE_INPUTS     = $(STAMPS)/grt flow/backend.mk
-FINISH_INPUTS    = $(STAMPS)/route flow/backend.mk flow/image.py
+REPAIR_INPUTS    = $(STAMPS)/route flow/backend.mk flow/route_repair.tcl $(CONSTRAINTS)
+FINISH_INPUTS    = $(STAMPS)/repair flow/backend.mk flow/image.py
 VIEWS_INPUTS     = $(STAMPS)/finish flow/backend.mk flow/views.tcl $(CONSTRAINTS)
 
 # A stage runs again when the content of its inputs changes, whatever their
@@ -90,7 +91,12 @@ GRT_STEPS = \
   $(ORFS_BACKEND) do-5_1_grt
 
 ROUTE_STEPS = \
-  $(ORFS_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+  $(ORFS_BACKEND) do-5_2_route
+
+# Repair on extracted parasitics and incremental routing, then fill
+REPAIR_STEPS = \
+  $(ORFS_BACKEND) RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_3_repair run && \
+  $(ORFS_BACKEND) do-5_route do-5_route.sdc
 
 FINISH_STEPS = \
   $(ORFS_BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && \
@@ -112,7 +118,7 @@ VIEWS_STEPS = \
 # Targets
 # ============================================================================
 
-.PHONY: synth floorplan global_place place check_floorplan tree cts grt route finish views
+.PHONY: synth floorplan global_place place check_floorplan tree cts grt route repair finish views
 
 synth:
 	$(call stage,synth,$(SYNTH_INPUTS),$(SYNTH_STEPS))
@@ -138,7 +144,10 @@ grt: cts
 route: grt
 	$(call stage,route,$(ROUTE_INPUTS),$(ROUTE_STEPS))
 
-finish: route
+repair: route
+	$(call stage,repair,$(REPAIR_INPUTS),$(REPAIR_STEPS))
+
+finish: repair
 	$(call stage,finish,$(FINISH_INPUTS),$(FINISH_STEPS))
 
 views: finish

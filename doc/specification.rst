@@ -548,6 +548,15 @@ come to about 50,000. The first synthesis decides between them. At two lanes the
 refresh takes 8 cycles and the sample-to-grant path at most 16 cycles against a
 limit of 19.
 
+The planned size is corrected to the measured one. At two lanes the frozen RTL
+has about 91,000 cells at synthesis and about 97,000 placed (90,879 and 96,914
+in run r08), against the estimate of 50,000. The difference lies mostly in two
+places that the estimate undercounted. The chunk tracker searches its tag state
+by content for every completion and retire, and the arbiter, the cost unit and
+the port groups carry five selects across the 16 trees. Both serve the
+function, so nothing is cut or padded to meet the estimate, and no limit of the
+specification is missed by the count.
+
 9 Clocks and modes
 ==================
 
@@ -1120,13 +1129,13 @@ that rest on the macro models are estimates. Figures not yet measured say so.
      - Target
      - Measured
    * - Cells at synthesis
-     - about 50,000
+     - about 91,000 (corrected from the estimate of 50,000, section 8)
      - 90,879 (run r08, frozen RTL)
    * - Cell area at synthesis
      - about 7,000 um2
      - 13,792 um2 (run r08)
    * - ``LANES``
-     - nearest 50,000 cells
+     - nearest the size estimate
      - 2, the smallest accepted count (run r02)
    * - Outline
      - 4.5:1 from 53%

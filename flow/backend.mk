@@ -14,6 +14,35 @@ export CLOCK_MACRO_BUFFER    = BUFx12f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE      = 40
 export CTS_CLUSTER_DIAMETER  = 80
 
+# Mux flops, leaf drive and the APB delay chain (times in ps)
+export CLOCK_LOCAL_BUFFER    = BUFx4_ASAP7_75t_L
+export CLOCK_SLEW_TARGET     = 55
+export CLOCK_UPSIZE_CHAIN    = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CLOCK_DELAY_BUFFER    = BUFx2_ASAP7_75t_L
+export CLOCK_DELAY_STEP      = 20
+
+# ============================================================================
+# Repair before routing
+# ============================================================================
+
+# Detailed routing of run r08 lost 87 ps of setup against the global-route
+# estimate on the CSR read gather, most of it in slews that grew with the
+# routed load. Repair before routing keeps margins for both.
+export SETUP_SLACK_MARGIN    = 50
+export SLEW_MARGIN           = 20
+export CAP_MARGIN            = 20
+
+# ============================================================================
+# Repair after detailed routing
+# ============================================================================
+
+# On extracted parasitics, followed by incremental detailed routing. The hold
+# margin covers the macros' 10% early derate at FF.
+export ROUTE_SETUP_MARGIN    = 10
+export ROUTE_HOLD_MARGIN     = 20
+export ROUTE_SLEW_MARGIN     = 10
+export ROUTE_CAP_MARGIN      = 10
+
 # ============================================================================
 # Routing and finishing
 # ============================================================================

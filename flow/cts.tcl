@@ -94,6 +94,32 @@ foreach inst $mux_cells {
 }
 puts "cts: [llength $mux_cells] mux cells moved to the die center"
 
+# The mux's own synchronizer flops get a buffer on each source clock, so
+# that no register hangs on the port net. The gates stay on the port net,
+# since insertion counts from there.
+set local_master [$db findMaster $::env(CLOCK_LOCAL_BUFFER)]
+foreach name {clk_full clk_reduced} {
+  set source [$block findNet $name]
+  set flops {}
+  foreach iterm [$source getITerms] {
+    if {![string match *_icg [[$iterm getInst] getName]]} {
+      lappend flops $iterm
+    }
+  }
+  set buffer [odb::dbInst_create $block $local_master ${name}_local]
+  lassign [[[lindex $flops 0] getInst] getLocation] x y
+  $buffer setLocation $x [expr {$y + $row_height}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $source
+  set output [odb::dbNet_create $block ${name}_local_net]
+  $output setSigType CLOCK
+  [$buffer findITerm Y] connect $output
+  foreach iterm $flops {
+    $iterm connect $output
+  }
+  puts "cts: $name reaches [llength $flops] mux flops through ${name}_local"
+}
+
 # ============================================================================
 # Trunk
 # ============================================================================
@@ -268,15 +294,142 @@ dict for {name iterms} $macro_groups {
 }
 global_connect
 
+# Port budgets and uncertainty follow the built tree
+set ::clock_tree_built 1
+read_sdc $::env(CSCHED_ROOT)/flow/csched_flow.sdc
+estimate_parasitics -placement
+
+# ============================================================================
+# Leaf drive
+# ============================================================================
+
+# Leaf clusters of 40 sinks over 80 um keep insertion low but left 168 clock
+# pins over the 60 ps slew limit at TT after routing. A tree buffer whose
+# sinks see more than CLOCK_SLEW_TARGET at the slow corner is upsized in
+# steps, and the check is repeated, since a stronger buffer loads its parent.
+set slew_target $::env(CLOCK_SLEW_TARGET)
+set upsize_chain $::env(CLOCK_UPSIZE_CHAIN)
+
+# Slews in ps, the worst of both corners, which is the slow one
+proc sink_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+for {set pass 0} {$pass < 3} {incr pass} {
+  set upsized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match clkbuf_* $name] && ![string match clock_tap_* $name]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {[sink_slew $net] <= $slew_target} {
+      continue
+    }
+    set index [lsearch -exact $upsize_chain [[$inst getMaster] getName]]
+    if {$index < 0 || $index == [llength $upsize_chain] - 1} {
+      continue
+    }
+    $inst swapMaster [$db findMaster [lindex $upsize_chain [expr {$index + 1}]]]
+    incr upsized
+  }
+  puts "cts: pass $pass upsized $upsized tree buffers"
+  if {!$upsized} {
+    break
+  }
+  estimate_parasitics -placement
+}
+
+# ============================================================================
+# APB tree against the scheduling tree
+# ============================================================================
+
+# In shift, scan_clk clocks the APB bridge through the apb test mux at the
+# east edge and the CSR synchronizers through the trunk, about 0.2 ns later.
+# A delay chain behind the apb test mux brings the bridge's registers to the
+# scheduling registers' mean scan_clk arrival, in place of hold buffers on
+# every bridge path. pclk is asynchronous to sched_clk in mission mode, and
+# its port budgets count from its own mean arrival, so the extra latency
+# costs nothing there.
+proc scan_arrival_means {} {
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  set apb_pins [dict keys [dict get $latencies pclk]]
+  set sums {0.0 0.0}
+  set counts {0 0}
+  dict for {pin corners} [dict get $latencies scan_clk] {
+    if {![dict exists $corners slow]} {
+      continue
+    }
+    set side [expr {$pin in $apb_pins ? 0 : 1}]
+    lset sums $side [expr {[lindex $sums $side] + [dict get $corners slow]}]
+    lset counts $side [expr {[lindex $counts $side] + 1}]
+  }
+  if {[lindex $counts 0] == 0 || [lindex $counts 1] == 0} {
+    utl::error FLW 36 "scan_clk reaches [lindex $counts 0] APB and [lindex $counts 1] other registers"
+  }
+  return [list [expr {[lindex $sums 0] / [lindex $counts 0]}] [expr {[lindex $sums 1] / [lindex $counts 1]}]]
+}
+
+set delay_master [$db findMaster $::env(CLOCK_DELAY_BUFFER)]
+lassign [$apb_mux getLocation] mux_x mux_y
+set chain_end $apb_root
+set chain_length 0
+
+# Each stage goes between the chain's end and all of its loads
+proc add_delay_stage {} {
+  global block delay_master mux_x mux_y dbu chain_end chain_length
+  set buffer [odb::dbInst_create $block $delay_master clock_apb_delay_$chain_length]
+  $buffer setLocation [expr {$mux_x - ($chain_length + 1) * 2 * $dbu}] $mux_y
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block clock_apb_delay_${chain_length}_net]
+  $output setSigType CLOCK
+  foreach iterm [$chain_end getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $output
+    }
+  }
+  [$buffer findITerm A] connect $chain_end
+  [$buffer findITerm Y] connect $output
+  set chain_end $output
+  incr chain_length
+}
+
+# The measurement walks every register, so the chain is sized from the
+# nominal stage delay and corrected from the measured one
+set stage_delay $::env(CLOCK_DELAY_STEP)
+for {set round 0} {$round < 4} {incr round} {
+  lassign [scan_arrival_means] apb_mean sched_mean
+  set gap [expr {($sched_mean - $apb_mean) * 1e12}]
+  puts [format "cts: apb chain of %d, scan_clk means %.1f ps (APB) and %.1f ps (others)" \
+    $chain_length [expr {$apb_mean * 1e12}] [expr {$sched_mean * 1e12}]]
+  if {$round == 0} {
+    set start_gap $gap
+  } elseif {$chain_length > 0} {
+    set stage_delay [expr {max(5.0, ($start_gap - $gap) / $chain_length)}]
+  }
+  set stages [expr {int(round($gap / $stage_delay))}]
+  if {$stages <= 0} {
+    break
+  }
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    add_delay_stage
+  }
+  estimate_parasitics -placement
+}
+if {$gap >= $stage_delay / 2.0} {
+  utl::error FLW 37 "apb delay chain still [format %.1f $gap] ps short"
+}
+global_connect
+
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 check_placement -verbose
-
-# Port budgets and uncertainty follow the built tree
-set ::clock_tree_built 1
-read_sdc $::env(CSCHED_ROOT)/flow/csched_flow.sdc
 estimate_parasitics -placement
 
 report_clock_skew
