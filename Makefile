@@ -35,11 +35,12 @@ FLOORPLAN_INPUTS = $(STAMPS)/synth flow/config.mk flow/csched_flow.sdc constrain
 GLOBAL_INPUTS    = $(STAMPS)/floorplan flow/config.mk flow/place.tcl flow/scan.tcl
 PLACE_INPUTS     = $(STAMPS)/global_place flow/config.mk flow/place.tcl flow/image.py
 CONSTRAINTS      = flow/csched_flow.sdc $(wildcard constraints/*.sdc)
-TREE_INPUTS      = $(STAMPS)/place flow/backend.mk flow/cts.tcl $(CONSTRAINTS)
-CTS_INPUTS       = $(STAMPS)/tree flow/backend.mk flow/cts.tcl $(CONSTRAINTS)
-GRT_INPUTS       = $(STAMPS)/cts flow/backend.mk
-ROUTE_INPUTS     = $(STAMPS)/grt flow/backend.mk
-REPAIR_INPUTS    = $(STAMPS)/route flow/backend.mk flow/route_repair.tcl $(CONSTRAINTS)
+BACKEND          = flow/backend.mk flow/layer_rc.tcl
+TREE_INPUTS      = $(STAMPS)/place $(BACKEND) flow/cts.tcl $(CONSTRAINTS)
+CTS_INPUTS       = $(STAMPS)/tree $(BACKEND) flow/cts.tcl $(CONSTRAINTS)
+GRT_INPUTS       = $(STAMPS)/cts $(BACKEND)
+ROUTE_INPUTS     = $(STAMPS)/grt $(BACKEND)
+REPAIR_INPUTS    = $(STAMPS)/route $(BACKEND) flow/route_repair.tcl $(CONSTRAINTS)
 FINISH_INPUTS    = $(STAMPS)/repair flow/backend.mk flow/image.py
 VIEWS_INPUTS     = $(STAMPS)/finish flow/backend.mk flow/views.tcl $(CONSTRAINTS)
 

@@ -5,19 +5,30 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
 # ============================================================================
+# Parasitic estimates
+# ============================================================================
+
+# Fitted to the extraction of a routed run. The platform's values read wire
+# capacitance 7 to 29% below the extraction on M2 to M7.
+export LAYER_PARASITICS_FILE = $(CSCHED_ROOT)/flow/layer_rc.tcl
+
+# ============================================================================
 # Clock tree
 # ============================================================================
 
-export CLOCK_TRUNK_BUFFER    = BUFx16f_ASAP7_75t_L
-export CTS_BUF_LIST          = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-export CLOCK_MACRO_BUFFER    = BUFx12f_ASAP7_75t_L
+# SLVT buffers. The trunk at double spacing only is slower than at double
+# width, and LVT left 10 ps between the estimated insertion and its limit.
+
+export CLOCK_TRUNK_BUFFER    = BUFx16f_ASAP7_75t_SL
+export CTS_BUF_LIST          = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+export CLOCK_MACRO_BUFFER    = BUFx12f_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE      = 40
 export CTS_CLUSTER_DIAMETER  = 80
 
 # Mux flops, leaf drive and the APB delay chain (times in ps)
 export CLOCK_LOCAL_BUFFER    = BUFx4_ASAP7_75t_L
 export CLOCK_SLEW_TARGET     = 55
-export CLOCK_UPSIZE_CHAIN    = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CLOCK_UPSIZE_CHAIN    = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 export CLOCK_DELAY_BUFFER    = BUFx2_ASAP7_75t_L
 export CLOCK_DELAY_STEP      = 20
 
@@ -25,9 +36,10 @@ export CLOCK_DELAY_STEP      = 20
 # Repair before routing
 # ============================================================================
 
-# Detailed routing of run r08 lost 87 ps of setup against the global-route
-# estimate on the CSR read gather, most of it in slews that grew with the
-# routed load. Repair before routing keeps margins for both.
+# Detailed routing of run r08 lost a median 71 ps of setup against the
+# global-route estimate on its 624 failing endpoints, mostly from wire load
+# above the platform's estimate and then from slew. The fitted layer RC takes
+# the load, and the margins keep room for the rest.
 export SETUP_SLACK_MARGIN    = 50
 export SLEW_MARGIN           = 20
 export CAP_MARGIN            = 20
