@@ -446,8 +446,9 @@ orfs_write_sdc $::env(RESULTS_DIR)/4_1_cts_tree.sdc
 # Repair after the tree
 # ============================================================================
 
-set ::clock_tree_built 1
-read_sdc $::env(CSCHED_ROOT)/flow/csched_flow.sdc
+# The tree step wrote its constraints with the built tree's port budgets.
+# Reading the flow SDC again would replace input delays that have a reference
+# pin, which crashed OpenSTA here (ORD-2018).
 estimate_parasitics -placement
 
 repair_design_helper

@@ -9,8 +9,6 @@ set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */SDFH*]
 
-set ::clock_tree_built 1
-read_sdc $::env(CSCHED_ROOT)/flow/csched_flow.sdc
 
 # ============================================================================
 # Extraction
