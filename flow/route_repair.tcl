@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# route_repair.tcl    Repair on extracted parasitics after detailed routing
+# route_repair.tcl    Setup repair on extracted parasitics after routing
 # ----------------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -9,20 +9,22 @@ set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */SDFH*]
 
-
 # ============================================================================
 # Extraction
 # ============================================================================
 
-# The kit has one extraction rule set, read at both corners. Placement
-# estimates come first, so that nets the repair changes are estimated from
-# their placement rather than from wire load models (EST-0027).
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(RESULTS_DIR)/5_2_route.spef
 write_spef $spef
 file delete $::env(DESIGN_NAME).totCap
+
+# swapMaster crashes the global router (GRT addDirtyNet) unless its
+# incremental mode is on
+global_route -start_incremental
 estimate_parasitics -placement
+
+# The kit has one extraction rule set, read at both corners
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
@@ -37,98 +39,19 @@ proc report_state {label} {
 report_state "routed, extracted"
 
 # ============================================================================
-# Repair
+# Threshold-voltage swaps
 # ============================================================================
 
-# Cells are recorded by master and location, so that only nets of new,
-# resized or moved cells lose their wires
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-global_route -start_incremental
-
-# Nets that keep their wires keep their extracted parasitics until the
-# second extraction
-repair_design -verbose \
-  -slew_margin $::env(ROUTE_SLEW_MARGIN) \
-  -cap_margin $::env(ROUTE_CAP_MARGIN)
+# A swap between flavors keeps the cell's footprint and pins, so the routing
+# stands as it is. Repair with new cells was tried on the routed database of
+# run r08: the incremental detailed route that it needs reran its first
+# iteration over the whole block, with 1.5 million markers at 30% and 37 GB,
+# so slew and hold misses after routing are not repaired here.
 repair_timing -verbose -setup \
   -setup_margin $::env(ROUTE_SETUP_MARGIN) \
-  -repair_tns 100
-repair_timing -verbose -hold \
-  -setup_margin 0 \
-  -hold_margin $::env(ROUTE_HOLD_MARGIN) \
-  -repair_tns 100
-
-# Unchanged cells are locked, so that legalization moves only new and
-# resized ones
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] &&
-      [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  } else {
-    lappend changed $inst
-  }
-}
-
-set_placement_padding -global \
-  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
-check_placement -verbose
-
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
-    lappend changed $inst
-  }
-}
-
-set rewired 0
-foreach inst [lsort -unique $changed] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
-      continue
-    }
-    odb::dbWire_destroy [$net getWire]
-    incr rewired
-  }
-}
-puts "route repair: [llength [lsort -unique $changed]] cells changed, $rewired nets lose their wires"
-
-global_route -end_incremental
-
-# ============================================================================
-# Incremental detailed routing
-# ============================================================================
-
-detailed_route \
-  -output_drc $::env(REPORTS_DIR)/5_3_repair_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-  -verbose 1
-
-if {![design_is_routed]} {
-  utl::error FLW 51 "the design has unrouted nets after the repair"
-}
-check_antennas -report_file $::env(REPORTS_DIR)/5_3_repair_antennas.log
-
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-file delete $::env(DESIGN_NAME).totCap
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
-}
-report_state "repaired, routed again, extracted"
+  -repair_tns 100 \
+  -sequence vt_swap
+report_state "after threshold-voltage swaps"
 
 # ============================================================================
 # Fill
