@@ -213,7 +213,31 @@ signals on M2 to M7.
 The block's supply pins (VDD and VSS) are its M7 straps. M8 and M9 belong to the
 top's power grid, and the block has no routing on them. The top's M8 straps must
 cross the block's M7 straps, because the block's IR analysis assumes that power
-enters only at those crossings.
+enters only at those crossings. The M7 straps run north to south over the whole
+core height, with the geometry below (from ``flow/pdn.tcl``, offsets from the
+west core edge).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Layer and direction
+     - M7, vertical
+   * - Width, spacing
+     - 0.544 um, 0.544 um between a VDD and its VSS strap
+   * - Pitch of each net
+     - 10.8 um
+   * - Offset of the first strap
+     - 2.000 um
+   * - Below M7
+     - M6 straps 0.288 um wide and M5 straps 0.120 um wide at 5.4 um, M1 and M2
+       rails on every row
+
+The top's M8 straps should be no narrower than the M7 straps and should cross
+every M7 strap pair. Vias from M7 to M8 are the top's and must keep the cut
+pitch of the rule deck.
 
 The specification allows a static IR drop of 2.5% of the supply per rail. The
 drop in the top's grid adds to the drop in the block's, so the limit is shared.
