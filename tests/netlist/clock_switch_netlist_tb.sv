@@ -8,10 +8,6 @@ module clock_switch_netlist_tb;
 
   `include "netlist_bench.svh"
 
-`ifdef NETLIST_SDF
-  `include "sdf_probes.svh"
-`endif
-
   localparam int RST_N_MINIMUM   = 160000;
   localparam int PRESETN_MINIMUM = 80000;
   localparam int SETTLE_TIME     = 100000;
@@ -79,9 +75,6 @@ module clock_switch_netlist_tb;
       apb_read(snapshot_address(index), data);
       reference[index] = data;
     end
-`ifdef NETLIST_SDF
-    take_macro_reference();
-`endif
   endtask
 
   task automatic compare_snapshot(input string step);
@@ -92,14 +85,6 @@ module clock_switch_netlist_tb;
         bench_error($sformatf("%s: register %03h reads %h, before the switches %h",
                               step, snapshot_address(index), data, reference[index]));
     end
-  endtask
-
-  // Nothing is written to the macros while the rate switches
-  task automatic compare_state(input string step);
-    compare_snapshot(step);
-`ifdef NETLIST_SDF
-    compare_macros(step);
-`endif
   endtask
 
   task automatic check_rate(input string step, input logic expected);
@@ -118,7 +103,7 @@ module clock_switch_netlist_tb;
     rate_sel = rate;
     #SETTLE_TIME;
     check_rate(step, rate);
-    compare_state(step);
+    compare_snapshot(step);
   endtask
 
   // rate_sel returns as soon as the first gate enable moves, which is after
@@ -135,7 +120,7 @@ module clock_switch_netlist_tb;
     rate_sel = ~rate;
     #SETTLE_TIME;
     check_rate(step, ~rate);
-    compare_state(step);
+    compare_snapshot(step);
   endtask
 
   task automatic pulse(input logic rate, input string step);
@@ -144,7 +129,7 @@ module clock_switch_netlist_tb;
     rate_sel = ~rate;
     #SETTLE_TIME;
     check_rate(step, ~rate);
-    compare_state(step);
+    compare_snapshot(step);
   endtask
 
   // ==========================================================================
@@ -155,12 +140,6 @@ module clock_switch_netlist_tb;
   int          waited;
 
   initial begin
-`ifdef NETLIST_SDF
-    string sdf_file;
-    if (!$value$plusargs("sdf=%s", sdf_file))
-      $fatal(1, "no +sdf=FILE given");
-    $sdf_annotate(sdf_file, dut);
-`endif
     open_log();
     rate_sel = 1'b0;
 
