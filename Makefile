@@ -96,7 +96,8 @@ ROUTE_STEPS = \
 
 # Repair on extracted parasitics and incremental routing, then fill
 REPAIR_STEPS = \
-  $(ORFS_BACKEND) RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_3_repair run && \
+  REPAIR_STEP=swap $(ORFS_BACKEND) RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_3_repair run && \
+  REPAIR_STEP=fill $(ORFS_BACKEND) RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_3_fillcell run && \
   $(ORFS_BACKEND) do-5_route do-5_route.sdc
 
 FINISH_STEPS = \
@@ -207,7 +208,7 @@ ci: bench model clock_switch early
 
 VIEWS := $(BUILD)/views
 
-.PHONY: clock_report utilization slvt_share
+.PHONY: clock_report utilization slvt_share route_pictures
 
 clock_report: views
 	$(PYTHON_EXE) scripts/clock_report.py $(RESULTS)/6_final.odb \
@@ -219,6 +220,11 @@ utilization: finish
 
 slvt_share: finish
 	openroad -python -exit scripts/slvt_share.py $(RESULTS)/6_final.odb
+
+# Pictures of all routing and of the clock nets alone, for the run records
+route_pictures: finish
+	openroad -python -exit scripts/route_image.py routing $(RESULTS)/6_final.odb $(BUILD)/routing.png
+	openroad -python -exit scripts/route_image.py clock $(RESULTS)/6_final.odb $(BUILD)/clock_tree.png
 
 # ============================================================================
 # Sign-off

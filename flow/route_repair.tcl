@@ -6,8 +6,43 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 
 set block [ord::get_db_block]
+set swaps_file $::env(RESULTS_DIR)/5_3_swaps.txt
+
+# Extraction leaves its own state in the database, and a routed database
+# written after it streamed to a GDS with M2 line ends cut short at 19,331
+# vias (run r10). The swaps are made in this session on the extracted copy,
+# and applied to a fresh copy in a second session, which also places fill.
+if {$::env(REPAIR_STEP) eq "fill"} {
+  set db [ord::get_db]
+  set swaps [open $swaps_file]
+  set count 0
+  while {[gets $swaps line] >= 0} {
+    if {$count == 0} {
+      # swapMaster crashes the global router (GRT addDirtyNet) unless its
+      # incremental mode is on
+      global_route -start_incremental
+    }
+    lassign $line name master
+    [$block findInst $name] swapMaster [$db findMaster $master]
+    incr count
+  }
+  close $swaps
+  puts "route repair: $count threshold-voltage swaps applied"
+
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+  orfs_write_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+  exit
+}
+
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */SDFH*]
+
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 
 # ============================================================================
 # Extraction
@@ -53,12 +88,11 @@ repair_timing -verbose -setup \
   -sequence vt_swap
 report_state "after threshold-voltage swaps"
 
-# ============================================================================
-# Fill
-# ============================================================================
-
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-orfs_write_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+set swaps [open $swaps_file w]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict get $masters [$inst getName]] ne $master} {
+    puts $swaps [list [$inst getName] $master]
+  }
+}
+close $swaps
