@@ -230,12 +230,13 @@ route_pictures: finish
 # Sign-off
 # ============================================================================
 
-# Every check runs, and the target fails if any of them failed
+# Every check runs, and the target fails if any of them failed. The whole
+# run writes its figures to runs/signoff.csv.
 OWN_CHECKS = scan_shift four_state clock_switch_netlist clock_report utilization slvt_share
 
 signoff: views
 	status=0; \
-	$(SIGNOFF) --out $(CHECK_BUILD)/signoff || status=1; \
+	$(SIGNOFF) --record --out $(CHECK_BUILD)/signoff || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
 	done; \

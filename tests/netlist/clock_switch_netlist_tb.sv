@@ -8,9 +8,17 @@ module clock_switch_netlist_tb;
 
   `include "netlist_bench.svh"
 
+`ifdef NETLIST_SDF
+  `include "sdf_probes.svh"
+`endif
+
   localparam int RST_N_MINIMUM   = 160000;
   localparam int PRESETN_MINIMUM = 80000;
+`ifdef NETLIST_SDF
+  localparam int SETTLE_TIME     = 60000;
+`else
   localparam int SETTLE_TIME     = 100000;
+`endif
   localparam int SHORT_PULSE     = 3000;
   localparam int SWITCH_TIMEOUT  = 100000;
   localparam int GRANT_TIMEOUT   = 4000;
@@ -75,6 +83,9 @@ module clock_switch_netlist_tb;
       apb_read(snapshot_address(index), data);
       reference[index] = data;
     end
+`ifdef NETLIST_SDF
+    take_macro_reference();
+`endif
   endtask
 
   task automatic compare_snapshot(input string step);
@@ -85,6 +96,16 @@ module clock_switch_netlist_tb;
         bench_error($sformatf("%s: register %03h reads %h, before the switches %h",
                               step, snapshot_address(index), data, reference[index]));
     end
+  endtask
+
+  // Nothing is written to the macros while the rate switches. The timed run
+  // reads the registers back once, after the last switch, to save run time.
+  task automatic compare_state(input string step);
+`ifdef NETLIST_SDF
+    compare_macros(step);
+`else
+    compare_snapshot(step);
+`endif
   endtask
 
   task automatic check_rate(input string step, input logic expected);
@@ -103,7 +124,7 @@ module clock_switch_netlist_tb;
     rate_sel = rate;
     #SETTLE_TIME;
     check_rate(step, rate);
-    compare_snapshot(step);
+    compare_state(step);
   endtask
 
   // rate_sel returns as soon as the first gate enable moves, which is after
@@ -120,7 +141,7 @@ module clock_switch_netlist_tb;
     rate_sel = ~rate;
     #SETTLE_TIME;
     check_rate(step, ~rate);
-    compare_snapshot(step);
+    compare_state(step);
   endtask
 
   task automatic pulse(input logic rate, input string step);
@@ -129,7 +150,7 @@ module clock_switch_netlist_tb;
     rate_sel = ~rate;
     #SETTLE_TIME;
     check_rate(step, ~rate);
-    compare_snapshot(step);
+    compare_state(step);
   endtask
 
   // ==========================================================================
@@ -140,6 +161,12 @@ module clock_switch_netlist_tb;
   int          waited;
 
   initial begin
+`ifdef NETLIST_SDF
+    string sdf_folder;
+    if (!$value$plusargs("sdf=%s", sdf_folder))
+      $fatal(1, "no +sdf=FOLDER given");
+    annotate_groups(sdf_folder);
+`endif
     open_log();
     rate_sel = 1'b0;
 
@@ -191,6 +218,9 @@ module clock_switch_netlist_tb;
     reverse_in_switch(1'b0, "reduced_to_full_reversed");
     pulse(1'b0, "short_pulse_from_reduced");
     switch_to(1'b0, "reduced_to_full_last");
+`ifdef NETLIST_SDF
+    compare_snapshot("after_switches");
+`endif
 
     // Traffic resumes and must finish the collective in order
     holding     = 1'b0;

@@ -7,8 +7,15 @@ localparam int REDUCED_HALF_PERIOD = 1000;
 localparam int PCLK_HALF_PERIOD    = 5000;
 localparam int REDUCED_OFFSET      = 310;
 localparam int PCLK_OFFSET         = 430;
-localparam int DRIVE_DELAY         = 100;
 localparam int APB_TIMEOUT         = 200;
+
+// With layout delays the registers see a clock edge up to 350 ps after the
+// root, so inputs change later to stay clear of that edge's hold window
+`ifdef NETLIST_SDF
+localparam int DRIVE_DELAY         = 500;
+`else
+localparam int DRIVE_DELAY         = 100;
+`endif
 
 localparam logic [11:0] ID_ADDRESS          = 12'h000;
 localparam logic [11:0] CTRL_ADDRESS        = 12'h008;
