@@ -42,7 +42,7 @@ GRT_INPUTS       = $(STAMPS)/cts $(BACKEND)
 ROUTE_INPUTS     = $(STAMPS)/grt $(BACKEND)
 REPAIR_INPUTS    = $(STAMPS)/route $(BACKEND) flow/route_repair.tcl $(CONSTRAINTS)
 FINISH_INPUTS    = $(STAMPS)/repair flow/backend.mk flow/image.py
-VIEWS_INPUTS     = $(STAMPS)/finish flow/backend.mk flow/views.tcl $(CONSTRAINTS)
+VIEWS_INPUTS     = $(STAMPS)/finish flow/backend.mk flow/views.tcl $(CONSTRAINTS) scripts/handoff_manifest.py
 
 # A stage runs again when the content of its inputs changes, whatever their
 # dates. Its stamp holds the hash of those inputs once it has succeeded.
@@ -105,16 +105,23 @@ FINISH_STEPS = \
   $(ORFS_BACKEND) do-gds && \
   openroad -python -exit flow/image.py $(RESULTS)/6_final.odb $(BUILD)/routed.png
 
-# Each timing model is written in a session of its own, since with both
-# corners loaded the fast model takes the slow clock-to-output
-VIEW_MODELS := full_slow full_fast reduced_slow reduced_fast
+# The hand-off folder. Each mode and corner is written in sessions of its own,
+# the standalone SDC first and then the timing model from it, since with both
+# corners loaded the fast model takes the slow clock-to-output.
+HANDOFF     := $(BUILD)/handoff
+RUN         ?= unrecorded
+VIEW_MODELS := full_slow full_fast reduced_slow reduced_fast shift_slow shift_fast
 
 VIEWS_STEPS = \
+  export VIEWS_DIR=$(HANDOFF) VIEWS_RUN=$(RUN) && \
   VIEWS_STEP=layout $(ORFS_BACKEND) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_layout run && \
   for model in $(VIEW_MODELS); do \
-    VIEWS_STEP=model VIEWS_MODE=$${model%_*} VIEWS_CORNER=$${model\#*_} \
-      $(ORFS_BACKEND) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$model run || exit 1; \
-  done
+    for step in sdc model; do \
+      VIEWS_STEP=$$step VIEWS_MODE=$${model%_*} VIEWS_CORNER=$${model\#*_} \
+        $(ORFS_BACKEND) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$${step}_$$model run || exit 1; \
+    done; \
+  done && \
+  $(PYTHON_EXE) scripts/handoff_manifest.py $(HANDOFF) --run $(RUN) --database $(RESULTS)/6_final.odb
 
 # ============================================================================
 # Targets
@@ -188,7 +195,7 @@ scheduler_bench:
 
 NETLIST ?= $(RESULTS)/6_final.v
 
-.PHONY: scan_shift four_state clock_switch_netlist
+.PHONY: scan_shift four_state clock_switch_netlist clock_switch_sdf check_liberty
 
 scan_shift:
 	$(PYTHON_EXE) tests/netlist/scan_shift.py $(NETLIST) --chains $(BUILD)/reports/asap7/csched/base/scan_chains.txt
@@ -199,6 +206,21 @@ four_state:
 clock_switch_netlist:
 	$(PYTHON_EXE) tests/netlist/clock_switch_netlist.py $(NETLIST)
 
+# The rate switch with the routed layout's delays, from SDF at SS and FF
+clock_switch_sdf: views
+	for corner in slow fast; do \
+	  SDF_CORNER=$$corner SDF_ODB=$(RESULTS)/6_final.odb SDF_SPEF=$(VIEWS)/csched_$$corner.spef \
+	  SDF_FILE=$(SDF)/csched_$$corner.sdf $(ORFS_BACKEND) RUN_SCRIPT=$(CURDIR)/scripts/write_sdf.tcl \
+	    RUN_LOG_NAME_STEM=8_sdf_$$corner run || exit 1; \
+	done
+	$(PYTHON_EXE) tests/netlist/clock_switch_sdf.py $(NETLIST) --sdf slow=$(SDF)/csched_slow.sdf \
+	  --sdf fast=$(SDF)/csched_fast.sdf --table $(BUILD)/reports/clock_switch_sdf.txt
+
+# Each Liberty view against the block's own timing, within 5 ps
+check_liberty: views
+	$(PYTHON_EXE) scripts/check_liberty.py --views $(HANDOFF) --odb $(RESULTS)/6_final.odb \
+	  --work $(BUILD)/reports/liberty_check --jobs $(NUM_CORES)
+
 ci: bench model clock_switch early
 	openroad -python -exit scripts/check_floorplan.py $(RESULTS)/3_2_place_scan.odb flow/config.mk
 
@@ -206,7 +228,8 @@ ci: bench model clock_switch early
 # Layout figures
 # ============================================================================
 
-VIEWS := $(BUILD)/views
+VIEWS := $(HANDOFF)
+SDF   := $(BUILD)/sdf
 
 .PHONY: clock_report utilization slvt_share route_pictures
 
@@ -232,7 +255,8 @@ route_pictures: finish
 
 # Every check runs, and the target fails if any of them failed. The whole
 # run writes its figures to runs/signoff.csv.
-OWN_CHECKS = scan_shift four_state clock_switch_netlist clock_report utilization slvt_share
+OWN_CHECKS = scan_shift four_state clock_switch_netlist clock_switch_sdf check_liberty \
+             clock_report utilization slvt_share
 
 signoff: views
 	status=0; \
