@@ -162,4 +162,5 @@ set_false_path -hold                                -from [get_clocks sched_clk]
 # pin view, presetn the pclk reset synchronizer. Each is bounded from the pin
 # to the first stage, with no hold check against a clock it does not follow.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rate_sel rst_n presetn}]
-set_false_path -hold                                -from [get_ports {rate_sel rst_n presetn}]
+set_false_path -hold                                -from [get_ports {rate_sel rst_n presetn}] \
+  -to [get_clocks {clk_full clk_reduced sched_clk pclk}]

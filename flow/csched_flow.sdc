@@ -61,13 +61,17 @@ if {$tree_built} {
   set_propagated_clock [get_clocks scan_clk]
 }
 
-# Port budgets of the shift mode, as the tester drives and samples them. The
-# resets keep their bound from the pin as asynchronous inputs.
+# Port budgets of the shift mode, as the tester drives and samples them
 set scan_edge     [at_mean_arrival scan_clk]
 set shift_inputs  [get_ports {telem_* desc_valid desc_data grant_ready cmpl* scan_in*}]
 set shift_inputs  [concat $shift_inputs $apb_inputs]
 
 set_input_delay  {*}$scan_edge -max 5000 $shift_inputs -add_delay
 set_input_delay  {*}$scan_edge -min    0 $shift_inputs -add_delay
+
+# The tester holds both resets against scan_clk, as the shift SDC times them.
+# Only their hold side is given here, so that the functional bound from the
+# pin stays the only setup check (run r10 missed this hold by 84.5 ps).
+set_input_delay  {*}$scan_edge -min    0 [get_ports {rst_n presetn}] -add_delay
 set_output_delay {*}$scan_edge -max 5000 [all_outputs] -add_delay
 set_output_delay {*}$scan_edge -min    0 [all_outputs] -add_delay
