@@ -270,10 +270,12 @@ figure assumed for IR analysis, because the macro models carry no power data.
 ================
 
 The views for chip integration are built from the routed database by
-``make views`` and written to ``build/flow/views/``. They are listed below.
-Each timing model is written in an OpenROAD session of its own, because with
-both corners loaded the fast model takes the slow corner's clock-to-output and
-hides hold misses at the top.
+``make views`` and written to one folder, ``build/flow/handoff``, with a
+manifest (``MANIFEST.json``) that gives each file's size, SHA-256 and the
+commit and run that made it. They are listed below. Each timing model and each
+standalone SDC is written in an OpenROAD session of its own with one corner
+loaded, because with both corners loaded the fast model takes the slow
+corner's clock-to-output and hides hold misses at the top.
 
 .. list-table::
    :header-rows: 1
@@ -283,19 +285,20 @@ hides hold misses at the top.
      - Content
      - Variants
    * - GDS
-     - Layout of the block. The kit has no layout for its fake macros, so the
-       macros appear as their abstracts and the top must merge real macro
-       layouts.
+     - Layout of the block. The kit has no layout for its fake macros
+       (``fakeregfile_64x64`` and ``fakeram7_256x34``), so they stand as empty
+       cells and the top must merge real macro layouts.
      - one
    * - LEF
-     - Abstract with the outline, signal pins, supply pins on M7, and
-       obstructions on the occupied layers
+     - Abstract with the outline, signal pins, the VDD and VSS pins on all 33
+       M7 straps each, and obstructions on M1 to M7
      - one
    * - Liberty
-     - Timing model of the block. Figures that involve the macros are estimates,
-       because the macro models are typical only. ``sched_clk`` is modeled on
-       the port of its source clock, so each mode has its own model.
-     - SS (0.63 V, 100 C) and FF (0.77 V), each in the full and reduced modes
+     - Timing model of the block, port-to-register arcs included. The derates
+       of the SDC are applied to the arcs, since ``write_timing_model`` leaves
+       them out. Figures that involve the macros are estimates, because the
+       macro models are typical only.
+     - full, reduced and shift, each at SS and FF
    * - Netlist
      - Routed Verilog netlist with the scan chains stitched, without fill and
        tap cells
@@ -305,13 +308,25 @@ hides hold misses at the top.
        so both files are equal.
      - slow, fast
    * - SDC
-     - Constraints of the block
-     - full, reduced, shift
+     - Standalone constraints, with the port budgets' reference arrivals
+       resolved into numbers measured on the layout and a header naming the
+       run. They source no file outside the folder.
+     - full, reduced and shift, each at SS and FF
 
-The mode SDCs take their port budgets from the arrival of each clock at the
-port registers, through the ``at_mean_arrival`` procedure of the sign-off
-tool's SDC library (``/opt/signoff/sdc.tcl``). A top that reads them needs
-that library as well.
+The Liberty models give only the late clock-to-output. The early one is up to
+73 ps shorter (99 ps in shift at SS), so a hold check at the top behind an
+output port must use the block's own timing. The standalone SDCs give up the
+reconvergence credit of the reference register and read up to 39 ps (67 ps in
+shift) more pessimistic than the mode SDCs. The folder was built on run r08's
+layout by the scripts' own runs and has not yet been built by
+``make signoff``.
 
-The results of the switching simulation and the insertion and skew reports for
-``sched_clk`` in each mode go with the views.
+8 What is not signed off
+========================
+
+The block is not signed off. The items that miss are listed in the README
+(section "Closed and open") with the run that measured them, and stand in the
+pending list of the sign-off configuration. The insertion of ``sched_clk`` to
+balance against is 299.6 ps at SS and 207.9 ps at FF in mode full (309.9 and
+212.2 ps in mode reduced), from the placement estimates of run r10's tree; the
+routed figures come from ``make clock_report``.

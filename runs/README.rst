@@ -7,7 +7,7 @@ mode full with 5% OCV. Up to placement the 80 ps skew budget is added as
 uncertainty, and from the clock tree on the clocks are propagated and hold is
 the worst at SS and FF. Each run has a record beside this file.
 ``signoff.csv`` holds the main figures of the last whole sign-off run and is
-written by ``signoff run signoff/csched.toml --record`` (run r08).
+written by ``signoff run signoff/csched.toml --record`` from ``make signoff`` (run r10b).
 
 .. list-table::
    :header-rows: 1
@@ -102,3 +102,23 @@ written by ``signoff run signoff/csched.toml --record`` (run r08).
      - 19
      - 11,880
      - post-route repair and trunk rule next
+   * - r09
+     - 59dbc86 to 310035b
+     - repair trials on the r08 routed database
+     - +0.010
+     - 0
+     - -0.0003
+     - 
+     - not run
+     - 
+     - swaps only after routing
+   * - r10
+     - 317a9cf (layout), 05297e6 (sign-off)
+     - clean checkout, GDS and whole sign-off
+     - +0.039
+     - 0
+     - -0.085 (shift)
+     - 0
+     - r10b
+     - 12,031
+     - write the routed database from a fresh load; shift reset hold next
