@@ -117,7 +117,7 @@ and CI runs coverage as well.
 
 ## Run r10b
 
-This section is brought up to date with the second sign-off run of run r10.
+SIGNOFF FAIL. Passed: lvs, drc and routing (only their stale pending rows failed, now removed), electrical, every other group. Open: slack (shift hold -84.5 ps, presetn) and clocks (TT pin slew 75.6 ps at 121 pins).
 
 ## Release 1.0
 
