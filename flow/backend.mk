@@ -22,13 +22,24 @@ export LAYER_PARASITICS_FILE = $(CSCHED_ROOT)/flow/layer_rc.tcl
 export CLOCK_TRUNK_BUFFER    = BUFx16f_ASAP7_75t_SL
 export CTS_BUF_LIST          = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export CLOCK_MACRO_BUFFER    = BUFx12f_ASAP7_75t_SL
-export CTS_CLUSTER_SIZE      = 40
+export CTS_CLUSTER_SIZE      = 25
 export CTS_CLUSTER_DIAMETER  = 80
 
-# Mux flops, leaf drive and the APB delay chain (times in ps)
+# Buffer between each source clock and the mux's own flops
 export CLOCK_LOCAL_BUFFER    = BUFx4_ASAP7_75t_L
-export CLOCK_SLEW_TARGET     = 55
+
+# Leaf drive: slew target in ps at SS on the leaf wire estimate below. On run
+# r10's tree the routed TT slew of each leaf net was 0.66 to 1.29 times that
+# estimate, so 40 ps keeps the routed slew under 52 ps against the 60 ps limit.
+export CLOCK_SLEW_TARGET     = 40
 export CLOCK_UPSIZE_CHAIN    = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+
+# Leaf wire per um (kohm, fF): the fitted M2, M3 and M4 values weighted by the
+# leaf nets' routed length in run r10 (M2 43%, M3 54%, M4 3%)
+export CLOCK_LEAF_WIRE_R     = 5.57E-02
+export CLOCK_LEAF_WIRE_C     = 1.875E-01
+
+# APB delay chain
 export CLOCK_DELAY_BUFFER    = BUFx2_ASAP7_75t_L
 export CLOCK_DELAY_STEP      = 20
 
@@ -48,12 +59,9 @@ export CAP_MARGIN            = 20
 # Repair after detailed routing
 # ============================================================================
 
-# On extracted parasitics, followed by incremental detailed routing. The hold
-# margin covers the macros' 10% early derate at FF.
+# Setup repair on extracted parasitics by threshold-voltage swaps only, which
+# keep the routing as it is (flow/route_repair.tcl)
 export ROUTE_SETUP_MARGIN    = 10
-export ROUTE_HOLD_MARGIN     = 20
-export ROUTE_SLEW_MARGIN     = 10
-export ROUTE_CAP_MARGIN      = 10
 
 # ============================================================================
 # Routing and finishing

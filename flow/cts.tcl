@@ -303,12 +303,20 @@ estimate_parasitics -placement
 # Leaf drive
 # ============================================================================
 
-# Leaf clusters of 40 sinks over 80 um keep insertion low but left 168 clock
-# pins over the 60 ps slew limit at TT after routing. A tree buffer whose
-# sinks see more than CLOCK_SLEW_TARGET at the slow corner is upsized in
-# steps, and the check is repeated, since a stronger buffer loads its parent.
+# Leaf clusters of 40 sinks over 80 um kept insertion low but left clock pins
+# over the 60 ps slew limit at TT after routing (168 pins in run r08, 121 in
+# run r10). In run r10 the worst leaf driver put out 38 ps and its far sinks
+# saw 76 ps: the leaf wire, not the driver, made the slew. Leaf nets are
+# routed on M2 and M3 (43% and 54% of their length in run r10), at twice the
+# resistance of the M5 estimate used for the trunk, so the estimate here uses
+# their own mix, and CTS_CLUSTER_SIZE keeps the leaf wire short. A leaf
+# buffer whose sinks see more than CLOCK_SLEW_TARGET at the slow corner is
+# upsized in steps, and the check is repeated, since a stronger buffer loads
+# its parent.
 set slew_target $::env(CLOCK_SLEW_TARGET)
 set upsize_chain $::env(CLOCK_UPSIZE_CHAIN)
+set_wire_rc -clock -resistance $::env(CLOCK_LEAF_WIRE_R) -capacitance $::env(CLOCK_LEAF_WIRE_C)
+estimate_parasitics -placement
 
 # Slews in ps, the worst of both corners, which is the slow one
 proc sink_slew {net} {
@@ -319,6 +327,20 @@ proc sink_slew {net} {
   return $worst
 }
 
+# A leaf net reaches a register or a macro; nets that reach only tree
+# buffers are routed higher and keep the M5 estimate.
+proc is_leaf {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set master [[$iterm getInst] getMaster]
+      if {[$master isSequential] || [$master isBlock]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 for {set pass 0} {$pass < 3} {incr pass} {
   set upsized 0
   foreach inst [$block getInsts] {
@@ -327,7 +349,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
       continue
     }
     set net [[$inst findITerm Y] getNet]
-    if {[sink_slew $net] <= $slew_target} {
+    if {![is_leaf $net] || [sink_slew $net] <= $slew_target} {
       continue
     }
     set index [lsearch -exact $upsize_chain [[$inst getMaster] getName]]
@@ -337,12 +359,14 @@ for {set pass 0} {$pass < 3} {incr pass} {
     $inst swapMaster [$db findMaster [lindex $upsize_chain [expr {$index + 1}]]]
     incr upsized
   }
-  puts "cts: pass $pass upsized $upsized tree buffers"
+  puts "cts: pass $pass upsized $upsized leaf buffers"
   if {!$upsized} {
     break
   }
   estimate_parasitics -placement
 }
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 
 # ============================================================================
 # APB tree against the scheduling tree
