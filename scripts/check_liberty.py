@@ -10,6 +10,8 @@ import re
 import subprocess
 import sys
 
+from flow_settings import ROOT, fail, resolve
+
 DESIGN = "csched"
 MODES = ("full", "reduced", "shift")
 CORNERS = ("slow", "fast")
@@ -17,34 +19,9 @@ FLOW_SETTINGS = ("SLOW_LIB_FILES", "FAST_LIB_FILES")
 TOLERANCE_PS = 5.0
 SDC_SLACK_PS = 1.0
 
-ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-
 
 class CheckError(Exception):
     pass
-
-
-def fail(message):
-    print(f"FAIL {message}")
-    sys.exit(1)
-
-
-# Liberty lists as the flow resolves them
-def flow_settings():
-    if "FLOW_HOME" not in os.environ:
-        fail("FLOW_HOME is not set")
-    command = ["make", "--no-print-directory", "-f", os.path.join(os.environ["FLOW_HOME"], "Makefile"),
-               f"DESIGN_CONFIG={ROOT}/flow/config.mk"] + [f"print-{name}" for name in FLOW_SETTINGS]
-    printed = subprocess.run(command, capture_output=True, text=True, cwd=ROOT)
-    settings = {}
-    for line in printed.stdout.splitlines():
-        name, _, value = line.partition(": ")
-        if name in FLOW_SETTINGS and value.strip():
-            settings[name] = value.strip()
-    missing = [name for name in FLOW_SETTINGS if name not in settings]
-    if printed.returncode or missing:
-        fail(f"flow settings {' '.join(missing)} not resolved: {printed.stderr.strip()[-300:]}")
-    return settings
 
 
 # ============================================================================
@@ -463,7 +440,7 @@ def main():
                 fail(f"{option} {item} is not MODE_CORNER=FILE for a checked mode and corner")
             files[name] = os.path.abspath(path)
 
-    settings = flow_settings()
+    settings = resolve(FLOW_SETTINGS)
     environment = dict(os.environ, **settings)
 
     # One corner per session, since with several loaded a fast view gets the

@@ -9,37 +9,14 @@ import re
 import subprocess
 import sys
 
+from flow_settings import ROOT, fail, resolve
+
 MODES = ("full", "reduced")
 CORNERS = ("slow", "fast")
 FLOW_SETTINGS = ("SLOW_LIB_FILES", "FAST_LIB_FILES", "PLATFORM_DIR")
 THREADS = 3
-
-ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 RESULT = re.compile(r"^RESULT (\w+) (\w+) insertion ([-\d.]+) skew ([-\d.]+) "
                     r"sinks (\d+) unreached (\d+) (PASS|FAIL)$", re.MULTILINE)
-
-
-def fail(message):
-    print(f"FAIL {message}")
-    sys.exit(1)
-
-
-# Liberty lists and platform folder as the flow resolves them
-def flow_settings():
-    if "FLOW_HOME" not in os.environ:
-        fail("FLOW_HOME is not set")
-    command = ["make", "--no-print-directory", "-f", os.path.join(os.environ["FLOW_HOME"], "Makefile"),
-               f"DESIGN_CONFIG={ROOT}/flow/config.mk"] + [f"print-{name}" for name in FLOW_SETTINGS]
-    printed = subprocess.run(command, capture_output=True, text=True, cwd=ROOT)
-    settings = {}
-    for line in printed.stdout.splitlines():
-        name, _, value = line.partition(": ")
-        if name in FLOW_SETTINGS and value.strip():
-            settings[name] = value.strip()
-    missing = [name for name in FLOW_SETTINGS if name not in settings]
-    if printed.returncode or missing:
-        fail(f"flow settings {' '.join(missing) or ''} not resolved: {printed.stderr.strip()[-300:]}")
-    return settings
 
 
 parser = argparse.ArgumentParser()
@@ -63,7 +40,7 @@ for item in arguments.spef:
 
 # One corner and one mode per session, because a generated clock's latency
 # mixes the corners when several are loaded
-environment = dict(os.environ, **flow_settings())
+environment = dict(os.environ, **resolve(FLOW_SETTINGS))
 work = os.path.splitext(os.path.abspath(arguments.out))[0]
 os.makedirs(work, exist_ok=True)
 
