@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# route_repair.tcl    Setup repair on extracted parasitics after routing
+# route_repair.tcl    Setup repair on extracted parasitics after routing, and wire edits
 # ----------------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -28,6 +28,11 @@ if {$::env(REPAIR_STEP) eq "fill"} {
   }
   close $swaps
   puts "route repair: $count threshold-voltage swaps applied"
+
+  # Wire edits where the router's own rule check finds what its last
+  # iteration did not (flow/route_eco.txt)
+  source $::env(CSCHED_ROOT)/flow/route_eco.tcl
+  route_eco $::env(CSCHED_ROOT)/flow/route_eco.txt $::env(RESULTS_DIR)
 
   filler_placement $::env(FILL_CELLS)
   check_placement

@@ -1,0 +1,152 @@
+# ----------------------------------------------------------------------------
+# route_eco.tcl    Wire edits on the routed database, from flow/route_eco.txt
+# ----------------------------------------------------------------------------
+#
+# Sourced by flow/route_repair.tcl on the fresh load of the routed database,
+# before fill. Each edit replaces routing statements of one net, written as in
+# DEF. The net's routing is written out, edited, and read back in place of its
+# wire. An edit whose old statement is not found exactly once stops the stage,
+# since the routed layout is then not the one the edit was written for. After
+# the edits, the detailed router's own rule check must find no marker in the
+# box given with each net.
+
+proc eco_fail {message} {
+  puts "route eco: FAIL $message"
+  exit 1
+}
+
+# One statement per element, whitespace collapsed, without the final ';'
+proc eco_statement {text} {
+  return [string trim [regsub -all {\s+} [string trimright [string trim $text] ";"] " "]]
+}
+
+proc eco_read_edits {file} {
+  set edits [dict create]
+  set boxes [dict create]
+  set channel [open $file]
+  set number 0
+  while {[gets $channel line] >= 0} {
+    incr number
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    if {[catch {llength $line} count] || $count != 3} {
+      eco_fail "$file line $number is not 'net old new' or 'check net box'"
+    }
+    lassign $line first second third
+    if {$first eq "check"} {
+      if {[llength $third] != 4} {
+        eco_fail "$file line $number: the box is not four numbers"
+      }
+      dict set boxes $second $third
+    } else {
+      dict lappend edits $first [list [eco_statement $second] [eco_statement $third]]
+    }
+  }
+  close $channel
+  foreach net [dict keys $edits] {
+    if {![dict exists $boxes $net]} {
+      eco_fail "$file gives no check box for $net"
+    }
+  }
+  return [list $edits $boxes]
+}
+
+# The routing statements of each named net, from a DEF of the whole block
+proc eco_routing {def nets} {
+  set found [dict create]
+  set channel [open $def]
+  set current ""
+  set text ""
+  while {[gets $channel line] >= 0} {
+    if {$current eq ""} {
+      if {[regexp {^\s*- (\S+)} $line -> name] && $name in $nets} {
+        set current $name
+        set text $line
+      }
+    } else {
+      append text " " $line
+    }
+    if {$current ne "" && [regexp {;\s*$} $line]} {
+      dict set found $current $text
+      set current ""
+    }
+  }
+  close $channel
+  dict for {name text} $found {
+    set start [string first "+ ROUTED" $text]
+    if {$start < 0} {
+      eco_fail "$name has no routing in the database"
+    }
+    set routed [string range $text [expr {$start + 8}] end]
+    dict set found $name [lmap piece [split [regsub -all { NEW } " $routed" "\x1f"] "\x1f"] {
+      set piece [eco_statement $piece]
+      if {$piece eq ""} { continue }
+      set piece
+    }]
+  }
+  foreach name $nets {
+    if {![dict exists $found $name]} {
+      eco_fail "net $name is not in the database"
+    }
+  }
+  return $found
+}
+
+proc route_eco {file work} {
+  lassign [eco_read_edits $file] edits boxes
+  if {![dict size $edits]} {
+    puts "route eco: no edits in [file tail $file]"
+    return
+  }
+  set block [ord::get_db_block]
+  set whole [file join $work 5_3_eco_routed.def]
+  write_def $whole
+  set routing [eco_routing $whole [dict keys $edits]]
+  file delete $whole
+
+  dict for {name changes} $edits {
+    set statements [dict get $routing $name]
+    foreach change $changes {
+      lassign $change old new
+      set places [lsearch -all -exact $statements $old]
+      if {[llength $places] != 1} {
+        eco_fail "$name: '$old' found [llength $places] times, so the routed layout is not the one this edit was written for"
+      }
+      lset statements [lindex $places 0] $new
+    }
+    set fragment [file join $work 5_3_eco_$name.def]
+    set channel [open $fragment w]
+    puts $channel "VERSION 5.8 ;\nDIVIDERCHAR \"/\" ;\nBUSBITCHARS \"\[\]\" ;\nDESIGN [$block getName] ;"
+    puts $channel "UNITS DISTANCE MICRONS [$block getDbUnitsPerMicron] ;\nNETS 1 ;"
+    puts $channel "- $name + ROUTED [join $statements "\n  NEW "] ;\nEND NETS\nEND DESIGN"
+    close $channel
+
+    set net [$block findNet $name]
+    odb::dbWire_destroy [$net getWire]
+    read_def -floorplan_initialize $fragment
+    if {[$net getWire] eq "NULL"} {
+      eco_fail "$name has no wire after the edit"
+    }
+    puts "route eco: $name, [llength $changes] statements replaced"
+  }
+
+  # The rule check reads the database once per session, so it runs after all
+  # edits
+  set markers 0
+  dict for {name box} $boxes {
+    set report [file join $work 5_3_eco_$name.rpt]
+    drt::check_drc -box $box -output_file $report -marker_name eco_$name
+    set category [$block findMarkerCategory eco_$name]
+    if {$category eq "NULL"} {
+      eco_fail "the rule check around $name wrote no result"
+    }
+    set count [$category getMarkerCount]
+    puts "route eco: $count markers around $name"
+    incr markers $count
+  }
+  if {$markers} {
+    eco_fail "$markers markers after the edits"
+  }
+}
