@@ -7,7 +7,7 @@ mode full with 5% OCV. Up to placement the 80 ps skew budget is added as
 uncertainty, and from the clock tree on the clocks are propagated and hold is
 the worst at SS and FF. Each run has a record beside this file.
 ``signoff.csv`` holds the main figures of the last whole sign-off run and is
-written by ``signoff run signoff/csched.toml --record`` from ``make signoff`` (run r10b).
+written by ``signoff run signoff/csched.toml --record`` from ``make signoff`` (run r11b).
 
 .. list-table::
    :header-rows: 1
@@ -122,3 +122,23 @@ written by ``signoff run signoff/csched.toml --record`` from ``make signoff`` (r
      - r10b
      - 12,031
      - write the routed database from a fresh load; shift reset hold next
+   * - r11
+     - 7e8b54f (layout), 8b63821 (views, sign-off)
+     - clean checkout, GDS and whole sign-off
+     - +0.051
+     - 0
+     - +0.0065
+     - 0
+     - 5 (one place)
+     - 12,059
+     - wire edits on the routed database
+   * - r11b
+     - 51d5180
+     - r11 with the wire edits, repair stage on
+     - +0.051
+     - 0
+     - +0.0065
+     - 0
+     - 0
+     - 12,059
+     - SIGNOFF PASS; release 1.0
