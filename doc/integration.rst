@@ -246,25 +246,28 @@ and the top keeps 1.0% for its M8 and M9 grid. The block's sign-off checks its
 own drop against the 2.5% limit and reports the figure, which must also meet
 the 1.5% share.
 
-The power figures for the top's grid are listed below. Macro power is the
-figure assumed for IR analysis, because the macro models carry no power data.
+The power figures for the top's grid are listed below, from the sign-off run
+of run r11b: vectorless power at TT in mode full on the activity of the
+testbench's workload run (``test=workload``), and static IR drop with ideal
+supplies at the M7 pins. The macros' models are typical only, so the macro
+figures and everything that includes them are estimates. Reduced rate was not
+analysed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 50 50
 
    * - Item
-     - Full rate
-     - Reduced rate
-   * - Macros (12 at 2 mW)
-     - 24 mW (assumed)
-     - 15 mW (assumed, scaled)
-   * - Standard cells, workload activity
-     - measured at first power analysis
-     - measured at first power analysis
+     - Full rate, TT
+   * - Macros (12)
+     - 68.6 mW (estimate)
+   * - Standard cells: sequential, combinational, clock
+     - 10.1, 8.7 and 5.4 mW
+   * - Total
+     - 92.8 mW (estimate)
    * - Static IR drop, worst rail
-     - measured at sign-off
-     - 
+     - 0.80% (5.62 mV) on VSS, 0.74% on VDD, within the block's 1.5%
+       share (estimate)
 
 7 Hand-off views
 ================
@@ -314,19 +317,50 @@ corner's clock-to-output and hides hold misses at the top.
      - full, reduced and shift, each at SS and FF
 
 The Liberty models give only the late clock-to-output. The early one is up to
-73 ps shorter (99 ps in shift at SS), so a hold check at the top behind an
+68 ps shorter (83 ps in shift at SS), so a hold check at the top behind an
 output port must use the block's own timing. The standalone SDCs give up the
-reconvergence credit of the reference register and read up to 39 ps (67 ps in
-shift) more pessimistic than the mode SDCs. The folder was built on run r08's
-layout by the scripts' own runs and has not yet been built by
-``make signoff``.
+reconvergence credit of the reference register and read up to 45 ps (51 ps in
+shift) more pessimistic than the mode SDCs. ``make check_liberty`` compares
+each Liberty model with the block's own timing on the routed layout; in run
+r11b every arc agreed within 0.01 ps. The folder of run r11b was built by
+``make signoff`` on the layout described in its run record.
 
-8 What is not signed off
-========================
+8 Sign-off status
+=================
 
-The block is not signed off. The items that miss are listed in the README
-(section "Closed and open") with the run that measured them, and stand in the
-pending list of the sign-off configuration. The insertion of ``sched_clk`` to
-balance against is 299.6 ps at SS and 207.9 ps at FF in mode full (309.9 and
-212.2 ps in mode reduced), from the placement estimates of run r10's tree; the
-routed figures come from ``make clock_report``.
+The block's sign-off run gave SIGNOFF PASS in all three modes on the layout
+of run r11b. What stays open is the project's own and is listed in the README
+(section "Closed and open") and in the pending list of the sign-off
+configuration. For integration, the open item that matters is the timed rate
+switch. Every full-rate low phase of ``sched_clk`` is 609 to 623 ps against
+625 ps, because the clock path falls slower than it rises by up to 16 ps. The
+top should allow for this duty-cycle distortion. It appears at every
+full-rate cycle, not only during a switch.
+
+The insertion of ``sched_clk`` to balance against, from ``make clock_report``
+on the routed and extracted layout of run r11b, measured from the mux inputs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Mode
+     - Corner
+     - Insertion (ps)
+     - Skew (ps)
+   * - full
+     - SS
+     - 278.0
+     - 29.7
+   * - full
+     - FF
+     - 179.9
+     - 26.8
+   * - reduced
+     - SS
+     - 270.0
+     - 29.7
+   * - reduced
+     - FF
+     - 176.1
+     - 26.8

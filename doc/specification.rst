@@ -1130,10 +1130,10 @@ that rest on the macro models are estimates. Figures not yet measured say so.
      - Measured
    * - Cells at synthesis
      - about 91,000 (corrected from the estimate of 50,000, section 8)
-     - 90,879 (run r08, frozen RTL)
+     - 90,867 (run r11, frozen RTL)
    * - Cell area at synthesis
      - about 7,000 um2
-     - 13,792 um2 (run r08)
+     - 13,792 um2 (run r08; the RTL has not changed since)
    * - ``LANES``
      - nearest the size estimate
      - 2, the smallest accepted count (run r02)
@@ -1143,7 +1143,7 @@ that rest on the macro models are estimates. Figures not yet measured say so.
        11.1)
    * - Utilization at the floorplan
      - 53%
-     - 52.90%, and 55.30% routed (run r08)
+     - 52.90%, and 55.94% routed (run r11)
    * - ``bench_grants_per_kcycle``
      - at least 1,000
      - 1,000 (``test=workload``)
@@ -1152,21 +1152,24 @@ that rest on the macro models are estimates. Figures not yet measured say so.
      - 15 - 8 = 7 (``test=workload``)
    * - ``sched_clk`` insertion from the mux inputs, full and reduced
      - at most 350 ps
-     - 325.9 and 323.5 ps at SS, 202.1 and 200.9 ps at FF, routed and
-       extracted (run r08)
+     - 278.0 and 270.0 ps at SS, 179.9 and 176.1 ps at FF, routed and
+       extracted (run r11b)
    * - ``sched_clk`` skew, full and reduced
      - at most 80 ps
-     - 48.5 ps at SS, 39.0 ps at FF, routed and extracted (run r08)
+     - 29.7 ps at SS, 26.8 ps at FF, routed and extracted (run r11b)
    * - Shortest ``sched_clk`` phase in the switch simulation
      - at least 625 ps
-     - 625 ps in the RTL bench (100 seeds) and in the netlist simulation
+     - 625 ps in the RTL bench (100 seeds) and in the zero-delay netlist
+       simulation; 609 ps (SS) and 616 ps (FF) in the timed netlist
+       simulation, where every full-rate low phase is shorter than 625 ps
+       (run r11b, open)
    * - Static IR drop per rail
      - at most 2.5%
-     - 0.80% (5.6 mV), an estimate on the macro models (run r08)
+     - 0.80% (5.62 mV), an estimate on the macro models (run r11b)
    * - Setup and hold slack, three modes, SS and FF
      - at least 0
-     - setup -87 ps in mode full at SS, hold -225 ps in mode shift at SS
-       (run r08, open)
+     - setup +51 ps in mode full at SS, hold +6.5 ps worst of all modes
+       and corners (run r11b)
    * - SLVT share of cells
      - at most 35%
-     - 13.85% of 96,914 routed cells (run r08)
+     - 14.85% of 98,311 routed cells (run r11b)

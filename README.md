@@ -10,60 +10,66 @@ collectives. The block is one flat level (`csched`) in ASAP7 with 12 SRAM
 macros, and runs at 800 MHz (mode `full`) or 500 MHz (mode `reduced`) behind a
 glitch-free clock mux, plus scan shift (mode `shift`), on one layout.
 
-![Routed layout, run r10](runs/r10_routing.png)
+![Routed layout, run r11](runs/r11_routing.png)
 
-The block is **not signed off**. Run r10, the first `make signoff` from a
-clean checkout, routed clean in detailed routing and met setup in all three
-modes, but its sign-off run ended in SIGNOFF FAIL. The items that still miss
-stand in `signoff/pending` and in "Closed and open" below.
+The block is **signed off** by `signoff run` in all three modes on one
+layout: run r11b gave SIGNOFF PASS (27 checks passed, the rest not
+applicable, section "Runs r11 and r11b"). Three items of the project's own stay
+open and are listed in `signoff/pending` and under "Closed and open". The most
+important is the timed rate switch: every full-rate low phase of `sched_clk` is
+shorter than the 625 ps that the requirements ask for (609 ps at SS).
 
 ## Targets and results
 
-Each figure names the run that made it (records in `runs/`). Run r10 is the
-clean-checkout build (layout at commit 317a9cf, repair after routing at
-d58bbea, first sign-off run r10a at a4d79bc, second r10b at 05297e6). Figures
-that rest on the macros' typical-only models are estimates.
+Each figure names the run that made it (records in `runs/`). Run r11 is
+`make signoff` from a clean checkout with an empty build folder, all stages
+at commit 7e8b54f and the views and sign-off run at 8b63821 (pending list
+only). Run r11b is r11 with the wire edits of commit 51d5180 on the routed
+database, from the repair stage on, in a clone with a copy of r11's build
+folder. Figures that rest on the macros' typical-only models are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, all three modes, one layout | SIGNOFF PASS | SIGNOFF FAIL (see below) | r10b, `make signoff` |
-| Setup slack at SS, mode full | at least 0 | +0.039 ns | r10a |
-| Hold slack, worst corner, modes full / reduced / shift | at least 0 | positive / positive / -0.085 ns (1 endpoint, `presetn` into the APB reset synchronizer) | r10a |
-| sched_clk insertion from the mux inputs, SS (placement estimate) | at most 350 ps | 299.6 ps full, 309.9 ps reduced | r10 tree stage |
-| sched_clk skew, SS (placement estimate) | at most 80 ps | 40.9 ps | r10 tree stage |
-| Clock pin slew at TT | at most 60 ps | 75.6 ps at 121 of 9,621 pins | r10a |
-| Slew and capacitance | Liberty's limits | no miss | r10a (electrical) |
-| Router markers after detailed routing | none | 0 (iteration 8) | r10 |
-| Static IR drop per rail | 2.5% | passed (estimate) | r10a |
-| Power at the workload, TT | | 92.2 mW (estimate) | r10a |
-| Outline | die 28,742 to 28,743 um2 | 359.640 x 79.920 um, 28,742.4 um2 | r10a |
-| Cell area, placed cells | | 12,031 um2, 98,133 cells | r10 |
-| Cells at synthesis | about 91,000 (corrected from the estimate of 50,000) | 90,867 | r10a |
-| Grants per 1,000 cycles, workload | 1,000 | 1,000 | r10a, bench |
-| Sample to grant minus refresh cycles | at most 11 | 15 - 8 = 7 | r10a, bench |
-| Coverage, mutants, gate-level bench, equivalence | the specification's | passed | r10a |
-
-The sign-off figures of run r10b and the project's own scripts on its layout
-are in section "Run r10b" below.
+| Sign-off, all three modes, one layout | SIGNOFF PASS | SIGNOFF PASS | r11b, `make signoff` |
+| Setup slack at SS, mode full | at least 0 | +0.051 ns | r11b sign-off |
+| Hold slack, worst of all modes and corners | at least 0 | +0.0065 ns | r11b sign-off |
+| sched_clk insertion from the mux inputs, SS / FF, routed | at most 350 ps | 278.0 / 179.9 ps full, 270.0 / 176.1 ps reduced | r11b, `make clock_report` |
+| sched_clk skew, SS / FF, routed | at most 80 ps | 29.7 / 26.8 ps, both modes | r11b, `make clock_report` |
+| Clock pin slew at TT | at most 60 ps | 52.0 ps, no pin over | r11b sign-off |
+| Slew and capacitance | Liberty's limits | no miss | r11b sign-off (electrical) |
+| Router markers | none | 0 after detailed routing; 5 in sign-off's rule check on one M4 spot, 0 after the wire edits | r11, r11b |
+| Static IR drop per rail | 2.5% (block share 1.5%) | 0.80% VSS, 0.74% VDD (estimate) | r11b sign-off |
+| Power at the workload, TT, mode full | | 92.8 mW, 68.6 mW of it in the macros (estimate) | r11b sign-off |
+| Outline | die 28,742 to 28,743 um2 | 359.640 x 79.920 um, 28,742.4 um2 | r11b sign-off |
+| Utilization, floorplan / routed | 53% at the floorplan | 52.90% / 55.94% | r11b, `make utilization` |
+| Cell area, placed cells | | 12,059 um2, 98,311 cells | r11b |
+| Cells at synthesis | about 91,000 (corrected from the estimate of 50,000) | 90,867 | r11 |
+| SLVT share | at most 35% | 14.85% | r11b, `make slvt_share` |
+| Grants per 1,000 cycles, workload | 1,000 | 1,000 | r11b, bench |
+| Sample to grant minus refresh cycles | at most 11 | 15 - 8 = 7 | r11b, bench |
+| Coverage, mutants, gate-level bench, equivalence, LVS, DRC | the specification's | passed | r11b sign-off |
+| Timed rate switch, shortest sched_clk phase | at least 625 ps | 609 ps at SS, 616 ps at FF (every full-rate low phase) | r11b, `make clock_switch_sdf`, open |
+| Liberty views against the block's timing | within 5 ps | within 0.01 ps | r11b, `make check_liberty` |
 
 ### Port budgets
 
 The worst slack per interface over SS, TT and FF, from the sign-off timing of
-run r10a (`scripts/port_budgets.py`), in ns, setup then hold:
+run r11b (`scripts/port_budgets.py`), in ns, setup then hold:
 
 | Interface | full | reduced | shift |
 |---|---|---|---|
-| telemetry in | 0.351 / 0.034 | 0.781 / 0.034 | 4.331 / 0.022 |
-| completions in | 0.409 / 0.029 | 0.839 / 0.029 | 4.381 / 0.018 |
-| grants in | 0.164 / 0.050 | 0.554 / 0.050 | 4.270 / 0.038 |
-| grants out | 0.480 / 0.046 | 0.870 / 0.046 | 4.530 / 0.046 |
-| descriptors in | 0.117 / 0.025 | 0.437 / 0.025 | 4.279 / 0.014 |
-| descriptors out | 0.323 / 0.081 | 0.643 / 0.081 | 4.504 / 0.081 |
-| APB in | 4.340 / 0.021 | 4.340 / 0.021 | 4.365 / 0.020 |
-| APB out | 4.530 / 0.042 | 4.530 / 0.042 | 4.497 / 0.028 |
-| scan data in | 0.340 / 0.030 | 0.695 / 0.030 | 4.437 / 0.019 |
-| scan data out | constant | constant | 4.422 / 0.063 |
-| asynchronous in (rate_sel, rst_n, presetn) | 1.070 / no check | 1.070 / no check | 1.179 / -0.085 |
+| telemetry in | 0.379 / 0.032 | 0.809 / 0.032 | 4.350 / 0.020 |
+| completions in | 0.435 / 0.028 | 0.865 / 0.028 | 4.406 / 0.016 |
+| grants in | 0.187 / 0.043 | 0.577 / 0.043 | 4.296 / 0.030 |
+| grants out | 0.488 / 0.041 | 0.878 / 0.041 | 4.538 / 0.041 |
+| descriptors in | 0.114 / 0.026 | 0.434 / 0.026 | 4.275 / 0.014 |
+| descriptors out | 0.332 / 0.075 | 0.652 / 0.075 | 4.512 / 0.076 |
+| APB in | 4.340 / 0.017 | 4.340 / 0.017 | 4.357 / 0.025 |
+| APB out | 4.531 / 0.042 | 4.531 / 0.042 | 4.505 / 0.024 |
+| scan data in | 0.351 / 0.027 | 0.706 / 0.027 | 4.447 / 0.015 |
+| scan data out | constant | constant | 4.430 / 0.066 |
+| test controls in (scan_en, test_mode) | constant | constant | constant |
+| asynchronous in (rate_sel, rst_n, presetn) | 1.062 / no check | 1.062 / no check | 1.172 / 0.022 |
 
 ## Using it
 
@@ -101,7 +107,7 @@ apply and no script checks it.
 | `model/` | Python reference model, also the generator of `tests/cases/` |
 | `tests/` | bench vectors (`cases/`), the RTL clock switch bench, the scheduler unit testbench and the netlist simulations |
 | `constraints/` | SDC for modes full, reduced and shift |
-| `flow/` | ORFS settings and the floorplan, power grid, scan, placement, clock tree and views stages |
+| `flow/` | ORFS settings and the floorplan, power grid, scan, placement, clock tree, repair after routing with its wire edits, and views stages |
 | `scripts/` | floorplan, clock, utilization, SLVT, Liberty and port budget scripts, the layer RC fit, SDF writer and pictures |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, design review |
@@ -115,50 +121,78 @@ The RTL is frozen at commit 0fa7a9e. The outline frozen with it is a die of
 RTL change needs a reason from a report, a review finding or a failing test,
 and CI runs coverage as well.
 
-## Run r10b
+## Runs r11 and r11b
 
-SIGNOFF FAIL. Passed: lvs, drc and routing (only their stale pending rows failed, now removed), electrical, every other group. Open: slack (shift hold -84.5 ps, presetn) and clocks (TT pin slew 75.6 ps at 121 pins).
+Run r11 (`make signoff RUN=r11`, clean checkout, 8 threads) gave SIGNOFF FAIL
+with one failed check, routing. The sign-off rule check found 5 M4 markers at
+one spot, which the router's last iteration had not counted: a min-area patch
+of one net within end-of-line spacing of another net's via landing. Every
+other check passed, among them slack and clocks, which had failed in run r10.
+Run r11b added a scripted wire edit in the repair stage (`flow/route_eco.txt`,
+commit 51d5180). The edit moves the second net's drop to M4 by one M5 track.
+Repair, finish, views, the sign-off run and the project's own checks then ran
+again and gave SIGNOFF PASS. The record is `runs/r11_clean_signoff.rst`.
+
+The project's own checks on run r11b's layout:
+
+| Check | Result |
+|---|---|
+| `make scan_shift` (zero delay) | PASS, 8 chains of 1,201 and 1,200 flops |
+| `make four_state` | PASS |
+| `make clock_switch_netlist` (zero delay) | PASS, shortest phase 625 ps |
+| `make clock_switch_sdf` (SDF at SS and FF) | FAIL, listed miss `switch_phase` |
+| `make check_liberty` | PASS, within 0.01 ps |
+| `make clock_report` | PASS |
+| `make utilization`, `make slvt_share` | PASS |
 
 ## Release 1.0
 
-Release 1.0 is commit 05297e6, whose clean-checkout `make signoff` is run r10
-(second sign-off run r10b). The block is not signed off at that commit, and
-every listed miss stands below and in `signoff/pending`. `signoff run
-signoff/csched.toml --release` was not run on it, since the whole run takes
-about 45 minutes and the release bars fail on any open item, which run r10b
-already has. Commits after 05297e6 carry the hand-off folder, the timed switch
-simulation, the Liberty check and a fix of the shift-mode reset hold, none of
-which has been through `make signoff`.
+Release 1.0 is commit 51d5180, whose `make signoff RUN=r11b` is run r11b:
+SIGNOFF PASS, with the figures in the table above. `signoff run
+signoff/csched.toml --release` on the same checkout and build folder also gave
+SIGNOFF PASS (28 passed, the record check included; lock, frozen, antenna,
+rebuilt, levels and faults not applicable). Run r11b reused run r11's build
+folder up to detailed routing. Run r11 built that folder from a fresh clone at
+7e8b54f, and its stage inputs equal 51d5180's up to routing. The open items
+below are the project's own and go with the release: the timed rate switch
+misses the 625 ps phase limit, and review R13, R14 and R16 and three mutant
+survivors stay listed. Commits after 51d5180 change only records, documents
+and the pending list.
 
 ## Closed and open
 
 Closed: the specification, interface and review table; the RTL at full size,
 frozen; the reference model, the top-level testbench (ten runs) and the
-scheduler unit testbench (49 runs); the three SDC files; the flow from a
-clean checkout through scan insertion, placement, the designed clock tree,
-global and detailed routing, repair after routing and GDS; setup in every mode
-(+0.039 ns at SS in mode full, run r10a, from -0.087 ns in run r08), slew and
-capacitance with no miss, and detailed routing with no marker (run r10).
+scheduler unit testbench (49 runs); the three SDC files; the flow from a clean
+checkout through scan insertion, placement, the designed clock tree, global and
+detailed routing, repair and wire edits after routing, and GDS; the whole
+sign-off run with SIGNOFF PASS in all three modes on one layout (run r11b).
+Since run r08: setup went from -0.087 to +0.051 ns, and shift hold from -0.225
+to +0.0065 ns worst of all. Clock pin slew at TT went from 98 to 52.0 ps.
+Router and rule-check markers went from 19 to 0. The hand-off folder, the
+Liberty check, the clock report and the integration notes are built on the
+signed-off layout.
 
 Open, with figures in `signoff/pending` and `runs/`:
 
-- Hold in mode shift, -84.5 ps at SS on one path from `presetn` into the APB
-  reset synchronizer (run r10a). The flow never timed it. Commit 8d6bdf8 gives
-  the flow this path, and it has not been run.
-- Clock pin slew at TT, 75.6 ps against 60 ps at 121 of 9,621 pins (run
-  r10a), after the leaf upsizing at 55 ps at SS on placement estimates. The
-  target needs routed slews or a lower target.
-- The timed rate switch simulation (`make clock_switch_sdf`, on run r08's
-  layout) keeps state and shows no timing-check violation, but every low phase
-  at full rate is 609 to 622 ps against 625 ps, because the clock path falls
-  slower than it rises. The switch itself makes no phase shorter than the
-  settled ones.
-- Repair after routing makes threshold-voltage swaps only. Repair with new
-  cells needs an incremental detailed route that reran its first iteration
-  over the whole block (run r09).
-- The hand-off folder and the Liberty check were built on run r08's layout by
-  their own runs, not yet by `make signoff`.
+- The timed rate switch simulation (`make clock_switch_sdf`, run r11b's
+  layout) keeps state and shows no timing-check violation. Every full-rate low
+  phase is 609 to 620 ps at SS and 616 to 623 ps at FF, against 625 ps,
+  because the clock path falls slower than it rises. The switch itself makes
+  no phase shorter than the settled ones. With an ideal 50% `clk_full`, the
+  625 ps criterion leaves no allowance for duty-cycle distortion in the clock
+  path. Meeting it needs a tree with balanced rise and fall, which has not been
+  tried.
 - Review R13, R14 and R16 (displaced wait up to 255 picks, 237 measured;
-  fairness with five to seven ready collectives) and three mutant survivors,
-  two of which change nothing seen at the ports and one an order the
-  specification leaves free.
+  fairness with five to seven ready collectives) and three mutant survivors.
+  Two of the survivors change nothing seen at the ports, and one changes an
+  order that the specification leaves free.
+- Repair after routing makes threshold-voltage swaps and listed wire edits
+  only. Repair with new cells needs an incremental detailed route, which reran
+  its first iteration over the whole block (run r09).
+- The wire edits are written for the routed layout of commit 7e8b54f's stages
+  at 8 threads. If that layout changes, the edit stage stops, and the edits
+  have to be written again from the sign-off rule check.
+- `flow/image.py` and `scripts/route_image.py` repeat about 20 lines of die
+  outline drawing. They are not merged, because `flow/image.py` is an input of
+  the place and finish stages.
