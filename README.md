@@ -12,12 +12,13 @@ glitch-free clock mux, plus scan shift (mode `shift`), on one layout.
 
 ![Routed layout, run r11](runs/r11_routing.png)
 
-The block is **signed off** by `signoff run` in all three modes on one
-layout: run r11b gave SIGNOFF PASS (27 checks passed, the rest not
-applicable, section "Runs r11 and r11b"). Three items of the project's own stay
-open and are listed in `signoff/pending` and under "Closed and open". The most
-important is the timed rate switch: every full-rate low phase of `sched_clk` is
-shorter than the 625 ps that the requirements ask for (609 ps at SS).
+The sign-off run gives **SIGNOFF PASS** in all three modes on one layout (run
+r11b, 27 checks passed, the rest not applicable, section "Runs r11 and
+r11b"). One requirement is still missed, and the project's own check of it
+fails: the timed rate switch. Every full-rate low phase of `sched_clk` is
+shorter than the required 625 ps (609 ps at SS), because the clock path falls
+slower than it rises. This miss and the other open items are listed in
+`signoff/pending` and under "Closed and open".
 
 ## Targets and results
 
@@ -81,7 +82,7 @@ Only `signoff`'s SIGNOFF PASS counts as signed off.
 |---|---|
 | `make ci` | the landing checks: `signoff run --only lock,design,bench,mutants,coverage`, the model's self-test, the RTL clock switch bench, the flow through global placement, `signoff run --early` on the placed database, and `scripts/check_floorplan.py` |
 | `make synth` ... `make finish` | the flow stages (synth, floorplan, global_place, place, tree, cts, grt, route, repair, finish); each reruns only when the content of its inputs changed |
-| `make views` | the hand-off folder `build/flow/handoff`: GDS, LEF, netlist, SPEF per corner, a standalone SDC and a Liberty model per mode and corner, and a manifest |
+| `make views` | the hand-off folder `build/flow/handoff`: GDS, LEF, netlist, SPEF per corner, a standalone SDC and a Liberty model per mode and corner, and a manifest that names the commit and the run given as `RUN=name` (default `unrecorded`) |
 | `make signoff` | the whole flow from a clean checkout to GDS and the views, the whole sign-off run (`--record`, which writes `runs/signoff.csv`), and the project's own checks below |
 | `make scan_shift`, `make four_state`, `make clock_switch_netlist` | netlist simulations in Icarus with zero delay: scan shift through all 8 chains, four-state reset, and the rate switch |
 | `make clock_switch_sdf` | the rate switch in Icarus with SDF of the routed layout at SS and FF |
