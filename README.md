@@ -91,9 +91,10 @@ Only `signoff`'s SIGNOFF PASS counts as signed off.
 | `make route_pictures` | pictures of all routing and of the clock nets |
 | `make scheduler_bench`, `make clock_switch`, `make model` | the scheduler unit testbench, the RTL clock switch bench, the reference model's self-test |
 
-The test command that CI runs is `make ci` (through `.ci/run`). It took 22
-minutes on a fresh clone with an empty HOME, most of it synthesis, global
-placement and the mutants.
+The test command that CI runs is `make ci` (through `.ci/run`). At commit
+e6d05c0 it passed on a fresh clone with an empty HOME in 10.5 minutes, against
+22 minutes on the machine of earlier runs. Most of the time goes to synthesis,
+global placement and the mutants.
 
 The design is one flat level, so flat timing across a hierarchy does not
 apply and no script checks it.
