@@ -239,6 +239,22 @@ clock_report: views
 	  --spef slow=$(VIEWS)/csched_slow.spef --spef fast=$(VIEWS)/csched_fast.spef \
 	  --out $(BUILD)/reports/clock_report.rpt
 
+# What-ifs on the routed layout: the clock report with trunk and macro
+# buffers swapped in memory, to judge duty-cycle balance before a rebuild
+CLOCK_WHATIFS = \
+  root_taps_inverting:clock_trunk_root=INVx13_ASAP7_75t_SL,clock_tap_*=INVx13_ASAP7_75t_SL \
+  halves_taps_inverting:clock_trunk_half_*=INVx13_ASAP7_75t_SL,clock_tap_*=INVx13_ASAP7_75t_SL \
+  root_taps_inverting_macro_x16:clock_trunk_root=INVx13_ASAP7_75t_SL,clock_tap_*=INVx13_ASAP7_75t_SL,clock_macro_*=BUFx16f_ASAP7_75t_SL
+
+.PHONY: clock_whatif
+clock_whatif: views
+	set -f; for whatif in $(CLOCK_WHATIFS); do \
+	  $(PYTHON_EXE) scripts/clock_report.py $(RESULTS)/6_final.odb \
+	    --spef slow=$(VIEWS)/csched_slow.spef --spef fast=$(VIEWS)/csched_fast.spef \
+	    $$(echo $${whatif#*:} | tr ',' '\n' | sed 's/^/--swap /') \
+	    --out $(BUILD)/reports/clock_whatif_$${whatif%%:*}.rpt || exit 1; \
+	done
+
 utilization: finish
 	openroad -python -exit scripts/utilization.py $(RESULTS)/2_floorplan.odb $(RESULTS)/6_final.odb
 

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# clock_report.tcl    sched_clk insertion delay and skew, one mode
+# clock_report.tcl    sched_clk insertion delay, skew and phases, one mode
 # ----------------------------------------------------------------------------
 
 set insertion_limit 350.0
@@ -17,13 +17,14 @@ proc setting {name} {
   return $::env($name)
 }
 
-# Arrival in ps of the clock's rising edge at a pin, the latest for max and
-# the earliest for min, or "" when the clock does not reach the pin. The path
-# tags are internal to OpenSTA, so a tag that no longer parses stops the report
+# Arrival in ps of the clock's rising (edge ^) or falling (edge v) edge at a
+# pin, counted from that edge at the source, the latest for max and the
+# earliest for min, or "" when the clock does not reach the pin. The path tags
+# are internal to OpenSTA, so a tag that no longer parses stops the report
 # instead of dropping the pin.
-proc rise_arrival {pin clock side} {
+proc edge_arrival {pin clock side edge} {
   set vertex [lindex [$pin vertices] 0]
-  set edge_time [[sta::find_clock $clock] time rise]
+  set edge_time [[sta::find_clock $clock] time [expr {$edge eq "^" ? "rise" : "fall"}]]
   set found ""
   foreach transition {rise fall} {
     set paths [$vertex path_iterator $transition $side]
@@ -35,7 +36,7 @@ proc rise_arrival {pin clock side} {
         $paths finish
         fail "cannot parse path tag at [get_full_name $pin]: $tag"
       }
-      if {$tag_clock ne $clock || $tag_edge ne "^" || $kind ne "clock prop"} {
+      if {$tag_clock ne $clock || $tag_edge ne $edge || $kind ne "clock prop"} {
         continue
       }
       set time [expr {([$path arrival] - $edge_time) * 1e12}]
@@ -46,6 +47,10 @@ proc rise_arrival {pin clock side} {
     $paths finish
   }
   return $found
+}
+
+proc rise_arrival {pin clock side} {
+  return [edge_arrival $pin $clock $side ^]
 }
 
 # ============================================================================
@@ -87,6 +92,34 @@ foreach library $libraries {
   read_liberty $library
 }
 read_db $database
+
+# A what-if swaps the masters of named instances before timing (a pattern and
+# a master per pair), to judge a clock tree change on the routed parasitics.
+# The database on disk is not changed, and the report says it is a what-if.
+set swaps [expr {[info exists ::env(CLOCK_SWAPS)] ? $::env(CLOCK_SWAPS) : ""}]
+if {[llength $swaps] % 2} {
+  fail "CLOCK_SWAPS is not pairs of pattern and master: $swaps"
+}
+set swapped {}
+foreach {pattern master_name} $swaps {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    fail "what-if master $master_name not found"
+  }
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      if {![$inst swapMaster $master]} {
+        fail "what-if cannot swap [$inst getName] to $master_name"
+      }
+      incr count
+    }
+  }
+  if {!$count} {
+    fail "what-if pattern $pattern matches no instance"
+  }
+  lappend swapped "$pattern to $master_name ($count)"
+}
 
 # The mode SDC propagates every clock once the tree is built
 set ::clock_tree_built 1
@@ -158,13 +191,27 @@ set unreached {}
 set earliest {"" 1e30}
 set latest   {"" -1e30}
 set late_insertion -1e30
+set longest_fall  {"" -1e30}
+set shortest_fall {"" 1e30}
 dict for {name pin} $sinks {
   dict set leaf_nets [get_full_name [get_nets -of_objects $pin]] 1
   set early [rise_arrival $pin sched_clk min]
   set late  [rise_arrival $pin sched_clk max]
-  if {$early eq "" || $late eq ""} {
+  set fall_early [edge_arrival $pin sched_clk min v]
+  set fall_late  [edge_arrival $pin sched_clk max v]
+  if {$early eq "" || $late eq "" || $fall_early eq "" || $fall_late eq ""} {
     lappend unreached $name
     continue
+  }
+
+  # The high phase grows by as much as the falling edge arrives later than
+  # the rising one, midway between early and late as for the latency
+  set distortion [expr {($fall_early + $fall_late - $early - $late) / 2}]
+  if {$distortion > [lindex $longest_fall 1]} {
+    set longest_fall [list $name $distortion]
+  }
+  if {$distortion < [lindex $shortest_fall 1]} {
+    set shortest_fall [list $name $distortion]
   }
 
   # Midway between early and late, as sign-off reads clock latency, so the
@@ -200,6 +247,9 @@ set verdict [expr {$insertion_verdict eq "PASS" && $skew_verdict eq "PASS" && ![
 set lines {}
 lappend lines "sched_clk, mode $mode, corner $corner"
 lappend lines "database    [file tail $database]"
+if {[llength $swapped]} {
+  lappend lines "WHAT-IF     masters swapped in memory, not a layout: [join $swapped {, }]"
+}
 lappend lines "parasitics  $parasitics"
 lappend lines "leaf nets   [dict size $leaf_nets]"
 lappend lines "origin      $mux_pin_name ($source_clock at [format %.1f [expr {($mux_early + $mux_late) / 2}]] ps)"
@@ -217,6 +267,12 @@ lappend lines [format "%-10s %9.1f ps  %s" earliest [lindex $earliest 1] [lindex
 lappend lines [format "%-10s %9.1f ps  %s" latest [lindex $latest 1] [lindex $latest 0]]
 lappend lines [format "%-10s %9.1f ps  late arrival with the SDC's derates, for information" \
   "late" $late_insertion]
+set period [expr {[[sta::find_clock sched_clk] period] * 1e12}]
+set high_time [expr {([[sta::find_clock sched_clk] time fall] - [[sta::find_clock sched_clk] time rise]) * 1e12}]
+lappend lines [format "%-10s %9.1f ps  %s (falling edge %+.1f ps against rising, for information)" \
+  "high" [expr {$high_time + [lindex $shortest_fall 1]}] [lindex $shortest_fall 0] [lindex $shortest_fall 1]]
+lappend lines [format "%-10s %9.1f ps  %s (falling edge %+.1f ps against rising, for information)" \
+  "low" [expr {$period - $high_time - [lindex $longest_fall 1]}] [lindex $longest_fall 0] [lindex $longest_fall 1]]
 lappend lines [format "%-10s %9d" unreached [llength $unreached]]
 foreach name [lrange $unreached 0 9] {
   lappend lines "           $name"
@@ -228,6 +284,8 @@ lappend lines [format "%-10s %9.1f %9.1f  %s" skew $skew $skew_limit $skew_verdi
 lappend lines ""
 lappend lines [format "RESULT %s %s insertion %.1f skew %.1f sinks %d unreached %d %s" \
   $mode $corner $insertion $skew [dict size $sinks] [llength $unreached] $verdict]
+lappend lines [format "PHASES %s %s high %.1f low %.1f" $mode $corner \
+  [expr {$high_time + [lindex $shortest_fall 1]}] [expr {$period - $high_time - [lindex $longest_fall 1]}]]
 
 set text [join $lines "\n"]
 puts $text

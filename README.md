@@ -87,7 +87,8 @@ Only `signoff`'s SIGNOFF PASS counts as signed off.
 | `make scan_shift`, `make four_state`, `make clock_switch_netlist` | netlist simulations in Icarus with zero delay: scan shift through all 8 chains, four-state reset, and the rate switch |
 | `make clock_switch_sdf` | the rate switch in Icarus with SDF of the routed layout at SS and FF |
 | `make check_liberty` | each Liberty model against the block's own timing, within 5 ps |
-| `make clock_report`, `make utilization`, `make slvt_share` | sched_clk insertion and skew per mode and corner, utilization and outline, SLVT share |
+| `make clock_report`, `make utilization`, `make slvt_share` | sched_clk insertion, skew and shortest phases per mode and corner, utilization and outline, SLVT share |
+| `make clock_whatif` | the clock report with trunk and macro clock buffers swapped in memory (what-ifs for the duty cycle, not layouts) |
 | `make route_pictures` | pictures of all routing and of the clock nets |
 | `make scheduler_bench`, `make clock_switch`, `make model` | the scheduler unit testbench, the RTL clock switch bench, the reference model's self-test |
 
