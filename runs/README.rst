@@ -142,3 +142,13 @@ written by ``signoff run signoff/csched.toml --record`` from ``make signoff`` (r
      - 0
      - 12,059
      - SIGNOFF PASS; release 1.0
+   * - r11w
+     - fb90e9a (scripts) on r11b's layout
+     - clock report what-ifs, trunk and macro buffers swapped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - no tree rebuild for the duty cycle: best what-if 621.7 ps against 625 ps
