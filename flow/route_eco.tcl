@@ -5,10 +5,14 @@
 # Sourced by flow/route_repair.tcl on the fresh load of the routed database,
 # before fill. Each edit replaces routing statements of one net, written as in
 # DEF. The net's routing is written out, edited, and read back in place of its
-# wire. An edit whose old statement is not found exactly once stops the stage,
-# since the routed layout is then not the one the edit was written for. After
-# the edits, the detailed router's own rule check must find no marker in the
-# box given with each net.
+# wire. The edits of a net belong to one routed layout. Detailed placement
+# does not repeat exactly from run to run (it may mirror a cell differently),
+# so a rebuild can give another routing: when none of a net's old statements
+# is found, its edits are left out and the stage says so in its log and in
+# 5_3_eco_status.txt, and the sign-off run's rule check judges that layout as
+# it is. When only some are found, or one is found more than once, the stage
+# stops. After the edits, the detailed router's own rule check must find no
+# marker in the box given with each edited net.
 
 proc eco_fail {message} {
   puts "route eco: FAIL $message"
@@ -106,15 +110,30 @@ proc route_eco {file work} {
   set routing [eco_routing $whole [dict keys $edits]]
   file delete $whole
 
+  set status {}
+  set applied {}
   dict for {name changes} $edits {
     set statements [dict get $routing $name]
+    set found 0
+    foreach change $changes {
+      set count [llength [lsearch -all -exact $statements [lindex $change 0]]]
+      if {$count > 1} {
+        eco_fail "$name: '[lindex $change 0]' found $count times"
+      }
+      incr found $count
+    }
+    if {$found == 0} {
+      set note "$name: none of [llength $changes] old statements found, so this routed layout is not the one the edits were written for; edits left out"
+      puts "route eco: $note"
+      lappend status "left out  $note"
+      continue
+    }
+    if {$found != [llength $changes]} {
+      eco_fail "$name: $found of [llength $changes] old statements found, so the routed layout is only partly the one the edits were written for"
+    }
     foreach change $changes {
       lassign $change old new
-      set places [lsearch -all -exact $statements $old]
-      if {[llength $places] != 1} {
-        eco_fail "$name: '$old' found [llength $places] times, so the routed layout is not the one this edit was written for"
-      }
-      lset statements [lindex $places 0] $new
+      lset statements [lsearch -exact $statements $old] $new
     }
     set fragment [file join $work 5_3_eco_$name.def]
     set channel [open $fragment w]
@@ -130,12 +149,15 @@ proc route_eco {file work} {
       eco_fail "$name has no wire after the edit"
     }
     puts "route eco: $name, [llength $changes] statements replaced"
+    lappend status "applied   $name: [llength $changes] statements replaced"
+    lappend applied $name
   }
 
   # The rule check reads the database once per session, so it runs after all
   # edits
   set markers 0
-  dict for {name box} $boxes {
+  foreach name $applied {
+    set box [dict get $boxes $name]
     set report [file join $work 5_3_eco_$name.rpt]
     drt::check_drc -box $box -output_file $report -marker_name eco_$name
     set category [$block findMarkerCategory eco_$name]
@@ -146,6 +168,11 @@ proc route_eco {file work} {
     puts "route eco: $count markers around $name"
     incr markers $count
   }
+  set channel [open [file join $work 5_3_eco_status.txt] w]
+  puts $channel "# Wire edits of [file tail $file] on this routed layout (flow/route_eco.tcl)"
+  puts $channel [join $status "\n"]
+  puts $channel "markers after the edits: $markers in the boxes of [llength $applied] edited nets"
+  close $channel
   if {$markers} {
     eco_fail "$markers markers after the edits"
   }
