@@ -142,6 +142,16 @@ written by ``signoff run signoff/csched.toml --record`` from ``make signoff`` (r
      - 0
      - 12,059
      - SIGNOFF PASS; release 1.0
+   * - r12
+     - 4863bb4
+     - clean checkout, stopped in the cts stage
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - detailed placement does not repeat exactly; wire edits only on their own layout
    * - r11w
      - fb90e9a (scripts) on r11b's layout
      - clock report what-ifs, trunk and macro buffers swapped
