@@ -22,8 +22,10 @@ edge at x = 316 um are mirrored differently::
    run r12  group[7].u_port_group.mask[39]$_SDFFE_PP0P_  SDFHx1  315846 71550  MX
    run r11  group[7].u_port_group.mask[39]$_SDFFE_PP0P_  SDFHx1  315846 71550  R180
 
-The detailed placement log reads ``HPWL after 592280.1 u`` against
-592280.2 u in run r11. From there the runs part: the clock tree legalizer
+Legalization gave the same HPWL in both runs; the mirroring step after it
+(``optimize_mirroring`` in ``flow/place.tcl``) reads ``HPWL after
+592280.1 u`` against 592280.2 u in run r11, so that step does not repeat
+exactly. Whether the flow repeats without it was not tried. From there the runs part: the clock tree legalizer
 moved cells by 27.4 um in total against 29.3 um, the tree's target latency
 was -28.47 ps against -27.17 ps, and the post-tree setup repair started from
 1,784 violating endpoints against 1,773.
