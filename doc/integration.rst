@@ -247,7 +247,7 @@ own drop against the 2.5% limit and reports the figure, which must also meet
 the 1.5% share.
 
 The power figures for the top's grid are listed below, from the sign-off run
-of run r11b: vectorless power at TT in mode full on the activity of the
+of run r13: vectorless power at TT in mode full on the activity of the
 testbench's workload run (``test=workload``), and static IR drop with ideal
 supplies at the M7 pins. The macros' models are typical only, so the macro
 figures and everything that includes them are estimates. Reduced rate was not
@@ -317,28 +317,29 @@ corner's clock-to-output and hides hold misses at the top.
      - full, reduced and shift, each at SS and FF
 
 The Liberty models give only the late clock-to-output. The early one is up to
-68 ps shorter (83 ps in shift at SS), so a hold check at the top behind an
+67 ps shorter (84 ps in shift at SS), so a hold check at the top behind an
 output port must use the block's own timing. The standalone SDCs give up the
-reconvergence credit of the reference register and read up to 45 ps (51 ps in
+reconvergence credit of the reference register and read up to 45 ps (52 ps in
 shift) more pessimistic than the mode SDCs. ``make check_liberty`` compares
 each Liberty model with the block's own timing on the routed layout; in run
-r11b every arc agreed within 0.01 ps. The folder of run r11b was built by
-``make signoff`` on the layout described in its run record.
+r13 every arc agreed within 0.01 ps. The folder of run r13 was built by
+``make signoff`` from a clean checkout at commit 620753d, on the layout
+described in its run record.
 
 8 Sign-off status
 =================
 
 The block's sign-off run gave SIGNOFF PASS in all three modes on the layout
-of run r11b. What stays open is the project's own and is listed in the README
+of run r13. What stays open is the project's own and is listed in the README
 (section "Closed and open") and in the pending list of the sign-off
 configuration. For integration, the open item that matters is the timed rate
-switch. Every full-rate low phase of ``sched_clk`` is 609 to 623 ps against
+switch. Every full-rate low phase of ``sched_clk`` is 609 to 622 ps against
 625 ps, because the clock path falls slower than it rises by up to 16 ps. The
 top should allow for this duty-cycle distortion. It appears at every
 full-rate cycle, not only during a switch.
 
 The insertion of ``sched_clk`` to balance against, from ``make clock_report``
-on the routed and extracted layout of run r11b, measured from the mux inputs:
+on the routed and extracted layout of run r13, measured from the mux inputs:
 
 .. list-table::
    :header-rows: 1
@@ -350,17 +351,22 @@ on the routed and extracted layout of run r11b, measured from the mux inputs:
      - Skew (ps)
    * - full
      - SS
-     - 278.0
-     - 29.7
+     - 278.6
+     - 28.0
    * - full
      - FF
-     - 179.9
-     - 26.8
+     - 179.3
+     - 24.9
    * - reduced
      - SS
-     - 270.0
-     - 29.7
+     - 272.9
+     - 28.0
    * - reduced
      - FF
-     - 176.1
-     - 26.8
+     - 176.5
+     - 24.9
+
+The same report gives the shortest ``sched_clk`` phases at the sinks from
+static timing (midway between early and late arrival, run r13): in mode full
+635.2 ps high and 610.0 ps low at SS, 632.3 ps high and 614.2 ps low at FF.
+The timed switch simulation reads 609 ps and 616 ps low at its probes.

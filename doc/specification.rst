@@ -1130,7 +1130,7 @@ that rest on the macro models are estimates. Figures not yet measured say so.
      - Measured
    * - Cells at synthesis
      - about 91,000 (corrected from the estimate of 50,000, section 8)
-     - 90,867 (run r11, frozen RTL)
+     - 90,867 (run r13, frozen RTL)
    * - Cell area at synthesis
      - about 7,000 um2
      - 13,792 um2 (run r08; the RTL has not changed since)
@@ -1143,7 +1143,7 @@ that rest on the macro models are estimates. Figures not yet measured say so.
        11.1)
    * - Utilization at the floorplan
      - 53%
-     - 52.90%, and 55.94% routed (run r11)
+     - 52.90%, and 55.96% routed (run r13)
    * - ``bench_grants_per_kcycle``
      - at least 1,000
      - 1,000 (``test=workload``)
@@ -1152,24 +1152,24 @@ that rest on the macro models are estimates. Figures not yet measured say so.
      - 15 - 8 = 7 (``test=workload``)
    * - ``sched_clk`` insertion from the mux inputs, full and reduced
      - at most 350 ps
-     - 278.0 and 270.0 ps at SS, 179.9 and 176.1 ps at FF, routed and
-       extracted (run r11b)
+     - 278.6 and 272.9 ps at SS, 179.3 and 176.5 ps at FF, routed and
+       extracted (run r13)
    * - ``sched_clk`` skew, full and reduced
      - at most 80 ps
-     - 29.7 ps at SS, 26.8 ps at FF, routed and extracted (run r11b)
+     - 28.0 ps at SS, 24.9 ps at FF, routed and extracted (run r13)
    * - Shortest ``sched_clk`` phase in the switch simulation
      - at least 625 ps
      - 625 ps in the RTL bench (100 seeds) and in the zero-delay netlist
        simulation; 609 ps (SS) and 616 ps (FF) in the timed netlist
        simulation, where every full-rate low phase is shorter than 625 ps
-       (run r11b, open)
+       (run r13, open)
    * - Static IR drop per rail
      - at most 2.5%
-     - 0.80% (5.62 mV), an estimate on the macro models (run r11b)
+     - 0.80% (5.62 mV), an estimate on the macro models (run r13)
    * - Setup and hold slack, three modes, SS and FF
      - at least 0
-     - setup +51 ps in mode full at SS, hold +6.5 ps worst of all modes
-       and corners (run r11b)
+     - setup +40 ps in mode full at SS, hold +5.7 ps worst of all modes
+       and corners (run r13)
    * - SLVT share of cells
      - at most 35%
-     - 14.85% of 98,311 routed cells (run r11b)
+     - 14.76% of 98,372 routed cells (run r13)

@@ -7,7 +7,7 @@ mode full with 5% OCV. Up to placement the 80 ps skew budget is added as
 uncertainty, and from the clock tree on the clocks are propagated and hold is
 the worst at SS and FF. Each run has a record beside this file.
 ``signoff.csv`` holds the main figures of the last whole sign-off run and is
-written by ``signoff run signoff/csched.toml --record`` from ``make signoff`` (run r11b).
+written by ``signoff run signoff/csched.toml --record`` from ``make signoff`` (run r13).
 
 .. list-table::
    :header-rows: 1
@@ -141,7 +141,7 @@ written by ``signoff run signoff/csched.toml --record`` from ``make signoff`` (r
      - 0
      - 0
      - 12,059
-     - SIGNOFF PASS; release 1.0
+     - SIGNOFF PASS (reused r11's build up to routing)
    * - r12
      - 4863bb4
      - clean checkout, stopped in the cts stage
@@ -162,3 +162,13 @@ written by ``signoff run signoff/csched.toml --record`` from ``make signoff`` (r
      - 
      - 
      - no tree rebuild for the duty cycle: best what-if 621.7 ps against 625 ps
+   * - r13
+     - 620753d
+     - clean checkout, GDS and whole sign-off
+     - +0.040
+     - 0
+     - +0.0057
+     - 0
+     - 0
+     - 12,062
+     - SIGNOFF PASS from a clean checkout with an empty build folder; release 1.0
