@@ -128,6 +128,13 @@ timed switch):
    utilization PASS                 (52.90% at the floorplan, 55.96% routed)
    slvt share PASS                  (14.76% of 98,372 cells)
 
+The release run, ``signoff run signoff/csched.toml --release`` on the same
+checkout and build folder with its own output folder, right after:
+
+.. code-block:: text
+
+   SIGNOFF PASS csched: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
 4 Against run r11b
 ==================
 

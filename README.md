@@ -10,67 +10,66 @@ collectives. The block is one flat level (`csched`) in ASAP7 with 12 SRAM
 macros, and runs at 800 MHz (mode `full`) or 500 MHz (mode `reduced`) behind a
 glitch-free clock mux, plus scan shift (mode `shift`), on one layout.
 
-![Routed layout, run r11](runs/r11_routing.png)
+![Routed layout, run r13](runs/r13_routing.png)
 
-The sign-off run gives **SIGNOFF PASS** in all three modes on one layout (run
-r11b, 27 checks passed, the rest not applicable, section "Runs r11 and
-r11b"). One requirement is still missed, and the project's own check of it
-fails: the timed rate switch. Every full-rate low phase of `sched_clk` is
-shorter than the required 625 ps (609 ps at SS), because the clock path falls
-slower than it rises. This miss and the other open items are listed in
-`signoff/pending` and under "Closed and open".
+`make signoff` from a clean checkout with an empty build folder gives
+**SIGNOFF PASS** in all three modes on one layout (run r13 at commit 620753d,
+27 checks passed, the rest not applicable, section "Run r13"). One
+requirement is still missed, and the project's own check of it fails: the
+timed rate switch. Every full-rate low phase of `sched_clk` is shorter than
+the required 625 ps (609 ps at SS), because the clock path falls slower than
+it rises. This miss and the other open items are listed in `signoff/pending`
+and under "Closed and open".
 
 ## Targets and results
 
-Each figure names the run that made it (records in `runs/`). Run r11 is
-`make signoff` from a clean checkout with an empty build folder, all stages
-at commit 7e8b54f and the views and sign-off run at 8b63821 (pending list
-only). Run r11b is r11 with the wire edits of commit 51d5180 on the routed
-database, from the repair stage on, in a clone with a copy of r11's build
-folder. Figures that rest on the macros' typical-only models are estimates.
+Each figure names the run that made it (records in `runs/`). Run r13 is
+`make signoff RUN=r13` from a clean checkout with an empty build folder,
+every stage at commit 620753d and 8 threads. Figures that rest on the
+macros' typical-only models are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, all three modes, one layout | SIGNOFF PASS | SIGNOFF PASS | r11b, `make signoff` |
-| Setup slack at SS, mode full | at least 0 | +0.051 ns | r11b sign-off |
-| Hold slack, worst of all modes and corners | at least 0 | +0.0065 ns | r11b sign-off |
-| sched_clk insertion from the mux inputs, SS / FF, routed | at most 350 ps | 278.0 / 179.9 ps full, 270.0 / 176.1 ps reduced | r11b, `make clock_report` |
-| sched_clk skew, SS / FF, routed | at most 80 ps | 29.7 / 26.8 ps, both modes | r11b, `make clock_report` |
-| Clock pin slew at TT | at most 60 ps | 52.0 ps, no pin over | r11b sign-off |
-| Slew and capacitance | Liberty's limits | no miss | r11b sign-off (electrical) |
-| Router markers | none | 0 after detailed routing; 5 in sign-off's rule check on one M4 spot, 0 after the wire edits | r11, r11b |
-| Static IR drop per rail | 2.5% (block share 1.5%) | 0.80% VSS, 0.74% VDD (estimate) | r11b sign-off |
-| Power at the workload, TT, mode full | | 92.8 mW, 68.6 mW of it in the macros (estimate) | r11b sign-off |
-| Outline | die 28,742 to 28,743 um2 | 359.640 x 79.920 um, 28,742.4 um2 | r11b sign-off |
-| Utilization, floorplan / routed | 53% at the floorplan | 52.90% / 55.94% | r11b, `make utilization` |
-| Cell area, placed cells | | 12,059 um2, 98,311 cells | r11b |
-| Cells at synthesis | about 91,000 (corrected from the estimate of 50,000) | 90,867 | r11 |
-| SLVT share | at most 35% | 14.85% | r11b, `make slvt_share` |
-| Grants per 1,000 cycles, workload | 1,000 | 1,000 | r11b, bench |
-| Sample to grant minus refresh cycles | at most 11 | 15 - 8 = 7 | r11b, bench |
-| Coverage, mutants, gate-level bench, equivalence, LVS, DRC | the specification's | passed | r11b sign-off |
-| Timed rate switch, shortest sched_clk phase | at least 625 ps | 609 ps at SS, 616 ps at FF (every full-rate low phase) | r11b, `make clock_switch_sdf`, open |
-| Liberty views against the block's timing | within 5 ps | within 0.01 ps | r11b, `make check_liberty` |
+| Sign-off, all three modes, one layout | SIGNOFF PASS | SIGNOFF PASS | r13, `make signoff` |
+| Setup slack at SS, mode full | at least 0 | +0.040 ns | r13 sign-off |
+| Hold slack, worst of all modes and corners | at least 0 | +0.0057 ns | r13 sign-off |
+| sched_clk insertion from the mux inputs, SS / FF, routed | at most 350 ps | 278.6 / 179.3 ps full, 272.9 / 176.5 ps reduced | r13, `make clock_report` |
+| sched_clk skew, SS / FF, routed | at most 80 ps | 28.0 / 24.9 ps, both modes | r13, `make clock_report` |
+| Clock pin slew at TT | at most 60 ps | 48.1 ps, no pin over | r13 sign-off |
+| Slew and capacitance | Liberty's limits | no miss | r13 sign-off (electrical) |
+| Router and rule-check markers | none | 0 | r13 (detailed routing and sign-off) |
+| Static IR drop per rail | 2.5% (block share 1.5%) | 0.80% VSS, 0.74% VDD (estimate) | r13 sign-off |
+| Power at the workload, TT, mode full | | 92.8 mW, 68.6 mW of it in the macros (estimate) | r13 sign-off |
+| Outline | die 28,742 to 28,743 um2 | 359.640 x 79.920 um, 28,742.4 um2 | r13 sign-off |
+| Utilization, floorplan / routed | 53% at the floorplan | 52.90% / 55.96% | r13, `make utilization` |
+| Cell area, placed cells | | 12,062 um2, 98,372 cells | r13 |
+| Cells at synthesis | about 91,000 (corrected from the estimate of 50,000) | 90,867 | r13 |
+| SLVT share | at most 35% | 14.76% | r13, `make slvt_share` |
+| Grants per 1,000 cycles, workload | 1,000 | 1,000 | r13, bench |
+| Sample to grant minus refresh cycles | at most 11 | 15 - 8 = 7 | r13, bench |
+| Coverage, mutants, gate-level bench, equivalence, LVS, DRC | the specification's | passed | r13 sign-off |
+| Timed rate switch, shortest sched_clk phase | at least 625 ps | 609 ps at SS, 616 ps at FF (every full-rate low phase) | r13, `make clock_switch_sdf`, open |
+| Liberty views against the block's timing | within 5 ps | within 0.01 ps | r13, `make check_liberty` |
 
 ### Port budgets
 
 The worst slack per interface over SS, TT and FF, from the sign-off timing of
-run r11b (`scripts/port_budgets.py`), in ns, setup then hold:
+run r13 (`scripts/port_budgets.py`), in ns, setup then hold:
 
 | Interface | full | reduced | shift |
 |---|---|---|---|
-| telemetry in | 0.379 / 0.032 | 0.809 / 0.032 | 4.350 / 0.020 |
-| completions in | 0.435 / 0.028 | 0.865 / 0.028 | 4.406 / 0.016 |
-| grants in | 0.187 / 0.043 | 0.577 / 0.043 | 4.296 / 0.030 |
-| grants out | 0.488 / 0.041 | 0.878 / 0.041 | 4.538 / 0.041 |
-| descriptors in | 0.114 / 0.026 | 0.434 / 0.026 | 4.275 / 0.014 |
-| descriptors out | 0.332 / 0.075 | 0.652 / 0.075 | 4.512 / 0.076 |
-| APB in | 4.340 / 0.017 | 4.340 / 0.017 | 4.357 / 0.025 |
-| APB out | 4.531 / 0.042 | 4.531 / 0.042 | 4.505 / 0.024 |
-| scan data in | 0.351 / 0.027 | 0.706 / 0.027 | 4.447 / 0.015 |
-| scan data out | constant | constant | 4.430 / 0.066 |
+| telemetry in | 0.381 / 0.032 | 0.811 / 0.032 | 4.352 / 0.019 |
+| completions in | 0.428 / 0.029 | 0.858 / 0.029 | 4.399 / 0.016 |
+| grants in | 0.185 / 0.042 | 0.575 / 0.042 | 4.294 / 0.029 |
+| grants out | 0.489 / 0.041 | 0.879 / 0.041 | 4.539 / 0.041 |
+| descriptors in | 0.108 / 0.032 | 0.428 / 0.032 | 4.269 / 0.019 |
+| descriptors out | 0.337 / 0.073 | 0.657 / 0.073 | 4.516 / 0.073 |
+| APB in | 4.341 / 0.011 | 4.341 / 0.011 | 4.352 / 0.007 |
+| APB out | 4.532 / 0.044 | 4.532 / 0.044 | 4.512 / 0.022 |
+| scan data in | 0.349 / 0.030 | 0.704 / 0.030 | 4.445 / 0.017 |
+| scan data out | constant | constant | 4.435 / 0.066 |
 | test controls in (scan_en, test_mode) | constant | constant | constant |
-| asynchronous in (rate_sel, rst_n, presetn) | 1.062 / no check | 1.062 / no check | 1.172 / 0.022 |
+| asynchronous in (rate_sel, rst_n, presetn) | 1.077 / no check | 1.077 / no check | 1.184 / 0.027 |
 
 ## Using it
 
@@ -124,43 +123,51 @@ The RTL is frozen at commit 0fa7a9e. The outline frozen with it is a die of
 RTL change needs a reason from a report, a review finding or a failing test,
 and CI runs coverage as well.
 
-## Runs r11 and r11b
+## Run r13
 
-Run r11 (`make signoff RUN=r11`, clean checkout, 8 threads) gave SIGNOFF FAIL
-with one failed check, routing. The sign-off rule check found 5 M4 markers at
-one spot, which the router's last iteration had not counted: a min-area patch
-of one net within end-of-line spacing of another net's via landing. Every
-other check passed, among them slack and clocks, which had failed in run r10.
-Run r11b added a scripted wire edit in the repair stage (`flow/route_eco.txt`,
-commit 51d5180). The edit moves the second net's drop to M4 by one M5 track.
-Repair, finish, views, the sign-off run and the project's own checks then ran
-again and gave SIGNOFF PASS. The record is `runs/r11_clean_signoff.rst`.
+Run r13 (`make signoff RUN=r13`) started in a fresh clone at commit 620753d
+with an empty build folder, 8 threads, and nothing else large beside it. It
+ran every stage, the views, the whole sign-off run and the project's own
+checks in 2 h 51 min and gave SIGNOFF PASS. Detailed routing ended with no
+marker after 7 iterations (58 min, peak 31.6 GB), and the sign-off rule check
+found none either. The record is `runs/r13_clean_signoff.rst`.
 
-The project's own checks on run r11b's layout:
+The clean run before it (run r12 at 4863bb4) showed that a rebuild is not the
+layout of the run before: the mirroring step after detailed placement flipped
+two cells differently from run r11, and from the clock tree on the layouts
+differ. Run r11b had needed a wire edit written for r11's routing, which would
+have stopped r12's repair stage. Since commit 620753d the wire edits of
+`flow/route_eco.txt` apply only to the layout they were written for and stand
+aside on any other (r13 logs that they were left out). Runs r11 and r11b are
+recorded in `runs/r11_clean_signoff.rst`.
+
+The project's own checks on run r13's layout:
 
 | Check | Result |
 |---|---|
 | `make scan_shift` (zero delay) | PASS, 8 chains of 1,201 and 1,200 flops |
 | `make four_state` | PASS |
 | `make clock_switch_netlist` (zero delay) | PASS, shortest phase 625 ps |
-| `make clock_switch_sdf` (SDF at SS and FF) | FAIL, listed miss `switch_phase` |
+| `make clock_switch_sdf` (SDF at SS and FF) | FAIL, listed miss `switch_phase` (`runs/r13_clock_switch_sdf.txt`) |
 | `make check_liberty` | PASS, within 0.01 ps |
 | `make clock_report` | PASS |
 | `make utilization`, `make slvt_share` | PASS |
 
 ## Release 1.0
 
-Release 1.0 is commit 51d5180, whose `make signoff RUN=r11b` is run r11b:
-SIGNOFF PASS, with the figures in the table above. `signoff run
-signoff/csched.toml --release` on the same checkout and build folder also gave
-SIGNOFF PASS (28 passed, the record check included; lock, frozen, antenna,
-rebuilt, levels and faults not applicable). Run r11b reused run r11's build
-folder up to detailed routing. Run r11 built that folder from a fresh clone at
-7e8b54f, and its stage inputs equal 51d5180's up to routing. The open items
-below are the project's own and go with the release: the timed rate switch
-misses the 625 ps phase limit, and review R13, R14 and R16 and three mutant
-survivors stay listed. Commits after 51d5180 change only records, documents
-and the pending list.
+Release 1.0 is commit 620753d, whose `make signoff RUN=r13` from a clean
+checkout with an empty build folder is run r13: SIGNOFF PASS, with the
+figures in the tables above. `signoff run signoff/csched.toml --release` on
+the same checkout and build folder gave SIGNOFF PASS (28 passed, the record
+check included; lock, frozen, antenna, rebuilt, levels and faults not
+applicable). An earlier version of this README named commit 51d5180 (run
+r11b) as release 1.0; that run reused run r11's build folder up to routing
+and needed a wire edit for r11's layout, so the release moved to the first
+run that built everything from a clean checkout. The open items below are
+the project's own and go with the release: the timed rate switch misses the
+625 ps phase limit, and review R13, R14 and R16 and three mutant survivors
+stay listed. Commits after 620753d change only records, documents and the
+pending list.
 
 ## Closed and open
 
@@ -168,34 +175,40 @@ Closed: the specification, interface and review table; the RTL at full size,
 frozen; the reference model, the top-level testbench (ten runs) and the
 scheduler unit testbench (49 runs); the three SDC files; the flow from a clean
 checkout through scan insertion, placement, the designed clock tree, global and
-detailed routing, repair and wire edits after routing, and GDS; the whole
-sign-off run with SIGNOFF PASS in all three modes on one layout (run r11b).
-Since run r08: setup went from -0.087 to +0.051 ns, and shift hold from -0.225
-to +0.0065 ns worst of all. Clock pin slew at TT went from 98 to 52.0 ps.
-Router and rule-check markers went from 19 to 0. The hand-off folder, the
-Liberty check, the clock report and the integration notes are built on the
-signed-off layout.
+detailed routing, repair after routing, and GDS; the whole sign-off run with
+SIGNOFF PASS in all three modes on one layout, from a clean checkout with an
+empty build folder (run r13). Since run r08: setup went from -0.087 to
++0.040 ns, and shift hold at SS from -0.225 to +0.0067 ns (+0.0057 ns worst
+of all modes and corners, at FF). Clock pin slew at TT went from 98 to 48.1 ps. Router and
+rule-check markers went from 19 to 0. The hand-off folder, the Liberty check,
+the clock report and the integration notes are built on the signed-off
+layout.
 
 Open, with figures in `signoff/pending` and `runs/`:
 
-- The timed rate switch simulation (`make clock_switch_sdf`, run r11b's
+- The timed rate switch simulation (`make clock_switch_sdf`, run r13's
   layout) keeps state and shows no timing-check violation. Every full-rate low
-  phase is 609 to 620 ps at SS and 616 to 623 ps at FF, against 625 ps,
+  phase is 609 to 621 ps at SS and 616 to 622 ps at FF, against 625 ps,
   because the clock path falls slower than it rises. The switch itself makes
-  no phase shorter than the settled ones. With an ideal 50% `clk_full`, the
-  625 ps criterion leaves no allowance for duty-cycle distortion in the clock
-  path. Meeting it needs a tree with balanced rise and fall, which has not been
-  tried.
+  no phase shorter than the settled ones. At 800 MHz the two phases add up to
+  1,250 ps, so the requirement holds only with no duty-cycle distortion at all
+  at every clock pin and corner. Three what-ifs on the routed layout with
+  inverting trunk buffers (run r11w, `make clock_whatif`) cut the worst
+  phase error from 15.3 to 3.3 ps, but none reaches 625 ps at every pin, so
+  the tree was not rebuilt.
 - Review R13, R14 and R16 (displaced wait up to 255 picks, 237 measured;
   fairness with five to seven ready collectives) and three mutant survivors.
   Two of the survivors change nothing seen at the ports, and one changes an
   order that the specification leaves free.
+- A rebuild does not repeat the layout exactly: the mirroring step after
+  detailed placement flipped two cells differently in runs r11 and r12. Each
+  clean run is therefore its own layout, and a router marker that the
+  sign-off rule check finds on one (as in run r11) needs a wire edit written
+  for that layout. Whether the flow repeats without the mirroring step was
+  not tried.
 - Repair after routing makes threshold-voltage swaps and listed wire edits
   only. Repair with new cells needs an incremental detailed route, which reran
   its first iteration over the whole block (run r09).
-- The wire edits are written for the routed layout of commit 7e8b54f's stages
-  at 8 threads. If that layout changes, the edit stage stops, and the edits
-  have to be written again from the sign-off rule check.
 - `flow/image.py` and `scripts/route_image.py` repeat about 20 lines of die
   outline drawing. They are not merged, because `flow/image.py` is an input of
   the place and finish stages.
