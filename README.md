@@ -92,9 +92,9 @@ Only `signoff`'s SIGNOFF PASS counts as signed off.
 | `make scheduler_bench`, `make clock_switch`, `make model` | the scheduler unit testbench, the RTL clock switch bench, the reference model's self-test |
 
 The test command that CI runs is `make ci` (through `.ci/run`). At commit
-e6d05c0 it passed on a fresh clone with an empty HOME in 10.5 minutes, against
-22 minutes on the machine of earlier runs. Most of the time goes to synthesis,
-global placement and the mutants.
+5b333a2 it passed on a fresh clone with an empty HOME in 13.3 minutes (10.5
+minutes at e6d05c0), against 22 minutes on the machine of earlier runs. Most
+of the time goes to synthesis, global placement and the mutants.
 
 The design is one flat level, so flat timing across a hierarchy does not
 apply and no script checks it.
