@@ -33,7 +33,7 @@ SYNTH_INPUTS     = $(sort $(wildcard rtl/*.sv)) flow/config.mk
 FLOORPLAN_INPUTS = $(STAMPS)/synth flow/config.mk flow/csched_flow.sdc constraints/csched_full.sdc \
                    flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl
 GLOBAL_INPUTS    = $(STAMPS)/floorplan flow/config.mk flow/place.tcl flow/scan.tcl
-PLACE_INPUTS     = $(STAMPS)/global_place flow/config.mk flow/place.tcl flow/image.py
+PLACE_INPUTS     = $(STAMPS)/global_place flow/config.mk flow/place.tcl
 CONSTRAINTS      = flow/csched_flow.sdc $(wildcard constraints/*.sdc)
 BACKEND          = flow/backend.mk flow/layer_rc.tcl
 TREE_INPUTS      = $(STAMPS)/place $(BACKEND) flow/cts.tcl $(CONSTRAINTS)
@@ -42,7 +42,7 @@ GRT_INPUTS       = $(STAMPS)/cts $(BACKEND)
 ROUTE_INPUTS     = $(STAMPS)/grt $(BACKEND)
 REPAIR_INPUTS    = $(STAMPS)/route $(BACKEND) flow/route_repair.tcl flow/route_eco.tcl flow/route_eco.txt \
                    $(CONSTRAINTS)
-FINISH_INPUTS    = $(STAMPS)/repair flow/backend.mk flow/image.py
+FINISH_INPUTS    = $(STAMPS)/repair flow/backend.mk
 VIEWS_INPUTS     = $(STAMPS)/finish flow/backend.mk flow/views.tcl $(CONSTRAINTS) scripts/handoff_manifest.py
 
 # A stage runs again when the content of its inputs changes, whatever their
@@ -79,8 +79,7 @@ GLOBAL_STEPS = \
   SCAN_STEP=stitch $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/scan.tcl RUN_LOG_NAME_STEM=3_2_place_scan run
 
 PLACE_STEPS = \
-  PLACE_STEP=detail $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/place.tcl RUN_LOG_NAME_STEM=3_3_place_dp run && \
-  openroad -python -exit flow/image.py $(RESULTS)/3_place.odb $(BUILD)/placed.png
+  PLACE_STEP=detail $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/place.tcl RUN_LOG_NAME_STEM=3_3_place_dp run
 
 TREE_STEPS = \
   CTS_STEP=tree $(ORFS_BACKEND) RUN_SCRIPT=$(CURDIR)/flow/cts.tcl RUN_LOG_NAME_STEM=4_1_cts_tree run
@@ -103,8 +102,7 @@ REPAIR_STEPS = \
 
 FINISH_STEPS = \
   $(ORFS_BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && \
-  $(ORFS_BACKEND) do-gds && \
-  openroad -python -exit flow/image.py $(RESULTS)/6_final.odb $(BUILD)/routed.png
+  $(ORFS_BACKEND) do-gds
 
 # The hand-off folder. Each mode and corner is written in sessions of its own,
 # the standalone SDC first and then the timing model from it, since with both
@@ -232,7 +230,7 @@ ci: bench model clock_switch early
 VIEWS := $(HANDOFF)
 SDF   := $(BUILD)/sdf
 
-.PHONY: clock_report utilization slvt_share route_pictures
+.PHONY: clock_report utilization slvt_share pictures
 
 clock_report: views
 	$(PYTHON_EXE) scripts/clock_report.py $(RESULTS)/6_final.odb \
@@ -261,8 +259,12 @@ utilization: finish
 slvt_share: finish
 	openroad -python -exit scripts/slvt_share.py $(RESULTS)/6_final.odb
 
-# Pictures of all routing and of the clock nets alone, for the run records
-route_pictures: finish
+# Pictures for the run records: the placement and the final layout coloured
+# by unit, all routing, and the clock nets alone. They are made outside the
+# stages, so that a change to the drawing scripts rebuilds no layout.
+pictures: finish
+	openroad -python -exit flow/image.py $(RESULTS)/3_place.odb $(BUILD)/placed.png
+	openroad -python -exit flow/image.py $(RESULTS)/6_final.odb $(BUILD)/routed.png
 	openroad -python -exit scripts/route_image.py routing $(RESULTS)/6_final.odb $(BUILD)/routing.png
 	openroad -python -exit scripts/route_image.py clock $(RESULTS)/6_final.odb $(BUILD)/clock_tree.png
 

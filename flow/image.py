@@ -2,12 +2,15 @@
 # image.py    Placement picture coloured by unit
 # ----------------------------------------------------------------------------
 
+import os
 import re
 import sys
 
 import klayout.db as db
-import klayout.lay as lay
 import odb
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from picture import OUTLINE_COLOUR, draw_outline, save  # noqa: E402
 
 UNITS = [
     ("port groups",     r"group\[",                  0x4f9fe0),
@@ -21,7 +24,6 @@ UNITS = [
 ]
 # Synthesis keeps unit names on registers only, so logic gates stay grey
 MACRO_COLOUR = 0xd8d8d8
-OUTLINE_COLOUR = 0xa0a0a0
 
 odb_file, png_file = sys.argv[1:]
 block = odb.read_db(odb.dbDatabase.create(), odb_file).getChip().getBlock()
@@ -47,36 +49,11 @@ for inst in block.getInsts():
     index = next(i for i, (_, pattern, _) in enumerate(UNITS) if re.match(pattern, name))
     cell.shapes(unit_layers[index]).insert(box)
 
-die = block.getDieArea()
-corners = [(die.xMin(), die.yMin()), (die.xMax(), die.yMin()), (die.xMax(), die.yMax()),
-           (die.xMin(), die.yMax()), (die.xMin(), die.yMin())]
-cell.shapes(outline_layer).insert(db.Path([db.Point(x, y) for x, y in corners], 200))
+draw_outline(block, cell, outline_layer)
 
 # ============================================================================
 # Picture
 # ============================================================================
 
-view = lay.LayoutView()
-view.show_layout(picture, False)
-view.clear_layers()
-
-def show(layer_number, colour):
-    properties = lay.LayerPropertiesNode()
-    properties.source = f"{layer_number}/0"
-    properties.fill_color = colour
-    properties.frame_color = colour
-    properties.dither_pattern = 0
-    view.insert_layer(view.end_layers(), properties)
-
-for index, (_, _, colour) in enumerate(UNITS):
-    show(index, colour)
-show(100, MACRO_COLOUR)
-show(101, OUTLINE_COLOUR)
-
-view.set_config("background-color", "#000000")
-view.set_config("grid-visible", "false")
-view.max_hier()
-view.zoom_fit()
-bounds = picture.top_cell().bbox()
-width = 2400
-view.save_image(png_file, width, int(width * bounds.height() / bounds.width()) + 20)
+save(picture, [(index, colour) for index, (_, _, colour) in enumerate(UNITS)]
+     + [(100, MACRO_COLOUR), (101, OUTLINE_COLOUR)], png_file, 2400)

@@ -2,11 +2,14 @@
 # route_image.py    Routing and clock tree pictures of the routed block
 # ----------------------------------------------------------------------------
 
+import os
 import sys
 
 import klayout.db as db
-import klayout.lay as lay
 import odb
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+from picture import OUTLINE_COLOUR, draw_outline, save  # noqa: E402
 
 LAYER_COLOURS = {
     "M2": 0x3060c0, "M3": 0x30a060, "M4": 0xc0a030,
@@ -14,7 +17,6 @@ LAYER_COLOURS = {
 }
 CELL_COLOUR = 0x303030
 MACRO_COLOUR = 0x707070
-OUTLINE_COLOUR = 0xa0a0a0
 
 mode, odb_file, png_file = sys.argv[1:]
 if mode not in ("routing", "clock"):
@@ -63,38 +65,13 @@ for net in block.getNets():
 if wires == 0:
     sys.exit(f"route_image: no {mode} wires in {odb_file}")
 
-die = block.getDieArea()
-corners = [(die.xMin(), die.yMin()), (die.xMax(), die.yMin()), (die.xMax(), die.yMax()),
-           (die.xMin(), die.yMax()), (die.xMin(), die.yMin())]
-top.shapes(outline_layer).insert(db.Path([db.Point(x, y) for x, y in corners], 200))
+draw_outline(block, top, outline_layer)
 
 # ============================================================================
 # Picture
 # ============================================================================
 
-view = lay.LayoutView()
-view.show_layout(picture, False)
-view.clear_layers()
-
-def show(layer_number, colour):
-    properties = lay.LayerPropertiesNode()
-    properties.source = f"{layer_number}/0"
-    properties.fill_color = colour
-    properties.frame_color = colour
-    properties.dither_pattern = 0
-    view.insert_layer(view.end_layers(), properties)
-
-show(100, CELL_COLOUR)
-show(101, MACRO_COLOUR)
-for index, colour in enumerate(LAYER_COLOURS.values()):
-    show(index, colour)
-show(102, OUTLINE_COLOUR)
-
-view.set_config("background-color", "#000000")
-view.set_config("grid-visible", "false")
-view.max_hier()
-view.zoom_fit()
-bounds = picture.top_cell().bbox()
-width = 1600
-view.save_image(png_file, width, int(width * bounds.height() / bounds.width()) + 20)
+save(picture, [(100, CELL_COLOUR), (101, MACRO_COLOUR)]
+     + [(index, colour) for index, colour in enumerate(LAYER_COLOURS.values())]
+     + [(102, OUTLINE_COLOUR)], png_file, 1600)
 print(f"route_image: {wires} {mode} wire shapes drawn into {png_file}")

@@ -88,7 +88,7 @@ Only `signoff`'s SIGNOFF PASS counts as signed off.
 | `make check_liberty` | each Liberty model against the block's own timing, within 5 ps |
 | `make clock_report`, `make utilization`, `make slvt_share` | sched_clk insertion, skew and shortest phases per mode and corner, utilization and outline, SLVT share |
 | `make clock_whatif` | the clock report with trunk and macro clock buffers swapped in memory (what-ifs for the duty cycle, not layouts) |
-| `make route_pictures` | pictures of all routing and of the clock nets |
+| `make pictures` | pictures of the placement and the final layout coloured by unit, of all routing and of the clock nets |
 | `make scheduler_bench`, `make clock_switch`, `make model` | the scheduler unit testbench, the RTL clock switch bench, the reference model's self-test |
 
 The test command that CI runs is `make ci` (through `.ci/run`). At commit
