@@ -237,12 +237,24 @@ clock_report: views
 	  --spef slow=$(VIEWS)/csched_slow.spef --spef fast=$(VIEWS)/csched_fast.spef \
 	  --out $(BUILD)/reports/clock_report.rpt
 
-# What-ifs on the routed layout: the clock report with trunk and macro
-# buffers swapped in memory, to judge duty-cycle balance before a rebuild
+# What-ifs on the routed layout: the clock report with clock buffers or the
+# test mux swapped in memory, to judge duty-cycle balance before a rebuild
 CLOCK_WHATIFS = \
   root_taps_inverting:clock_trunk_root=INVx13_ASAP7_75t_SL,clock_tap_*=INVx13_ASAP7_75t_SL \
   halves_taps_inverting:clock_trunk_half_*=INVx13_ASAP7_75t_SL,clock_tap_*=INVx13_ASAP7_75t_SL \
-  root_taps_inverting_macro_x16:clock_trunk_root=INVx13_ASAP7_75t_SL,clock_tap_*=INVx13_ASAP7_75t_SL,clock_macro_*=BUFx16f_ASAP7_75t_SL
+  root_taps_inverting_macro_x16:clock_trunk_root=INVx13_ASAP7_75t_SL,clock_tap_*=INVx13_ASAP7_75t_SL,clock_macro_*=BUFx16f_ASAP7_75t_SL \
+  mux_ao21x1:$(SCHED_MUX)=AO21x1_ASAP7_75t_L \
+  tree_inverting:clock_trunk_root=INVx13_ASAP7_75t_SL,clock_tap_*=INVx13_ASAP7_75t_SL,clkbuf_2_*=INVx8_ASAP7_75t_SL,clkbuf_leaf_*=INVx8_ASAP7_75t_SL,clock_macro_*=INVx11_ASAP7_75t_SL \
+  leaf_pair_inverting:clkbuf_2_*=INVx8_ASAP7_75t_SL,clkbuf_leaf_*=INVx8_ASAP7_75t_SL,clock_macro_*=INVx11_ASAP7_75t_SL \
+  leaf_pair_inverting_x13:clkbuf_2_*=INVx13_ASAP7_75t_SL,clkbuf_leaf_*=INVx13_ASAP7_75t_SL,clock_macro_*=INVx13_ASAP7_75t_SL \
+  root_taps_inverting_leaf_x12:clock_trunk_root=INVx13_ASAP7_75t_SL,clock_tap_*=INVx13_ASAP7_75t_SL,clkbuf_leaf_*=BUFx12f_ASAP7_75t_SL \
+  root_taps_inverting_leaf_x12_macro_x16:clock_trunk_root=INVx13_ASAP7_75t_SL,clock_tap_*=INVx13_ASAP7_75t_SL,clkbuf_leaf_*=BUFx12f_ASAP7_75t_SL,clock_macro_*=BUFx16f_ASAP7_75t_SL \
+  root_taps_inverting_leaf_x16_macro_x16:clock_trunk_root=INVx13_ASAP7_75t_SL,clock_tap_*=INVx13_ASAP7_75t_SL,clkbuf_leaf_*=BUFx16f_ASAP7_75t_SL,clock_macro_*=BUFx16f_ASAP7_75t_SL \
+  root_taps_inverting_leaf_x12_macro_x16_mux_ao21x1:clock_trunk_root=INVx13_ASAP7_75t_SL,clock_tap_*=INVx13_ASAP7_75t_SL,clkbuf_leaf_*=BUFx12f_ASAP7_75t_SL,clock_macro_*=BUFx16f_ASAP7_75t_SL,$(SCHED_MUX)=AO21x1_ASAP7_75t_L
+
+# The test mux that drives the trunk root keeps the name that synthesis gave
+# it; a what-if whose pattern matches no instance stops the report.
+SCHED_MUX = _169337_
 
 .PHONY: clock_whatif
 clock_whatif: views

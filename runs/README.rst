@@ -172,3 +172,13 @@ written by ``signoff run signoff/csched.toml --record`` from ``make signoff`` (r
      - 0
      - 12,062
      - SIGNOFF PASS from a clean checkout with an empty build folder; release 1.0
+   * - r13w
+     - fb90e9a (report), what-ifs added after 9e12a35, on r13's layout
+     - clock report what-ifs, test mux and leaf level swapped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - no rebuild for the duty cycle: best what-if 622.3 ps at FF, test mux alone leaves 1.9 ps at FF

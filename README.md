@@ -192,10 +192,13 @@ Open, with figures in `signoff/pending` and `runs/`:
   because the clock path falls slower than it rises. The switch itself makes
   no phase shorter than the settled ones. At 800 MHz the two phases add up to
   1,250 ps, so the requirement holds only with no duty-cycle distortion at all
-  at every clock pin and corner. Three what-ifs on the routed layout with
-  inverting trunk buffers (run r11w, `make clock_whatif`) cut the worst
-  phase error from 15.3 to 3.3 ps, but none reaches 625 ps at every pin, so
-  the tree was not rebuilt.
+  at every clock pin and corner. What-ifs on the routed layouts
+  (`make clock_whatif`) tried three approaches: inverting trunk buffers
+  (run r11w) cut the worst phase error from 15.3 to 3.3 ps; inverting root
+  and taps with stronger leaf and macro buffers (run r13w) leaves 2.7 ps at
+  FF; and no master of the test mux brings the mux output itself within
+  1.9 ps at both corners (run r13w). None reaches 625 ps at every pin, so the
+  tree was not rebuilt.
 - Review R13, R14 and R16 (displaced wait up to 255 picks, 237 measured;
   fairness with five to seven ready collectives) and three mutant survivors.
   Two of the survivors change nothing seen at the ports, and one changes an
@@ -209,6 +212,3 @@ Open, with figures in `signoff/pending` and `runs/`:
 - Repair after routing makes threshold-voltage swaps and listed wire edits
   only. Repair with new cells needs an incremental detailed route, which reran
   its first iteration over the whole block (run r09).
-- `flow/image.py` and `scripts/route_image.py` repeat about 20 lines of die
-  outline drawing. They are not merged, because `flow/image.py` is an input of
-  the place and finish stages.
