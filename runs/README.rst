@@ -182,3 +182,13 @@ written by ``signoff run signoff/csched.toml --record`` from ``make signoff`` (r
      - 
      - 
      - no rebuild for the duty cycle: best what-if 622.3 ps at FF, test mux alone leaves 1.9 ps at FF
+   * - r14
+     - 9e12a35
+     - clean checkout, GDS and whole sign-off
+     - +0.040
+     - 0
+     - +0.0057
+     - 0
+     - 0
+     - 12,062
+     - SIGNOFF PASS again; final database equal to run r13's byte for byte

@@ -14,7 +14,9 @@ glitch-free clock mux, plus scan shift (mode `shift`), on one layout.
 
 `make signoff` from a clean checkout with an empty build folder gives
 **SIGNOFF PASS** in all three modes on one layout (run r13 at commit 620753d,
-27 checks passed, the rest not applicable, section "Run r13"). One
+27 checks passed, the rest not applicable, section "Run r13"). A second
+clean run at commit 9e12a35 (run r14) rebuilt the same final database byte
+for byte and gave the same verdict. One
 requirement is still missed, and the project's own check of it fails: the
 timed rate switch. Every full-rate low phase of `sched_clk` is shorter than
 the required 625 ps (609 ps at SS), because the clock path falls slower than
@@ -203,12 +205,14 @@ Open, with figures in `signoff/pending` and `runs/`:
   fairness with five to seven ready collectives) and three mutant survivors.
   Two of the survivors change nothing seen at the ports, and one changes an
   order that the specification leaves free.
-- A rebuild does not repeat the layout exactly: the mirroring step after
-  detailed placement flipped two cells differently in runs r11 and r12. Each
-  clean run is therefore its own layout, and a router marker that the
-  sign-off rule check finds on one (as in run r11) needs a wire edit written
-  for that layout. Whether the flow repeats without the mirroring step was
-  not tried.
+- The mirroring step after detailed placement does not repeat exactly. In
+  runs r11 and r12 it flipped two cells differently and the layouts parted
+  from the clock tree on; in runs r13 and r14 it flipped one cell
+  differently, the tree stage put it back, and the final databases are equal
+  byte for byte (run r14). A clean run can therefore give its own layout, and
+  a router marker that the sign-off rule check finds on one (as in run r11)
+  needs a wire edit written for that layout. Whether the flow repeats without
+  the mirroring step was not tried.
 - Repair after routing makes threshold-voltage swaps and listed wire edits
   only. Repair with new cells needs an incremental detailed route, which reran
   its first iteration over the whole block (run r09).
