@@ -324,7 +324,14 @@ shift) more pessimistic than the mode SDCs. ``make check_liberty`` compares
 each Liberty model with the block's own timing on the routed layout; in run
 r13 every arc agreed within 0.01 ps. The folder of run r13 was built by
 ``make signoff`` from a clean checkout at commit 620753d, on the layout
-described in its run record.
+described in its run record; run r14 rebuilt the same final database at
+commit 9e12a35.
+
+The block was timed alone. Its worst hold slack inside the block is +5.7 ps
+at FF (run r13), which is small against the few ps by which a flat timing run
+of the top, with the top's own parasitics and derates around the ports, may
+differ. A flat hold check of the block's registers inside the top is
+recommended before the top is signed off.
 
 8 Sign-off status
 =================

@@ -1,5 +1,5 @@
 Run r13w: duty cycle of sched_clk, mux and leaf what-ifs on run r13's layout
-===========================================================================
+============================================================================
 
 What was run
 ------------
