@@ -94,8 +94,9 @@ Only `signoff`'s SIGNOFF PASS counts as signed off.
 | `make scheduler_bench`, `make clock_switch`, `make model` | the scheduler unit testbench, the RTL clock switch bench, the reference model's self-test |
 
 The test command that CI runs is `make ci` (through `.ci/run`). At commit
-5b333a2 it passed on a fresh clone with an empty HOME in 13.3 minutes (10.5
-minutes at e6d05c0), against 22 minutes on the machine of earlier runs. Most
+3a0db1f it passed on a fresh clone with an empty HOME in 9.4 minutes on an
+otherwise idle machine (13.3 minutes at 5b333a2, 10.5 at e6d05c0), against 22
+minutes on the machine of earlier runs. Most
 of the time goes to synthesis, global placement and the mutants.
 
 The design is one flat level, so flat timing across a hierarchy does not
