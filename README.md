@@ -169,8 +169,13 @@ and needed a wire edit for r11's layout, so the release moved to the first
 run that built everything from a clean checkout. The open items below are
 the project's own and go with the release: the timed rate switch misses the
 625 ps phase limit, and review R13, R14 and R16 and three mutant survivors
-stay listed. Commits after 620753d change only records, documents and the
-pending list.
+stay listed. Commits after 620753d change records, documents and the
+pending list, add what-ifs to `make clock_whatif`, and move the placement
+and final-layout pictures out of the place and finish stages into
+`make pictures` (commit 9ee7558). That last change leaves the stage commands
+that build the layout as they were; a clean `make signoff` after it has not
+been run. Run r14 (commit 9e12a35, before it) rebuilt run r13's final
+database byte for byte.
 
 ## Closed and open
 
