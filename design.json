@@ -86,6 +86,7 @@
       "+test=telemetry",
       "+test=shares",
       "+test=completions",
+      "+test=retire",
       "+test=holds",
       "+test=errors",
       "+test=rate",

@@ -318,7 +318,10 @@ already completed, is dropped and counted. When both buses carry the same tag in
 one cycle, ``cmpl0`` completes it and ``cmpl1`` is dropped and counted.
 
 Two retire pipes each take one completed tag per cycle from a tracker bank that
-the grant is not writing. A pipe reads the tracker entry, frees the tag, and
+the grant is not writing. Pipe 0 serves tracker banks 0 and 1, and pipe 1 banks
+2 and 3. While both banks of a pipe hold completed tags, the pipe takes them in
+turn, so a backlog in one bank delays a completed tag in the other by at most
+one cycle when the grant writes neither bank. A pipe reads the tracker entry, frees the tag, and
 sends the collective number to the acknowledgement merge cache of that
 collective's context bank. The cache has four entries of collective and count.
 It adds its counts to the acknowledged field of word H by a read, an add and a
@@ -380,6 +383,12 @@ each port of a bank in one cycle is fixed by the following priorities.
    * - H write
      - Merge cache
      - Descriptor load when the port is free
+
+The refusal claim of the H read port is a guard that does not act in
+operation. Context reads come at least five cycles apart, and the cache's
+read turn visits each entry every four cycles, so an entry that waits in a
+cache with room to spare is read within eight cycles and is never refused 16
+times in a row.
 
 A resident collective keeps its counters in the slot flops, and its word L is
 written only when it leaves its slot. The written issued count and deficit are

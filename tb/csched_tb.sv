@@ -2236,6 +2236,157 @@ module csched_tb;
     endtask
 
     // ========================================================================
+    // Test: retire pipe turns
+    // ========================================================================
+
+    // Pipe p serves tracker banks 2p and 2p+1 and takes them in turn, so a
+    // backlog of completed tags in one bank delays a tag in the other by at
+    // most one cycle. Each pair of runs times the same retirement once alone
+    // and once beside a backlog in the other bank of its pipe.
+    static task automatic test_retire();
+      int banks [2][2];
+      int alone;
+      int beside;
+
+      banks = '{'{0, 1}, '{3, 2}};
+      knob.ready_percent = 100;
+      program_masks_random(-1);
+      foreach (banks[pair]) begin
+        retire_round(banks[pair][0], banks[pair][1], 1'b0, alone);
+        retire_round(banks[pair][0], banks[pair][1], 1'b1, beside);
+        note($sformatf("retire from tracker bank %0d: %0d cycles alone, %0d beside a backlog in bank %0d",
+                       banks[pair][1], alone, beside, banks[pair][0]));
+        if (beside > alone + 1)
+          fail($sformatf("backlog in tracker bank %0d delayed a retirement from bank %0d by %0d cycles, limit 1",
+                         banks[pair][0], banks[pair][1], beside - alone));
+      end
+    endtask
+
+    // One collective takes its last chunk in last_bank and another leaves
+    // its chunks in backlog_bank, released two per cycle when backlog_held is set.
+    // A new descriptor for the first collective waits at the intake head with
+    // a second one behind it, so desc_ready stays low until the retirement
+    // frees the head. The latency runs from the last completion on the pins
+    // to the edge that takes a third descriptor.
+    static task automatic retire_round(input int backlog_bank, input int last_bank, input bit backlog_held,
+                                       output int latency);
+      localparam int FIRST  = 40;
+      localparam int CHUNKS = 160;
+      localparam int AHEAD  = 4;
+      localparam int LIMIT  = 200;
+      int     last_collective;
+      int     busy_collective;
+      int     behind;
+      int     probe;
+      int     held;
+      int     first;
+      int     second;
+      int     seen;
+      int     waited;
+      int     backlog [$];
+      int     prompt  [$];
+      int     busy    [$];
+      longint oldest;
+      string  where;
+
+      last_collective = FIRST;
+      busy_collective = FIRST + 1;
+      behind          = FIRST + 2;
+      probe           = FIRST + 3;
+      latency         = LIMIT;
+      where           = $sformatf("retire from tracker bank %0d%s", last_bank,
+                                  backlog_held ? $sformatf(" beside bank %0d", backlog_bank) : "");
+
+      // grants, holding one chunk in last_bank and the backlog
+      knob.responder_manual = 1'b1;
+      case_tags.delete();
+      grants_of[last_collective] = 0;
+      grants_of[busy_collective] = 0;
+      held   = -1;
+      seen   = 0;
+      waited = 0;
+      oldest = NEVER;
+      push_descriptor(descriptor_word(last_collective, 4, 16'hFFFF, '0, 4, '0));
+      push_descriptor(descriptor_word(busy_collective, CHUNKS, 16'hFFFF, '0, 255, '0));
+      while ((grants_of[last_collective] < 4 || grants_of[busy_collective] < CHUNKS || seen < case_tags.size()
+              || prompt.size() != 0) && waited < 2000) begin
+        for (; seen < case_tags.size(); seen++) begin
+          int tag;
+          tag = case_tags[seen];
+          if (backlog_held && tag_owner[tag] == busy_collective && tag / 256 == backlog_bank)
+            backlog.push_back(tag);
+          else if (tag_owner[tag] == last_collective && tag / 256 == last_bank && held < 0)
+            held = tag;
+          else
+            prompt.push_back(tag);
+          if (oldest == NEVER && (backlog.size() != 0 || held >= 0))
+            oldest = cycle;
+        end
+        if (prompt.size() != 0) begin
+          first  = prompt.pop_front();
+          second = prompt.size() != 0 ? prompt.pop_front() : -1;
+          send_completions(first, second);
+        end else begin
+          wait_cycles(1);
+        end
+        waited++;
+      end
+      if (waited >= 2000)
+        fail($sformatf("%s: collectives %0d and %0d not granted", where, last_collective, busy_collective));
+      if (held < 0 || (backlog_held && backlog.size() < 2 * AHEAD + 2)) begin
+        fail($sformatf("%s: collective %0d has no chunk there, or the backlog has %0d chunks", where,
+                       last_collective, backlog.size()));
+        knob.responder_manual = 1'b0;
+        return;
+      end
+
+      // full intake behind the collective that still has a chunk out
+      grants_of[last_collective] = 0;
+      grants_of[behind]          = 0;
+      grants_of[probe]           = 0;
+      push_descriptor(descriptor_word(last_collective, 2, 16'hFFFF, '0, 1, '0));
+      push_descriptor(descriptor_word(behind, 2, 16'hFFFF, '0, 1, '0));
+      push_descriptor(descriptor_word(probe, 2, 16'hFFFF, '0, 1, '0));
+      waited = 0;
+      while (!(intake.size() == 2 && descriptor_queue.size() == 0 && drive.desc_valid) && waited < 100) begin
+        wait_cycles(1);
+        waited++;
+      end
+      wait_cycles(4);
+      if (waited >= 100 || seen_desc_ready || live[probe])
+        fail($sformatf("%s: intake not full with two descriptors waiting behind active collective %0d", where,
+                       last_collective));
+      if (cycle + AHEAD + backlog.size() / 2 + 4 > oldest + DRAIN_CYCLES)
+        fail($sformatf("%s: bench holds completions longer than %0d cycles", where, DRAIN_CYCLES));
+
+      // backlog first, then the last chunk beside it
+      for (int step = 0; step < AHEAD && backlog_held; step++) begin
+        first = backlog.pop_front();
+        send_completions(first, backlog.pop_front());
+      end
+      send_completions(held, backlog_held ? backlog.pop_front() : -1);
+      fork
+        send_tags(backlog);
+        begin
+          wait_accepted(probe, LIMIT, where);
+          if (live[probe])
+            latency = int'(cycle - last_completion[last_collective]);
+        end
+      join
+
+      // remaining chunks
+      wait_grants_of(last_collective, 2, 400, where);
+      wait_grants_of(behind, 2, 400, where);
+      wait_grants_of(probe, 2, 400, where);
+      for (int tag = 0; tag < TAGS; tag++)
+        if (tag_busy[tag])
+          busy.push_back(tag);
+      send_tags(busy);
+      knob.responder_manual = 1'b0;
+      drain_and_check(2000, where);
+    endtask
+
+    // ========================================================================
     // Test: holds and fresh tree choice
     // ========================================================================
 
@@ -2976,6 +3127,7 @@ module csched_tb;
       "telemetry":    begin Bench::power_up(); Bench::test_telemetry();    end
       "shares":       begin Bench::power_up(); Bench::test_shares();       end
       "completions":  begin Bench::power_up(); Bench::test_completions();  end
+      "retire":       begin Bench::power_up(); Bench::test_retire();       end
       "holds":        begin Bench::power_up(); Bench::test_holds();        end
       "errors":       begin Bench::power_up(); Bench::test_errors();       end
       "rate":         begin Bench::power_up(); Bench::test_rate();         end

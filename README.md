@@ -108,7 +108,7 @@ apply and no script checks it.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; top `csched` |
 | `sim/` | simulation models of the two macros |
-| `tb/` | self-checking top-level testbench (ten runs) |
+| `tb/` | self-checking top-level testbench (eleven runs) |
 | `model/` | Python reference model, also the generator of `tests/cases/` |
 | `tests/` | bench vectors (`cases/`), the RTL clock switch bench, the scheduler unit testbench and the netlist simulations |
 | `constraints/` | SDC for modes full, reduced and shift |
@@ -180,7 +180,7 @@ database byte for byte.
 ## Closed and open
 
 Closed: the specification, interface and review table; the RTL at full size,
-frozen; the reference model, the top-level testbench (ten runs) and the
+frozen; the reference model, the top-level testbench (eleven runs) and the
 scheduler unit testbench (49 runs); the three SDC files; the flow from a clean
 checkout through scan insertion, placement, the designed clock tree, global and
 detailed routing, repair after routing, and GDS; the whole sign-off run with
@@ -208,9 +208,13 @@ Open, with figures in `signoff/pending` and `runs/`:
   1.9 ps at both corners (run r13w). None reaches 625 ps at every pin, so the
   tree was not rebuilt.
 - Review R13, R14 and R16 (displaced wait up to 255 picks, 237 measured;
-  fairness with five to seven ready collectives) and three mutant survivors.
-  Two of the survivors change nothing seen at the ports, and one changes an
-  order that the specification leaves free.
+  fairness with five to seven ready collectives) and two mutant survivors
+  that no legal input reaches. One stuck access step in the CSR block makes
+  its capture follow an address that the bridge holds for the whole access.
+  The other stops the merge cache's refusal count, which feeds a claim that
+  never acts, since a waiting entry is read within eight cycles. The third
+  survivor of run r13 (a fixed retire-bank priority) is caught by the bench
+  run `retire`, added after release 1.0.
 - The mirroring step after detailed placement does not repeat exactly. In
   runs r11 and r12 it flipped two cells differently and the layouts parted
   from the clock tree on; in runs r13 and r14 it flipped one cell
