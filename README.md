@@ -214,8 +214,9 @@ Open, with figures in `signoff/pending` and `runs/`:
   The other stops the merge cache's refusal count, which feeds a claim that
   never acts, since a waiting entry is read within eight cycles. The third
   survivor of run r13 (a fixed retire-bank priority) is caught by the bench
-  run `retire`, added after release 1.0. With it, `make bench` at commit
-  b7d739e caught 30 of 30 mutants and 18 of 20 in control logic, at 100% of
+  run `retire`, added after release 1.0. With it, the checks of `make bench`
+  (`signoff run --only lock,design,bench,coverage,mutants`) at commit b7d739e
+  caught 30 of 30 mutants and 18 of 20 in control logic, at 100% of
   lines and 99.7% of branches. The one branch not reached is the refusal
   count's hold at 15, which the claim would need.
 - The mirroring step after detailed placement does not repeat exactly. In
