@@ -192,3 +192,13 @@ written by ``signoff run signoff/csched.toml --record`` from ``make signoff`` (r
      - 0
      - 12,062
      - SIGNOFF PASS again; final database equal to run r13's byte for byte
+   * - r15
+     - 8c1a92b
+     - clean checkout, GDS and whole sign-off
+     - +0.040
+     - 0
+     - +0.0057
+     - 0
+     - 0
+     - 12,062
+     - the pictures' move out of the stages keeps run r13's final database

@@ -14,9 +14,9 @@ glitch-free clock mux, plus scan shift (mode `shift`), on one layout.
 
 `make signoff` from a clean checkout with an empty build folder gives
 **SIGNOFF PASS** in all three modes on one layout (run r13 at commit 620753d,
-27 checks passed, the rest not applicable, section "Run r13"). A second
-clean run at commit 9e12a35 (run r14) rebuilt the same final database byte
-for byte and gave the same verdict. One
+27 checks passed, the rest not applicable, section "Run r13"). Two more
+clean runs, at commit 9e12a35 (run r14) and at commit 8c1a92b (run r15),
+rebuilt the same final database byte for byte and gave the same verdict. One
 requirement is still missed, and the project's own check of it fails: the
 timed rate switch. Every full-rate low phase of `sched_clk` is shorter than
 the required 625 ps (609 ps at SS), because the clock path falls slower than
@@ -172,10 +172,11 @@ the project's own and go with the release: the timed rate switch misses the
 stay listed. Commits after 620753d change records, documents and the
 pending list, add what-ifs to `make clock_whatif`, and move the placement
 and final-layout pictures out of the place and finish stages into
-`make pictures` (commit 9ee7558). That last change leaves the stage commands
-that build the layout as they were; a clean `make signoff` after it has not
-been run. Run r14 (commit 9e12a35, before it) rebuilt run r13's final
-database byte for byte.
+`make pictures` (commit 9ee7558), and add the bench run `retire` (commit
+b7d739e). Runs r14 (commit 9e12a35) and r15 (commit 8c1a92b, after the
+picture change) rebuilt run r13's final database byte for byte from clean
+checkouts. The bench change came after run r15 and touches no stage input,
+and its function checks passed at commit b7d739e.
 
 ## Closed and open
 
@@ -221,9 +222,9 @@ Open, with figures in `signoff/pending` and `runs/`:
   count's hold at 15, which the claim would need.
 - The mirroring step after detailed placement does not repeat exactly. In
   runs r11 and r12 it flipped two cells differently and the layouts parted
-  from the clock tree on; in runs r13 and r14 it flipped one cell
-  differently, the tree stage put it back, and the final databases are equal
-  byte for byte (run r14). A clean run can therefore give its own layout, and
+  from the clock tree on; in runs r14 and r15 it flipped one and two cells
+  differently from run r13, the tree stage put them back, and the final
+  databases are equal byte for byte (runs r14 and r15). A clean run can therefore give its own layout, and
   a router marker that the sign-off rule check finds on one (as in run r11)
   needs a wire edit written for that layout. Whether the flow repeats without
   the mirroring step was not tried.
