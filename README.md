@@ -16,7 +16,11 @@ glitch-free clock mux, plus scan shift (mode `shift`), on one layout.
 **SIGNOFF PASS** in all three modes on one layout (run r13 at commit 620753d,
 27 checks passed, the rest not applicable, section "Run r13"). Two more
 clean runs, at commit 9e12a35 (run r14) and at commit 8c1a92b (run r15),
-rebuilt the same final database byte for byte and gave the same verdict. One
+rebuilt the same final database byte for byte and gave the same verdict. A
+fourth clean run of commit 96151f5 on another machine of the same kind gave
+another layout and **SIGNOFF FAIL** on slew and capacitance (section
+"Release 1.0"), so the pass holds for run r13's layout, not yet for every
+layout the flow makes. One
 requirement is still missed, and the project's own check of it fails: the
 timed rate switch. Every full-rate low phase of `sched_clk` is shorter than
 the required 625 ps (609 ps at SS), because the clock path falls slower than
@@ -178,6 +182,31 @@ picture change) rebuilt run r13's final database byte for byte from clean
 checkouts. The bench change came after run r15 and touches no stage input,
 and its function checks passed at commit b7d739e.
 
+Open item of release 1.0: a clean `make signoff` of commit 96151f5, from a
+fresh clone with an empty build folder at the default 8 threads on another
+machine of the same kind (3 h 05 min), gave SIGNOFF FAIL, with the
+electrical check failed in all three modes:
+
+```
+fail slew/full/SS: 3 pins over; worst _120373_/A2 0.3288 ns (at most 0.32),
+     group[7].u_port_group.mask[13]$_SDFFE_PP0P_/SI 0.3236 ns (at most 0.32)
+fail capacitance/full/FF: 1 pins over; worst _137060_/Y 23.16 fF (at most 23.04)
+(the same in reduced and shift)
+SIGNOFF FAIL csched (not signed off): 26 passed; failed: electrical
+```
+
+Every other check passed there (setup +0.045 ns, hold +0.0060 ns, insertion
+271.8 / 177.7 ps, skew 31.2 / 28.8 ps, utilization 55.94% routed, SLVT
+14.81%), and the own checks gave what this README states, the timed switch
+failing as listed. Its layout was not run r13's: after the clock tree it had
+29 setup buffers against 35 and 3,995 hold buffers against 4,011, after
+routing a worst slack of +45.17 / +5.97 ps against +40.08 / +3.20 ps, and
+39,255 markers in the first detailed-routing iteration against 39,331. So a
+clean run gives SIGNOFF PASS on run r13's layout but not on every layout the
+flow can make. The flow closes slew and capacitance with no margin after
+routing, since its repair there makes threshold-voltage swaps for setup
+only.
+
 ## Closed and open
 
 Closed: the specification, interface and review table; the RTL at full size,
@@ -194,6 +223,13 @@ the clock report and the integration notes are built on the signed-off
 layout.
 
 Open, with figures in `signoff/pending` and `runs/`:
+
+- A clean `make signoff` of commit 96151f5 on another machine of the same
+  kind gave SIGNOFF FAIL: 3 pins over the 0.32 ns slew limit at SS (worst
+  `_120373_/A2`, 0.3288 ns) and 1 pin over its capacitance limit at FF
+  (`_137060_/Y`, 23.16 against 23.04 fF), in all three modes, on a layout
+  that differs from run r13's from the clock tree on (section "Release
+  1.0"). Release 1.0's sign-off therefore repeats for run r13's layout only.
 
 - The timed rate switch simulation (`make clock_switch_sdf`, run r13's
   layout) keeps state and shows no timing-check violation. Every full-rate low
