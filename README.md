@@ -145,7 +145,8 @@ two cells differently from run r11, and from the clock tree on the layouts
 differ. Run r11b had needed a wire edit written for r11's routing, which would
 have stopped r12's repair stage. Since commit 620753d the wire edits of
 `flow/route_eco.txt` apply only to the layout they were written for and stand
-aside on any other (r13 logs that they were left out). Runs r11 and r11b are
+aside on any other (r13 logs that they were left out). Since release 1.0 the
+file lists no edit and keeps only the mechanism. Runs r11 and r11b are
 recorded in `runs/r11_clean_signoff.rst`.
 
 The project's own checks on run r13's layout:
