@@ -100,8 +100,10 @@ repair_timing -setup \
 # Detailed placement
 # ============================================================================
 
+# optimize_mirroring is left out: from the same input it flipped one to two
+# cells differently in each clean run (runs r11 to r15), and the layouts of
+# runs r11 and r12 parted from the clock tree on
 detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
-optimize_mirroring
 check_placement -verbose
 
 check_macros
