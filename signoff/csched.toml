@@ -15,6 +15,19 @@ odb   = "$results/6_final.odb"
 gds   = "$results/6_final.gds"
 
 # ----------------------------------------------------------------------------
+# Frozen top view
+# ----------------------------------------------------------------------------
+
+# The ports, pin shapes, pin order, outline and macro places stay those of
+# release 1.0. The start holds the die, rows, macros and pins of its final
+# database (run r13), written by scripts/write_frozen_start.py; with only the
+# macros as cells, placement checks that no macro moved.
+[frozen]
+start  = "signoff/csched_1.0_start.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "a late change on a released block must leave the top's view of it as released"
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 
@@ -159,3 +172,21 @@ reason = "requests start in the APB setup phase and protection attributes are ig
 
 [power]
 workload = "test=workload"
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+
+# The timed rate switch reads the routed netlist, the final database and both
+# SPEF files, which a large build copies only when they are named
+[[fault]]
+name    = "clock_switch_runt"
+build   = "python3 tests/faults/clock_switch_runt.py"
+command = "make clock_switch_sdf"
+says    = "shorter than the settled"
+needs   = [
+    "build/flow/results/asap7/csched/base/6_final.v",
+    "build/flow/results/asap7/csched/base/6_final.odb",
+    "build/flow/handoff/csched_slow.spef",
+    "build/flow/handoff/csched_fast.spef",
+]
