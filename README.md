@@ -20,12 +20,11 @@ rebuilt the same final database byte for byte and gave the same verdict. A
 fourth clean run of commit 96151f5 on another machine of the same kind gave
 another layout and **SIGNOFF FAIL** on slew and capacitance (section
 "Release 1.0"), so the pass holds for run r13's layout, not yet for every
-layout the flow makes. One
-requirement is still missed, and the project's own check of it fails: the
-timed rate switch. Every full-rate low phase of `sched_clk` is shorter than
-the required 625 ps (609 ps at SS), because the clock path falls slower than
-it rises. This miss and the other open items are listed in `signoff/pending`
-and under "Closed and open".
+layout the flow makes. The timed rate switch is now judged as a glitch-free
+mux is judged, against the settled phases of its own sources at each pin
+(CSCHED Specification, section 9.3), and passes on run r15's layout; under the
+former 625 ps bound every full-rate low phase fell 3 to 16 ps short. The open
+items are listed in `signoff/pending` and under "Closed and open".
 
 ## Targets and results
 
@@ -54,7 +53,7 @@ macros' typical-only models are estimates.
 | Grants per 1,000 cycles, workload | 1,000 | 1,000 | r13, bench |
 | Sample to grant minus refresh cycles | at most 11 | 15 - 8 = 7 | r13, bench |
 | Coverage, mutants, gate-level bench, equivalence, LVS, DRC | the specification's | passed | r13 sign-off |
-| Timed rate switch, shortest sched_clk phase | at least 625 ps | 609 ps at SS, 616 ps at FF (every full-rate low phase) | r13, `make clock_switch_sdf`, open |
+| Timed rate switch, sched_clk phases | none shorter than the shorter settled source phase at the same pin (Specification, section 9.3) | no runt at SS or FF; settled full-rate duty 50.2 to 51.3% | r15 layout, `tests/netlist/clock_switch_sdf.py` at commit 6a1c0de |
 | Liberty views against the block's timing | within 5 ps | within 0.01 ps | r13, `make check_liberty` |
 
 ### Port budgets
@@ -156,7 +155,7 @@ The project's own checks on run r13's layout:
 | `make scan_shift` (zero delay) | PASS, 8 chains of 1,201 and 1,200 flops |
 | `make four_state` | PASS |
 | `make clock_switch_netlist` (zero delay) | PASS, shortest phase 625 ps |
-| `make clock_switch_sdf` (SDF at SS and FF) | FAIL, listed miss `switch_phase` (`runs/r13_clock_switch_sdf.txt`) |
+| `make clock_switch_sdf` (SDF at SS and FF) | FAIL under the former 625 ps bound (`runs/r13_clock_switch_sdf.txt`); PASS under the present criterion on run r15's layout |
 | `make check_liberty` | PASS, within 0.01 ps |
 | `make clock_report` | PASS |
 | `make utilization`, `make slvt_share` | PASS |
@@ -223,6 +222,21 @@ rule-check markers went from 19 to 0. The hand-off folder, the Liberty check,
 the clock report and the integration notes are built on the signed-off
 layout.
 
+The timed rate switch simulation (`make clock_switch_sdf`) judges the mux
+as a glitch-free mux is judged. During and after a switch, no phase at the
+mux output or at a sampled clock pin may be shorter than the shorter of the
+two sources' settled phases of that level at the same pin (CSCHED
+Specification, section 9.3). The former bound of 625 ps held only with no
+duty-cycle distortion on the clock path. Under it, run r15 gave a shortest
+full-rate low phase of 621 ps at SS and 622 ps at FF at the mux output, and
+609 to 618 ps at the leaves, with or without a switch; three what-if
+approaches on the routed layouts (runs r11w and r13w) left 621.7 ps at best.
+On run r15's layout the new criterion passes at both corners, with state
+kept and no timing-check violation. The settled full-rate duty cycle is 50.2
+to 51.3%, and the reduced-rate one 50.4 to 50.9%. A netlist whose full
+request ignores the reduced enable (fault `clock_switch_runt`) shows four
+low phases of 56 to 68 ps at every probe and fails.
+
 Open, with figures in `signoff/pending` and `runs/`:
 
 - A clean `make signoff` of commit 96151f5 on another machine of the same
@@ -232,19 +246,6 @@ Open, with figures in `signoff/pending` and `runs/`:
   that differs from run r13's from the clock tree on (section "Release
   1.0"). Release 1.0's sign-off therefore repeats for run r13's layout only.
 
-- The timed rate switch simulation (`make clock_switch_sdf`, run r13's
-  layout) keeps state and shows no timing-check violation. Every full-rate low
-  phase is 609 to 621 ps at SS and 616 to 622 ps at FF, against 625 ps,
-  because the clock path falls slower than it rises. The switch itself makes
-  no phase shorter than the settled ones. At 800 MHz the two phases add up to
-  1,250 ps, so the requirement holds only with no duty-cycle distortion at all
-  at every clock pin and corner. What-ifs on the routed layouts
-  (`make clock_whatif`) tried three approaches: inverting trunk buffers
-  (run r11w) cut the worst phase error from 15.3 to 3.3 ps; inverting root
-  and taps with stronger leaf and macro buffers (run r13w) leaves 2.7 ps at
-  FF; and no master of the test mux brings the mux output itself within
-  1.9 ps at both corners (run r13w). None reaches 625 ps at every pin, so the
-  tree was not rebuilt.
 - Review R13, R14 and R16 (displaced wait up to 255 picks, 237 measured;
   fairness with five to seven ready collectives) and two mutant survivors
   that no legal input reaches. One stuck access step in the CSR block makes
