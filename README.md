@@ -53,7 +53,7 @@ macros' typical-only models are estimates.
 | Grants per 1,000 cycles, workload | 1,000 | 1,000 | r13, bench |
 | Sample to grant minus refresh cycles | at most 11 | 15 - 8 = 7 | r13, bench |
 | Coverage, mutants, gate-level bench, equivalence, LVS, DRC | the specification's | passed | r13 sign-off |
-| Timed rate switch, sched_clk phases | none shorter than the shorter settled source phase at the same pin (Specification, section 9.3) | no runt at SS or FF; settled full-rate duty 50.2 to 51.3% | r15 layout, `tests/netlist/clock_switch_sdf.py` at commit 6a1c0de |
+| Timed rate switch, sched_clk phases | none shorter than the shorter settled source phase at the same pin (Specification, section 9.3) | no runt at SS or FF; settled full-rate duty 50.2 to 51.3% | r15 layout, `tests/netlist/clock_switch_sdf.py` at commit c3684f7 |
 | Liberty views against the block's timing | within 5 ps | within 0.01 ps | r13, `make check_liberty` |
 
 ### Port budgets
