@@ -297,11 +297,13 @@ corner's clock-to-output and hides hold misses at the top.
        M7 straps each, and obstructions on M1 to M7
      - one
    * - Liberty
-     - Timing model of the block, port-to-register arcs included. The derates
-       of the SDC are applied to the arcs, since ``write_timing_model`` leaves
-       them out. Figures that involve the macros are estimates, because the
-       macro models are typical only.
-     - full, reduced and shift, each at SS and FF
+     - Timing model of the block, port-to-register arcs included, as a max
+       model (``csched_<mode>_<corner>.lib``) and a min model
+       (``csched_<mode>_<corner>_min.lib``). The derates of the SDC are
+       applied to the arcs, since ``write_timing_model`` leaves them out.
+       Figures that involve the macros are estimates, because the macro
+       models are typical only.
+     - full, reduced and shift, each at SS and FF, max and min
    * - Netlist
      - Routed Verilog netlist with the scan chains stitched, without fill and
        tap cells
@@ -316,16 +318,65 @@ corner's clock-to-output and hides hold misses at the top.
        run. They source no file outside the folder.
      - full, reduced and shift, each at SS and FF
 
-The Liberty models give only the late clock-to-output. The early one is up to
-67 ps shorter (84 ps in shift at SS), so a hold check at the top behind an
-output port must use the block's own timing. The standalone SDCs give up the
-reconvergence credit of the reference register and read up to 45 ps (52 ps in
-shift) more pessimistic than the mode SDCs. ``make check_liberty`` compares
-each Liberty model with the block's own timing on the routed layout; in run
-r13 every arc agreed within 0.01 ps. The folder of run r13 was built by
-``make signoff`` from a clean checkout at commit 620753d, on the layout
-described in its run record; run r14 rebuilt the same final database at
-commit 9e12a35.
+7.1 Max and min models
+----------------------
+
+The top reads the two models of a mode and corner together, the max model with
+``read_liberty -max`` and the min model with ``read_liberty -min``. Setup is
+then timed on the max model and hold on the min model. The two models hold the
+same setup and hold arcs at the inputs and differ only in the clock-to-output
+tables. The max model gives the latest arrival at each output and the min model
+the earliest, both derated.
+
+``write_timing_model`` has no option for early arcs, so the min model is made
+in the same session as the max model, from the same nominal model. Its
+clock-to-output tables are moved onto the earliest arrival at the SDC's load,
+and the slope over load is the nominal one. OpenSTA adds the capacitance of a
+model's output pin to the load that the pin drives, so both models are fitted
+at the SDC's load plus that capacitance.
+
+Before the min models were added, a top that read the max model for hold saw
+each output later than the block's own earliest arrival. The gap in the
+outputs' hold slack was as follows (``make check_liberty`` on the final
+database of run r15).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24
+
+   * - Mode
+     - SS (ps)
+     - FF (ps)
+   * - full
+     - 67.2
+     - 38.7
+   * - reduced
+     - 67.5
+     - 38.9
+   * - shift
+     - 84.2
+     - 50.1
+
+The models written before the pin capacitance was counted also read outputs
+on the ``desc_*`` ports up to 12.9 ps late at SS (5.9 ps at FF), against the
+10 fF load of those ports.
+
+7.2 Checks
+----------
+
+The standalone SDCs give up the reconvergence credit of the reference register
+and read up to 45 ps (52 ps in shift) more pessimistic than the mode SDCs.
+``make check_liberty`` compares every arc of both models with the block's own
+timing on the routed layout and fails on a difference over 5 ps. It reads the
+clock-to-output tables as OpenSTA does, with the output pin's capacitance in
+the load. On the final database of run r15, with the models written again on
+top of commit 96151f5, every arc of the 12 models agreed within 0.01 ps. A
+wrapper top that read the shift models at SS in OpenSTA also saw the block's
+own port slack within 0.01 ps, at every timed port except the clock ports and
+``rate_sel``, which has a delay bound only. The folder of run r15 was written
+before these changes. It has no min models, and its max models read the
+``desc_*`` outputs up to 12.9 ps late, so it must be rebuilt with
+``make views``.
 
 The block was timed alone. Its worst hold slack inside the block is +5.7 ps
 at FF (run r13), which is small against the few ps by which a flat timing run

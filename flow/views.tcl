@@ -355,8 +355,9 @@ if {![file readable $model_sdc]} {
 }
 read_sdc $model_sdc
 
-set model   $views/${design}_${mode}_$corner.lib
-set nominal $::env(OBJECTS_DIR)/views_${mode}_${corner}_nominal.lib
+set model     $views/${design}_${mode}_$corner.lib
+set min_model $views/${design}_${mode}_${corner}_min.lib
+set nominal   $::env(OBJECTS_DIR)/views_${mode}_${corner}_nominal.lib
 
 # write_timing_model leaves the timing derates out, so its arcs are nominal.
 # Each arc is moved back onto the derated timing: a setup or hold arc by the
@@ -364,7 +365,13 @@ set nominal $::env(OBJECTS_DIR)/views_${mode}_${corner}_nominal.lib
 # by the change in the earliest or latest register clock arrival. A
 # clock-to-output table is moved onto the derated arrival at the SDC's load,
 # which also brings in the wire behind the output cell that the model leaves
-# out.
+# out. OpenSTA adds an output pin's own capacitance to the load it drives, so
+# the table is read at the SDC's load plus that capacitance.
+#
+# write_timing_model has no early option, so the min model is made from the
+# same nominal model. Its clock-to-output tables are moved onto the derated
+# earliest arrival instead of the latest, and every other arc is as in the
+# max model. A top reads it with read_liberty -min for its hold checks.
 proc port_slacks {} {
   set slacks {}
   foreach port [concat [all_inputs] [all_outputs]] {
@@ -385,10 +392,12 @@ proc output_arrivals {} {
   set arrivals {}
   foreach port [all_outputs] {
     set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
-    foreach transition {rise fall} {
-      set path [sta::vertex_worst_arrival_path_rf $vertex $transition max]
-      if {$path ne "NULL"} {
-        dict set arrivals [get_full_name $port] $transition [sta::time_sta_ui [$path arrival]]
+    foreach side {max min} {
+      foreach transition {rise fall} {
+        set path [sta::vertex_worst_arrival_path_rf $vertex $transition $side]
+        if {$path ne "NULL"} {
+          dict set arrivals [get_full_name $port] $side $transition [sta::time_sta_ui [$path arrival]]
+        }
       }
     }
     dict set arrivals [get_full_name $port] load [sta::capacitance_sta_ui [sta::port_ext_pin_cap $port max]]
@@ -450,64 +459,74 @@ foreach clock [all_clocks] {
   }
 }
 
-set moved {}
-set text {}
-set pin ""
-set kind ""
-set table ""
-foreach line [split [read_text $nominal] \n] {
-  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
-    set kind ""
-  } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)\s*;} $line -> kind]} {
-  } elseif {[regexp {^\s*(\w+)\((?:\w+)?\)\s*\{} $line -> table]} {
-    set index {}
-  } elseif {[regexp {^\s*index_1\("([^"]*)"\)} $line -> index]} {
-    set index [lmap value [split $index ,] { string trim $value }]
-  } elseif {[regexp {^(\s*values\(")([^"]*)("\);\s*)$} $line -> head values tail]} {
-    set transition [expr {[string match *rise* $table] ? "rise" : "fall"}]
-    set shift 0.0
-    switch -glob -- "$kind $table" {
-      "setup_rising *_constraint" {
-        set shift [expr {[dict get $nominal_slacks $pin max $transition] - [dict get $derated_slacks $pin max $transition]}]
-      }
-      "rising_edge cell_*" {
-        if {![dict exists $arrivals $pin $transition] || [llength $index] < 2} {
-          utl::error FLW 62 "no arrival or load index for the $table table of $pin"
+set nominal_text [read_text $nominal]
+foreach analysis {max min} path [list $model $min_model] {
+  set moved {}
+  set text {}
+  set pin ""
+  set kind ""
+  set table ""
+  foreach line [split $nominal_text \n] {
+    if {[regexp {^library\s*\((\w+)\)\s*\{} $line -> library] && $analysis eq "min"} {
+      set line "library (${library}_min) \{"
+    } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      set kind ""
+      set pin_load 0.0
+    } elseif {[regexp {^\s*capacitance\s*:\s*([-+0-9.eE]+)\s*;} $line -> pin_load]} {
+    } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)\s*;} $line -> kind]} {
+    } elseif {[regexp {^\s*(\w+)\((?:\w+)?\)\s*\{} $line -> table]} {
+      set index {}
+    } elseif {[regexp {^\s*index_1\("([^"]*)"\)} $line -> index]} {
+      set index [lmap value [split $index ,] { string trim $value }]
+    } elseif {[regexp {^(\s*values\(")([^"]*)("\);\s*)$} $line -> head values tail]} {
+      set transition [expr {[string match *rise* $table] ? "rise" : "fall"}]
+      set shift 0.0
+      switch -glob -- "$kind $table" {
+        "setup_rising *_constraint" {
+          set shift [expr {[dict get $nominal_slacks $pin max $transition] - [dict get $derated_slacks $pin max $transition]}]
         }
-        set nominal_delay [interpolate $index [lmap value [split $values ,] { string trim $value }] \
-                             [dict get $arrivals $pin load]]
-        set shift [expr {[dict get $arrivals $pin $transition] - $nominal_delay}]
+        "rising_edge cell_*" {
+          if {![dict exists $arrivals $pin $analysis $transition] || [llength $index] < 2} {
+            utl::error FLW 62 "no $analysis arrival or load index for the $table table of $pin"
+          }
+          set nominal_delay [interpolate $index [lmap value [split $values ,] { string trim $value }] \
+                               [expr {[dict get $arrivals $pin load] + $pin_load}]]
+          set shift [expr {[dict get $arrivals $pin $analysis $transition] - $nominal_delay}]
+        }
+        "hold_rising *_constraint" {
+          set shift [expr {[dict get $nominal_slacks $pin min $transition] - [dict get $derated_slacks $pin min $transition]}]
+        }
+        "min_clock_tree_path cell_*" -
+        "max_clock_tree_path cell_*" {
+          set side [string range $kind 0 2]
+          set clock [dict get $port_clocks $pin]
+          set shift [expr {[dict get $derated_tree $clock $transition $side] - [dict get $nominal_tree $clock $transition $side]}]
+        }
+        "rising_edge *_transition" {
+        }
+        default {
+          utl::error FLW 60 "no derate correction for $kind $table of pin $pin"
+        }
       }
-      "hold_rising *_constraint" {
-        set shift [expr {[dict get $nominal_slacks $pin min $transition] - [dict get $derated_slacks $pin min $transition]}]
+      if {$shift != 0.0} {
+        set values [join [lmap value [split $values ,] { format %.5f [expr {[string trim $value] + $shift}] }] ,]
+        set line $head$values$tail
+        dict lappend moved $kind $shift
       }
-      "min_clock_tree_path cell_*" -
-      "max_clock_tree_path cell_*" {
-        set side [string range $kind 0 2]
-        set clock [dict get $port_clocks $pin]
-        set shift [expr {[dict get $derated_tree $clock $transition $side] - [dict get $nominal_tree $clock $transition $side]}]
-      }
-      "rising_edge *_transition" {
-      }
-      default {
-        utl::error FLW 60 "no derate correction for $kind $table of pin $pin"
-      }
+    } elseif {[regexp {^\s*values\(} $line]} {
+      utl::error FLW 61 "[file tail $nominal] has a table on several lines: $line"
     }
-    if {$shift != 0.0} {
-      set values [join [lmap value [split $values ,] { format %.5f [expr {[string trim $value] + $shift}] }] ,]
-      set line $head$values$tail
-      dict lappend moved $kind $shift
-    }
-  } elseif {[regexp {^\s*values\(} $line]} {
-    utl::error FLW 61 "[file tail $nominal] has a table on several lines: $line"
+    lappend text $line
   }
-  lappend text $line
-}
-write_text $model [join $text \n]
+  if {$analysis eq "min" && ![regexp {^library \(\w+_min\)} [lindex $text 0]]} {
+    utl::error FLW 63 "[file tail $nominal] does not begin with its library name"
+  }
+  write_text $path [join $text \n]
 
-dict for {kind shifts} $moved {
-  puts [format "%-20s %4d tables moved %+7.2f to %+7.2f ps" $kind [llength $shifts] \
-          [tcl::mathfunc::min {*}$shifts] [tcl::mathfunc::max {*}$shifts]]
+  dict for {kind shifts} $moved {
+    puts [format "%-26s %-20s %4d tables moved %+7.2f to %+7.2f ps" [file tail $path] $kind [llength $shifts] \
+            [tcl::mathfunc::min {*}$shifts] [tcl::mathfunc::max {*}$shifts]]
+  }
 }
 
 # Interfaces without arcs

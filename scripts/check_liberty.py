@@ -16,6 +16,7 @@ DESIGN = "csched"
 MODES = ("full", "reduced", "shift")
 CORNERS = ("slow", "fast")
 FLOW_SETTINGS = ("SLOW_LIB_FILES", "FAST_LIB_FILES")
+ANALYSES = {"max": "", "min": "_min"}
 TOLERANCE_PS = 5.0
 SDC_SLACK_PS = 1.0
 
@@ -143,7 +144,7 @@ def table_function(library, table):
     return interpolate
 
 
-# {pin: [(related pin, timing type, {rise: f, fall: f})]}
+# {pin: [(related pin, timing type, {rise: f, fall: f})]} and {pin: capacitance}
 def liberty_arcs(path):
     library = read_liberty(path)
     if library.attributes.get("time_unit") != "1ps":
@@ -155,8 +156,10 @@ def liberty_arcs(path):
     if len(cells) != 1:
         raise CheckError(f"{os.path.basename(path)} has no cell {DESIGN}")
     arcs = {}
+    capacitances = {}
     for pin in cells[0].walk("pin"):
         found = arcs.setdefault(pin.name(), [])
+        capacitances[pin.name()] = float(pin.attributes.get("capacitance", "0"))
         for timing in pin.groups:
             if timing.kind != "timing":
                 continue
@@ -172,7 +175,7 @@ def liberty_arcs(path):
                         except CheckError as error:
                             raise CheckError(f"{os.path.basename(path)} pin {pin.name()} {kind}: {error}")
             found.append((timing.attributes.get("related_pin", ""), kind, tables))
-    return arcs
+    return arcs, capacitances
 
 
 # ============================================================================
@@ -277,7 +280,9 @@ def clock_roots(timing):
 # Comparison
 # ============================================================================
 
-def compare(arcs, timing, tolerance):
+# The max model's clock-to-output is the latest arrival and the min model's
+# the earliest. Both hold the same setup and hold arcs.
+def compare(arcs, capacitances, timing, tolerance, analysis):
     roots = clock_roots(timing)
     arrivals = timing["clock_port"]
     rows = []
@@ -349,17 +354,18 @@ def compare(arcs, timing, tolerance):
                     problems.append(f"{pin}: clock-to-output arc on a port that is no output")
                     continue
                 for transition, function in sorted(tables.items()):
-                    key = (pin, related, "max", transition)
+                    key = (pin, related, analysis, transition)
                     seen.add(key)
                     if key not in delays:
                         problems.append(f"{pin} {transition} from {related}: Liberty arc without a path")
                         continue
+                    # OpenSTA counts the output pin's own capacitance into its load
                     value, startpoint = delays[key]
-                    rows.append(("output", pin, transition, related, function(timing["load"][pin]), value,
-                                 startpoint))
+                    load = timing["load"][pin] + capacitances[pin]
+                    rows.append(("output", pin, transition, related, function(load), value, startpoint))
             else:
                 problems.append(f"{pin}: timing type {kind} is not compared")
-    for key in sorted(set(required) | {key for key in delays if key[2] == "max"}):
+    for key in sorted(set(required) | {key for key in delays if key[2] == analysis}):
         if key not in seen:
             problems.append(f"{key[0]} {key[2]} {key[3]} to {key[1]}: timed, but the Liberty has no arc")
 
@@ -372,11 +378,14 @@ def compare(arcs, timing, tolerance):
             problems.append(f"{pin} {role} {transition} to {related}: Liberty {liberty:.2f} ps, "
                             f"own timing {own:.2f} ps, {difference:+.2f} ps")
 
-    # Earliest clock to output against the one table the model holds
-    early_gap = 0.0
-    for role, pin, transition, related, liberty, own, _ in rows:
-        if role == "output" and (pin, related, "min", transition) in delays:
-            early_gap = max(early_gap, liberty - delays[(pin, related, "min", transition)][0])
+    # Earliest clock to output against the max model's table, which is what a
+    # top without the min model would use for hold
+    early_gap = None
+    if analysis == "max":
+        early_gap = 0.0
+        for role, pin, transition, related, liberty, own, _ in rows:
+            if role == "output" and (pin, related, "min", transition) in delays:
+                early_gap = max(early_gap, liberty - delays[(pin, related, "min", transition)][0])
     return rows, worst, problems, sorted(bounded), early_gap
 
 
@@ -411,7 +420,7 @@ def main():
     parser.add_argument("--work", required=True, help="folder for sessions and reports")
     parser.add_argument("--modes", default=",".join(MODES))
     parser.add_argument("--corners", default=",".join(CORNERS))
-    parser.add_argument("--liberty", action="append", default=[], metavar="MODE_CORNER=FILE",
+    parser.add_argument("--liberty", action="append", default=[], metavar="MODE_CORNER[_min]=FILE",
                         help="a Liberty file other than the hand-off folder's")
     parser.add_argument("--sdc", action="append", default=[], metavar="MODE_CORNER=FILE",
                         help="a hand-off SDC other than the hand-off folder's")
@@ -429,8 +438,8 @@ def main():
         fail(f"cannot read {database}")
     os.makedirs(work, exist_ok=True)
 
-    models = {f"{mode}_{corner}": os.path.join(views, f"{DESIGN}_{mode}_{corner}.lib")
-              for mode in modes for corner in corners}
+    models = {f"{mode}_{corner}{suffix}": os.path.join(views, f"{DESIGN}_{mode}_{corner}{suffix}.lib")
+              for mode in modes for corner in corners for suffix in ANALYSES.values()}
     handoff_sdcs = {f"{mode}_{corner}": os.path.join(views, f"{DESIGN}_{mode}_{corner}.sdc")
                     for mode in modes for corner in corners}
     for option, files in (("--liberty", models), ("--sdc", handoff_sdcs)):
@@ -479,61 +488,67 @@ def main():
     results = []
     for mode in modes:
         for corner in corners:
-            name = f"{mode}_{corner}"
-            report = [f"{os.path.basename(models[name])} against own timing of {os.path.basename(database)}, "
-                      f"mode {mode}, corner {corner}, tolerance {TOLERANCE_PS:.0f} ps",
-                      f"Own timing: {DESIGN}_{mode}.sdc with each input driven by the transition of its "
-                      "driving cell, as in the model", ""]
-            try:
-                if not os.path.isfile(models[name]):
-                    raise CheckError(f"cannot read {models[name]}")
-                arcs = liberty_arcs(models[name])
-                rows, worst, problems, bounded, early_gap = compare(arcs, sessions[(mode, corner, "pins")].result(),
-                                                                     TOLERANCE_PS)
-                (tightest, loosest), sdc_problems = compare_sdc(sessions[(mode, corner, "mode")].result(),
-                                                                sessions[(mode, corner, "handoff")].result())
-            except CheckError as error:
-                results.append((mode, corner, {}, 0, None, None, [str(error)]))
+            for analysis, suffix in ANALYSES.items():
+                name = f"{mode}_{corner}{suffix}"
+                report = [f"{os.path.basename(models[name])} against own timing of {os.path.basename(database)}, "
+                          f"mode {mode}, corner {corner}, {analysis} model, tolerance {TOLERANCE_PS:.0f} ps",
+                          f"Own timing: {DESIGN}_{mode}.sdc with each input driven by the transition of its "
+                          "driving cell, as in the model", ""]
+                shift = None
+                try:
+                    if not os.path.isfile(models[name]):
+                        raise CheckError(f"cannot read {models[name]}")
+                    arcs, capacitances = liberty_arcs(models[name])
+                    rows, worst, problems, bounded, early_gap = compare(
+                        arcs, capacitances, sessions[(mode, corner, "pins")].result(), TOLERANCE_PS, analysis)
+                    if analysis == "max":
+                        shift, sdc_problems = compare_sdc(sessions[(mode, corner, "mode")].result(),
+                                                          sessions[(mode, corner, "handoff")].result())
+                        problems += sdc_problems
+                except CheckError as error:
+                    results.append((mode, corner, analysis, {}, 0, None, None, [str(error)]))
+                    with open(os.path.join(work, f"{name}.rpt"), "w") as handle:
+                        handle.write("\n".join(report + [f"FAIL {error}"]) + "\n")
+                    continue
+                report.append(f"{'kind':<7} {'pin':<18} {'edge':<5} {'clock':<12} {'Liberty ps':>11} {'own ps':>9} "
+                              f"{'diff ps':>8}  register")
+                for role, pin, transition, related, liberty, own, register in sorted(
+                        rows, key=lambda row: -abs(row[4] - row[5])):
+                    report.append(f"{role:<7} {pin:<18} {transition:<5} {related:<12} {liberty:>11.2f} {own:>9.2f} "
+                                  f"{liberty - own:>+8.2f}  {register}")
+                report += ["", f"bounded, not compared: {' '.join(bounded) or 'none'}"]
+                if early_gap is not None:
+                    report.append(f"earliest clock to output is up to {early_gap:.1f} ps below this table")
+                if shift:
+                    report.append(f"hand-off SDC slack against the mode SDC: {shift[0]:+.2f} to {shift[1]:+.2f} ps")
+                report += [""] + ([f"FAIL {problem}" for problem in problems] or ["PASS"])
                 with open(os.path.join(work, f"{name}.rpt"), "w") as handle:
-                    handle.write("\n".join(report + [f"FAIL {error}"]) + "\n")
-                continue
-            problems += sdc_problems
-            report.append(f"{'kind':<7} {'pin':<18} {'edge':<5} {'clock':<12} {'Liberty ps':>11} {'own ps':>9} "
-                          f"{'diff ps':>8}  register")
-            for role, pin, transition, related, liberty, own, register in sorted(
-                    rows, key=lambda row: -abs(row[4] - row[5])):
-                report.append(f"{role:<7} {pin:<18} {transition:<5} {related:<12} {liberty:>11.2f} {own:>9.2f} "
-                              f"{liberty - own:>+8.2f}  {register}")
-            report += ["", f"bounded, not compared: {' '.join(bounded) or 'none'}",
-                       f"earliest clock to output is up to {early_gap:.1f} ps below the Liberty table",
-                       f"hand-off SDC slack against the mode SDC: {tightest:+.2f} to {loosest:+.2f} ps", ""]
-            report += [f"FAIL {problem}" for problem in problems] or ["PASS"]
-            with open(os.path.join(work, f"{name}.rpt"), "w") as handle:
-                handle.write("\n".join(report) + "\n")
-            results.append((mode, corner, worst, len(rows), early_gap, (tightest, loosest), problems))
+                    handle.write("\n".join(report) + "\n")
+                results.append((mode, corner, analysis, worst, len(rows), early_gap, shift, problems))
 
     # Summary
 
     print(f"Liberty views against own timing on {os.path.basename(database)}, tolerance {TOLERANCE_PS:.0f} ps")
     print()
-    print(f"{'mode':<8} {'corner':<6} {'arcs':>5} {'setup ps':>9} {'hold ps':>8} {'output ps':>10} "
+    print(f"{'mode':<8} {'corner':<6} {'model':<5} {'arcs':>5} {'setup ps':>9} {'hold ps':>8} {'output ps':>10} "
           f"{'early gap':>10} {'SDC shift ps':>14}  verdict")
-    for mode, corner, worst, count, early_gap, shift, problems in results:
+    for mode, corner, analysis, worst, count, early_gap, shift, problems in results:
         figures = [f"{worst[role][0]:+.2f}" if role in worst else "-" for role in ("setup", "hold", "output")]
         gap = f"{early_gap:.1f}" if early_gap is not None else "-"
         span = f"{shift[0]:+.1f}..{shift[1]:+.1f}" if shift else "-"
-        print(f"{mode:<8} {corner:<6} {count:>5} {figures[0]:>9} {figures[1]:>8} {figures[2]:>10} {gap:>10} "
-              f"{span:>14}  {'PASS' if not problems else 'FAIL'}")
-    for mode, corner, _, _, _, _, problems in results:
+        print(f"{mode:<8} {corner:<6} {analysis:<5} {count:>5} {figures[0]:>9} {figures[1]:>8} {figures[2]:>10} "
+              f"{gap:>10} {span:>14}  {'PASS' if not problems else 'FAIL'}")
+    for mode, corner, analysis, _, _, _, _, problems in results:
         for problem in problems[:10]:
-            print(f"FAIL {mode} {corner}: {problem}")
+            print(f"FAIL {mode} {corner} {analysis}: {problem}")
         if len(problems) > 10:
-            print(f"FAIL {mode} {corner}: {len(problems) - 10} more in {os.path.join(work, f'{mode}_{corner}.rpt')}")
-    passed = len(results) == len(modes) * len(corners) and not any(result[6] for result in results)
+            report = os.path.join(work, f"{mode}_{corner}{ANALYSES[analysis]}.rpt")
+            print(f"FAIL {mode} {corner} {analysis}: {len(problems) - 10} more in {report}")
+    passed = (len(results) == len(modes) * len(corners) * len(ANALYSES)
+              and not any(result[7] for result in results))
     print()
     print(f"liberty check {'PASS' if passed else 'FAIL'}")
     sys.exit(0 if passed else 1)
-
 
 if __name__ == "__main__":
     main()

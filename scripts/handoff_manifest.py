@@ -22,7 +22,8 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 EXPECTED = ([f"{DESIGN}.gds", f"{DESIGN}.lef", f"{DESIGN}.v"]
             + [f"{DESIGN}_{corner}.spef" for corner in CORNERS]
-            + [f"{DESIGN}_{mode}_{corner}.{kind}" for kind in ("sdc", "lib") for mode in MODES for corner in CORNERS])
+            + [f"{DESIGN}_{mode}_{corner}.{kind}" for kind in ("sdc", "lib") for mode in MODES for corner in CORNERS]
+            + [f"{DESIGN}_{mode}_{corner}_min.lib" for mode in MODES for corner in CORNERS])
 
 
 def fail(message):
@@ -100,8 +101,9 @@ def write(arguments):
                  "clock arrival at the registers, resolved into numbers measured at that corner.")
     notes.append("The Liberty views carry the block's own timing derates. Their clock and data pins are timed "
                  "from the transition of the SDC's driving cell, without the cell's delay.")
-    notes.append("The clock-to-output tables give the latest arrival only, so a hold check behind an output port "
-                 "needs the earliest one from the block's own timing.")
+    notes.append("Each mode and corner has a max model (NAME.lib) and a min model (NAME_min.lib). They differ only "
+                 "in the clock-to-output tables, which give the latest arrival in the max model and the earliest "
+                 "in the min model. A top reads the min model with read_liberty -min for its hold checks.")
 
     manifest = {"design": DESIGN, "run": arguments.run, "commit": short, "local_changes": changed,
                 "manifest_commit": revision,
