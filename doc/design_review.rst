@@ -138,9 +138,11 @@ Review of the resident-slot change
 The resident slots, the per-slot selects, the intake hold and the empty-tree
 flags changed the architecture, so the specification was reviewed again by a
 reviewer who had no part in it and who had only the requirements and the
-specification. The findings are listed below with their state. R13, R14 and
-R16 are only partly closed, and each residual case is stated in the
-specification and listed as open.
+specification. The findings are listed below with their state. R13 and R16
+were closed by the rounds of the grant path, which changed the pick, the slot
+choice and the turn order. R14 is closed except for held collectives that
+cannot keep a slot, and R17 is unchanged. Each residual case is stated in the
+specification.
 
 .. list-table::
    :header-rows: 1
@@ -158,13 +160,14 @@ specification and listed as open.
        stream lasted.
      - high
      - A candidate only enters a slot and the turn always passes to the next
-       resident in slot order. Open residue: a collective displaced from its
-       slot waits until pick's pointer wraps past the newcomers' numbers, at
-       most 255 picks of other collectives. A priority for displaced
-       collectives in pick was not built, because on its own it starves the
-       collectives outside the slots whenever more than four are ready.
-     - scheduler unit testbench, run ``newcomers`` (237 picks measured);
-       open
+       resident in slot order. The ready collectives are served in rounds
+       with a round bit per collective. A new collective joins the next
+       round, and pick serves the collectives due in the current round
+       first, so a displaced collective has its next turn by the end of the
+       next round, after at most two picks of each other ready collective
+       (CSCHED Specification, section 4.2.5).
+     - scheduler unit testbench, run ``newcomers`` (reports the wait in
+       picks)
    * - R14
      - A held collective alone, LANES = 4. Its held bit clears, it is picked
        and selected, and the select says hold just before a lower cost lands.
@@ -172,10 +175,16 @@ specification and listed as open.
        15.
      - high
      - A held resident keeps its slot and its select and is skipped in the
-       rotation, so it grants within 16/LANES + 9 cycles of the sample (13
-       measured). Open residue: a held collective that had to give up its slot
-       waits for the next full refresh and the pick pipeline.
-     - scheduler unit testbench, runs ``release`` and ``residual``; open
+       rotation, so it grants within 16/LANES + 9 cycles of the sample. A
+       candidate now displaces an unheld resident that has had its turn in
+       the round, and a held resident only when every slot is held, so a held
+       collective keeps its slot whenever an unheld resident is present.
+       Residue: a held resident displaced with every slot held, and a
+       candidate held on arrival without an open slot, wait for the next full
+       refresh and the pick pipeline. Five selects cannot watch the costs of
+       collectives outside the path (section 4.4).
+     - scheduler unit testbench, runs ``release`` and ``residual``; open for
+       the residue
    * - R15
      - The cost unit, arbiter and resident selects were planned in the centre
        of the south band, at 148% of the area that is free there.
@@ -191,16 +200,22 @@ specification and listed as open.
        least six cycles, so a large quantum is under-served (quanta 1, 1, 1, 1
        and 8 give the quantum-8 collective 38% instead of 67%).
      - medium
-     - None. The measured shares are stated in the specification as the
-       fairness for more than four ready collectives. A round bit would fix it
-       and is not built.
-     - scheduler unit testbench, runs ``mix``; open
+     - Rounds with a round bit per collective and a current-round flag. Each
+       ready collective is due for one turn per round, a displaced collective
+       is the longest-resident one that has had its turn, and a bound of 2 on
+       the difference in grants per quantum of two ready collectives is
+       stated with its conditions (section 4.2.4). With short turns and more than four ready collectives, early
+       turns of the residents remain and their measured shares are stated
+       (section 7.2).
+     - scheduler unit testbench, runs ``mix`` (shares printed, not yet
+       asserted)
    * - R17
      - A second descriptor for an active collective blocks the intake, so
        descriptors for other collectives behind it wait until it retires.
      - medium
      - None. Order is kept for all descriptors, and the fabric manager reads
-       ``ACTIVE`` before it reuses a collective number.
+       ``ACTIVE`` before it reuses a collective number. The rounds do not
+       change the intake.
      - ``doc/interface.rst``, descriptor rules
    * - R18
      - Streams of very short collectives. Pick makes one pick every three

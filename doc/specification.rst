@@ -143,9 +143,10 @@ stages are listed below.
      - Action
    * - Pick
      - Finds the next ready collective after the round-robin pointer over 256
-       bits and puts it into a 2-entry queue. A search takes two register
-       stages, and a third cycle sets the busy bit of the pick, so pick makes
-       at most one pick every 3 cycles.
+       bits, among those due in the current round first (section 4.2), and
+       puts it into a 2-entry queue with its round bit. A search takes two
+       register stages, and a third cycle sets the busy bit of the pick, so
+       pick makes at most one pick every 3 cycles.
    * - Read
      - Reads context words L and H of the collective in one cycle.
    * - Waiting
@@ -168,22 +169,64 @@ cases that make a collective leave never coincide (section 4.2).
 4.2 DRR with resident slots
 ---------------------------
 
+4.2.1 Rounds
+~~~~~~~~~~~~
+
+The ready collectives are served in rounds, and each ready collective is due
+for one turn in each round. Every collective has a round bit, and the grant
+loop holds the current-round flag. A collective whose round bit equals the
+flag is due in the current round, and otherwise it is due in the next round.
+The bits change as follows:
+
+* A descriptor load makes its collective due in the next round.
+* A turn start makes the collective due in the next round. An early turn
+  (section 4.2.2) therefore leaves its bit as it was.
+* The round ends at a turn change at which no ready collective is due in the
+  current round, whether resident, in the pick path or outside it. The flag
+  then toggles, so every ready collective becomes due in the new round, and the
+  turn that starts in that cycle already belongs to the new round.
+
+A resident keeps its round bit in its slot and writes it back when it leaves,
+and a picked collective carries its bit through the queue, the read and the
+waiting register. The loop sees the collectives outside the path through a
+registered reduction, one cycle late, so a round never ends in the cycle after
+another round end. A held collective does not keep a round open. When its held
+bit clears it is due in whichever round its bit names.
+
+4.2.2 Turns
+~~~~~~~~~~~
+
 The grant loop keeps the contexts of up to four collectives in flops, one per
 resident slot. A turn starts by setting the collective's deficit to
 min(deficit + quantum, 255). The loop then grants one chunk per cycle, with
 issued + 1 and deficit - 1, a new tag and a tracker entry for each grant. Word
-L is written once, when the collective leaves its slot. The turn ends after the grant that brings the deficit to 0 or issues
-the last chunk, or on a hold. The next turn starts in the same cycle, so a turn
-change costs no grant. It goes to the first of these that exists:
+L is written once, when the collective leaves its slot. The turn ends after
+the grant that brings the deficit to 0 or issues the last chunk, or on a hold.
+The next turn starts in the same cycle, so a turn change costs no grant. It
+goes to the first of these that exists:
 
-1. The next valid resident that is not held, in slot order after the current
-   slot and wrapping round. A slot loaded with the candidate in the same cycle
-   counts as a resident.
-2. The same collective again (deficit renewal), if it still has chunks to
-   issue, is not held and has not left its slot.
+1. The next resident that is due in the current round and not held, in slot
+   order after the current slot and wrapping round. When the round ends in
+   this cycle, every resident that is not held counts as due.
+2. An early turn of the next resident that is not held, in slot order after the
+   current slot. This happens only while the collectives still due in the
+   current round are on their way through pick, or in the cycle after a round
+   end, and it keeps the loop busy (section 7.2).
+3. The same collective again, if it still has chunks to issue, is not held and
+   has not left its slot. Its deficit is renewed with its quantum.
 
-When no resident can take a turn, the loop idles and starts the next turn in
-the first cycle in which a resident becomes eligible.
+A slot loaded with the candidate in the same cycle counts as a resident, with
+the candidate's round bit. When no resident can take a turn, the loop idles and
+starts the next turn in the first cycle in which a resident becomes eligible.
+
+Pick serves the collectives outside the path that are due in the current
+round, in collective-number order after its last pick. Only when none of them
+is due, as seen one cycle earlier, does it pick a collective due in the next
+round, so the next round's first candidates are already on their way when the
+round ends.
+
+4.2.3 Slots
+~~~~~~~~~~~
 
 The waiting candidate never takes the turn itself. Once its select has
 settled, it enters a slot in the first cycle that one is available, and takes
@@ -192,61 +235,72 @@ its turn when the rotation reaches that slot. The slot is chosen as follows:
 1. The lowest free slot, or the slot of the current collective when that
    collective issues its last chunk in this cycle. A held candidate also
    enters such a slot.
-2. With every slot taken, the lowest slot whose resident is held. That
-   resident leaves the path and its held bit is set.
-3. With every slot taken and no resident held, the slot of the collective whose
-   turn ends in this cycle. Its counters after this cycle's grant are written
-   back to word L and it leaves the path without a hold.
+2. With every slot taken and the candidate due in the current round, the slot
+   of the longest-resident collective that is not held and is due only in
+   the next round. When that collective has the turn, the candidate waits
+   until the turn ends without a hold. The counters of the displaced
+   collective, after this cycle's grant if it had one, and its round bit are
+   written back, and it leaves the path without a hold.
+3. With every slot taken by a held resident, the lowest slot. That resident
+   leaves the path and its held bit is set.
 
-A held candidate that finds no open slot is dropped and its held bit is set.
-A collective that has issued all of its chunks leaves its slot. The cases in
-which a collective leaves are exclusive, so at most one collective leaves the
-path per cycle.
+Otherwise the candidate waits, for example a candidate due in the next round
+until the current round ends. A held candidate takes only a slot of case 1.
+Without one it is dropped and its held bit is set. A collective that has issued all of its chunks leaves its
+slot. The cases in which a collective leaves are exclusive, so at most one
+collective leaves the path per cycle.
 
-With up to four ready collectives every one of them is resident, so the
-shares follow the quanta exactly and no turn waits for a context read. For
-example, collectives A (quantum 1) and B (quantum 4) settle into the pattern
-A B B B B and receive one and four fifths of the grants. A short collective
-that arrives while other collectives are resident waits for its turn in the
-rotation like any resident.
+With up to four ready collectives every one of them is resident, no turn waits
+for a context read, and the rounds follow the slot order. For example,
+collectives A (quantum 1) and B (quantum 4) settle into the pattern A B B B B
+and receive one and four fifths of the grants. With more ready collectives, a
+collective leaves its slot at the end of its turn for a candidate and comes
+back through pick for its turn in the next round. Because the longest-resident
+collective leaves first, every collective passes through the slots in turn.
 
-With more ready collectives than slots, a candidate replaces a collective at
-the end of its turn, and that collective returns through pick. Pick serves the
-ready collectives in collective-number order after its last pick, so the shares
-then depend on the quanta, on the collective numbers and on the pick and read
-latency. The shares measured in simulation of the scheduler unit over 6,000
-cycles of steady traffic, with one grant in every cycle, are listed below.
+4.2.4 Fairness
+~~~~~~~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
+The fairness is stated on the grant stream alone. For the bound, a collective
+is ready from the cycle of its first grant on ``grant_data`` to the cycle of its
+last grant, and an interval is any run of consecutive cycles. Let i and j be
+two collectives that are both ready through the whole interval and are never
+held in it, let g be the number of grants of each in the interval and q its
+quantum. Then
 
-   * - Ready collectives and quanta
-     - Share of each collective (%)
-   * - 5 at quantum 1
-     - 20.0 each
-   * - 5 at quantum 8
-     - 16.7, 25.0, 16.7, 25.0, 16.7
-   * - 4 at quantum 1, 1 at quantum 8
-     - 16.7, 14.3, 16.7, 14.3, and 38.1 for quantum 8
-   * - 6 at quantum 1
-     - 16.7 each
-   * - 5 at quantum 1, 1 at quantum 8
-     - 12.4 each, and 38.1 for quantum 8
-   * - 7 at quantum 1
-     - 14.3 each
-   * - 7 at quantum 8
-     - 14.3 each
-   * - 6 at quantum 1, 1 at quantum 8
-     - 11.5 each, and 30.8 for quantum 8
+``| g_i / q_i - g_j / q_j | <= 2``
 
-With more than four ready collectives a larger quantum earns less than its
-proportional share. A collective that has left its slot is picked again within
-one sweep of pick over the collective numbers. A steady stream of new
-collectives with rising numbers can therefore keep it out of the path for the
-whole sweep, which is up to 255 picks of other collectives. With three long
-collectives and a new four-chunk collective every 4 cycles, the scheduler unit
-testbench measures 237 picks.
+for any quanta from 1 to 255, when during the interval either of the
+following holds:
+
+1. At most four collectives have a descriptor accepted and chunks left to
+   grant, held ones included, throughout the interval and the 32 cycles
+   before it, and each of them has had its first grant before the interval.
+   The lead-in lets a collective that was outside the slots when the count
+   fell to four, or that was held outside them, enter a free slot.
+2. Every collective that has a descriptor accepted and chunks left to grant
+   has a quantum of at least 8, and none of them issues its last chunk in the
+   interval.
+
+Each round gives both collectives one turn of exactly their quantum, because a
+turn that ends on its deficit leaves the deficit at 0. Only the rounds at the
+two ends of the interval can be cut, which gives the constant 2. The bound
+holds for any number of ready collectives from 1 to 256 under the two
+conditions. Outside them a resident can take early turns while the candidates
+due in the round are fetched (section 7.2), and each early turn adds up to one
+quantum to that collective's side of the bound. Section 7.2 gives the
+measured shares in that case.
+
+4.2.5 Wait after leaving a slot
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A collective displaced from its slot (case 2 of section 4.2.3) has had its
+turn in the current round and is due in the next one. That round cannot end before the collective has had its turn, so its
+next turn comes at the latest in the round after the one in which it left. Pick
+chooses it after at most two picks of each other ready collective, and a
+collective whose descriptor is loaded after that next round has begun is never
+picked ahead of it. The wait therefore grows with the ready set and not with
+the collective numbers.
 
 4.3 Tree select
 ---------------
@@ -265,16 +319,18 @@ grant of a turn, is at most two cycles old.
 A collective is held when no tree of its allowed mask is usable or when its
 lowest weighted cost exceeds ``HOLD_THRESHOLD``. A hold is taken on the
 collective's select output. It ends the turn without a grant and keeps the
-deficit, which reaches word L when the collective leaves its slot. The collective stays in its slot with its select
-running, and the rotation skips it while the select holds it. A resident
-therefore takes part in the rotation again within the two cycles of its
-select after its cost falls. Its turn starts one cycle later, so the first
-grant after a hold ends reaches ``grant_data`` at most R + 9 cycles after the
-sample that ends the hold (section 7.1 counts R + 8 for a collective that has
-the turn).
+deficit, which reaches word L when the collective leaves its slot. The
+collective stays in its slot with its select running, and the rotation skips
+it while the select holds it. A resident therefore takes part in the rotation
+again within the two cycles of its select after its cost falls. When the
+rotation gives it the turn at once, the first grant after the hold reaches
+``grant_data`` at most R + 9 cycles after the sample that ends the hold
+(section 7.1).
 
-A held resident leaves its slot only when an unheld candidate needs the slot,
-and a held candidate leaves only when it finds no open slot. Such a
+A held resident keeps its slot while any resident is not held, since a
+candidate then displaces an unheld resident or waits (section 4.2.3). It leaves its slot
+only when every slot holds a held resident and an unheld candidate is waiting,
+and a held candidate leaves the path when it finds no open slot. Such a
 collective has its held bit set, and pick skips held collectives. All held
 bits clear on ``refresh_done``, at the end of each full refresh round. A hold
 set in the cycle of ``refresh_done`` wins, so that collective waits for the
@@ -282,9 +338,9 @@ next round. After its held bit clears, the collective passes through pick,
 read and the waiting select like a newly ready collective. When a slot is open
 and no other collective waits ahead of it, its first grant then reaches
 ``grant_data`` at most 2R + 19 cycles after the sample that ends the hold,
-plus the turns of the residents that come before its slot in the rotation. The
-scheduler unit testbench, at four lanes with three residents at quantum 1,
-measures 23 cycles against a bound of 30.
+plus the turns of the residents that come before its slot in the rotation.
+Only these two cases miss the bound of section 7.1, because the block has five
+selects and cannot watch the costs of collectives outside the path.
 
 Note that the reset value of ``HOLD_THRESHOLD`` (32,767) lies above the largest
 weighted cost (4095 << 3 = 32,760), so after reset only a collective without a
@@ -483,6 +539,14 @@ testbench reports the worst case it sees (``bench_max_sample_to_grant_cycles``)
 together with R read from ``CAPABILITY`` (``bench_refresh_cycles``), and their
 difference must not exceed 11.
 
+The count applies to a collective whose turn comes at once. A held collective
+that keeps its slot takes part in the rotation again from the output of its own
+select, and its first grant after the hold reaches ``grant_data`` at most R + 9
+cycles after the sample that ends the hold, within the limit. A held
+collective outside the path misses the limit (section 4.4). Whether a resident
+kept its slot or entered one after the hold, the rotation may give the turns of
+other residents first, and these turns are not counted in the limit.
+
 7.2 Grant rate
 --------------
 
@@ -502,6 +566,54 @@ Tags do not run out. A tag is outstanding for the fabric's completion latency,
 which may not exceed ``DRAIN_CYCLES`` (256 cycles), plus about six cycles of skid,
 input register and retire pipe. At one grant per cycle that keeps about 262 tags
 of the 1,024 outstanding.
+
+The loop does not wait for a collective that is due in the current round but
+is still in the pick path. A resident due in the next round takes an early turn
+instead (section 4.2.2), so the loop stays busy whenever any resident can take
+a turn. The candidate path delivers one collective every 5 cycles at best
+(a read into the empty waiting register, the words, and two cycles of select),
+while a turn can be as short as one cycle. With more than four ready
+collectives and turns shorter than that, the candidates cannot replace the
+residents as fast as the turns end, and the early turns shift grants toward
+the collectives that are resident at the time. Because the longest-resident
+collective is displaced first, the early turns spread over all collectives,
+and the shares drift from the quanta only when the quanta differ. Pick makes
+at most one pick every 3 cycles and does not limit the rate further. The
+shares measured by the scheduler unit testbench (runs ``mix``, 6,000 cycles of
+steady traffic with one grant in every cycle) are listed below with the exact
+DRR shares.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Ready collectives and quanta
+     - Measured share of each collective (%)
+     - Exact DRR share (%)
+   * - 5 at quantum 1
+     - 20.0 each
+     - 20.0
+   * - 5 at quantum 8
+     - 20.0 each
+     - 20.0
+   * - 7 at quantum 1
+     - 14.2 to 14.3
+     - 14.3
+   * - 4 at quantum 1, 1 at quantum 8
+     - 7.9 to 9.5, and 63.5 for quantum 8
+     - 8.3, and 66.7 for quantum 8
+   * - 5 at quantum 1, 1 at quantum 8
+     - 7.4 to 9.9, and 59.2 for quantum 8
+     - 7.7, and 61.5 for quantum 8
+
+With quantum 1 among quantum 8 the larger quantum therefore receives 3 to 4
+percentage points less than its exact share, and the difference of section
+4.2.4 grows with the length of the interval. On the grant stream of the same
+runs, up to the first last chunk, the largest difference is 751 for 5 at
+quantum 1 and 1 at quantum 8 (47,259 grants) and 4 for 7 at quantum 1
+(209,943 grants). Runs within the conditions of section 4.2.4 (5, 7 and 12
+collectives at quanta 8 to 255, and 3 or 4 collectives at quanta 1 to 200)
+reach exactly 2.
 
 A cycle without a grant occurs only in the following cases: a descriptor load
 that takes the write ports after waiting 16 cycles, a context read delayed by a
@@ -565,6 +677,44 @@ by content for every completion and retire, and the arbiter, the cost unit and
 the port groups carry five selects across the 16 trees. Both serve the
 function, so nothing is cut or padded to meet the estimate, and no limit of the
 specification is missed by the count.
+
+The rounds of section 4.2 add logic to the arbiter, and the schemes that were
+weighed for them are listed below with their estimated cost. The chosen one is
+the cheapest that gives the bound of section 4.2.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 58
+
+   * - Scheme
+     - Cells (estimate)
+     - Cost in timing and function
+   * - Round bit per collective and a current-round flag (chosen)
+     - 2,500
+     - 256 flops with their updates, a registered 256-bit reduction of the due
+       collectives outside the slots, a one-hot read of the picked
+       collective's bit, and about 20 flops for the bits in the path and
+       slots, the flag and the residence order of the slots. The loop gains
+       two gate levels in its turn choice. The wait after leaving a slot is
+       up to two rounds.
+   * - Active list of ready collective numbers in flops (classic DRR queue)
+     - 9,000
+     - 2,048 flops, a 256-way write decode and an 8-bit 256-to-1 read. It
+       gives a wait of exactly one round. At ``refresh_done`` up to 252 held
+       collectives return at once, which the list can take back only one per
+       cycle, so a second list or a scan of the held bits is also needed.
+   * - Finish tags per collective (virtual time)
+     - 20,000
+     - 4,096 flops for 16-bit tags and a minimum over 256 tags that takes at
+       least three stages. It is exact for any quanta but needs a slower pick.
+   * - Eight resident slots
+     - 12,000
+     - Four more slot register sets and selects. The shares are exact up to
+       eight ready collectives and fail in the same way above.
+   * - Priority for displaced collectives in pick
+     - 500
+     - Starves the collectives outside the slots whenever more than four are
+       ready.
 
 9 Clocks and modes
 ==================
@@ -639,7 +789,30 @@ register takes the synchronized ``rate_sel`` and accepts a new value only after
 the previous switch has completed on both sides, so both sides always act on the
 same selection. Each side's enable comes from a falling-edge synchronizer on its
 own clock and rises only after the other side's disable has been seen through
-its synchronizer. The output never has a high or low phase shorter than 625 ps.
+its synchronizer.
+
+In the logic, the output never has a high or low phase shorter than 625 ps, half
+the ``clk_full`` period. The RTL bench and the zero-delay netlist simulation
+hold every phase to this bound.
+
+With the routed layout's delays, the mux is judged against its own sources. At
+the mux output and at each sampled clock pin, no high phase during or after a
+switch may be shorter than the shorter of the two sources' settled high phases
+at that pin, and likewise for low phases. The settled phases are measured in
+the same run and corner while one source alone has driven the pin for some
+time: before the first switch, in the last eight periods of each settled step,
+and in the traffic after the last switch. The only tolerance is the simulator's
+resolution of 1 ps. The timed simulation also reports the settled duty cycle of
+each source at every probed pin.
+
+A fixed bound of 625 ps cannot serve there, because a buffered clock path falls
+more slowly than it rises. At 800 MHz both phases reach 625 ps only with no
+duty-cycle distortion at all, so the bound failed on every settled full-rate
+low phase, whether the rate switched or not. In run r15 the shortest full-rate
+low phase was 621 ps at SS and 622 ps at FF at the mux output, and 609 to
+618 ps at the sampled clock pins, the same before, during and after the
+switches. The minimum pulse widths of the clock pins are checked in the same
+simulation.
 
 ``rate_sel`` must stay stable for 16 ``clk_reduced`` cycles. A shorter change may
 be ignored, but it cannot open both gates. The mux has no reset, and neither

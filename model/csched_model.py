@@ -138,65 +138,103 @@ class Context:
 
 
 class Arbiter:
-    """Turn-level order of grants. The pick pipeline is assumed to have its
-    next candidate ready at every turn end."""
+    """Turn-level order of grants in rounds. The pick pipeline is assumed to
+    have its next candidate ready at every turn end, so no early turn is
+    taken."""
 
     def __init__(self, held=None, residents=RESIDENTS):
-        self.contexts  = {}
-        self.slots     = [None] * residents
-        self.waiting   = None
-        self.current   = None
-        self.pointer   = COLLECTIVES - 1
-        self.held      = held if held is not None else (lambda context: False)
+        self.contexts   = {}
+        self.rounds     = {}
+        self.flag       = 0
+        self.slots      = [None] * residents
+        self.loaded     = [0] * residents
+        self.loads      = 0
+        self.current    = None
+        self.pointer    = COLLECTIVES - 1
+        self.held       = held if held is not None else (lambda context: False)
+        self.picks      = 0
+        self.left_at    = {}
+        self.worst_wait = 0
 
     def add(self, descriptor):
-        self.contexts[descriptor["collective"]] = Context(descriptor)
+        number = descriptor["collective"]
+        self.contexts[number] = Context(descriptor)
+        self.rounds[number] = 1 - self.flag
 
     def _ready(self, number):
         context = self.contexts.get(number)
         return context is not None and context.issued < context.total and not self.held(context)
 
-    def _in_path(self, number):
-        return number in self.slots or number == self.waiting
+    def _due(self, number):
+        return self._ready(number) and self.rounds[number] == self.flag
 
     def _pick(self):
+        outside = [number for number in self.contexts if self._ready(number) and number not in self.slots]
+        any_due = any(self._due(number) for number in outside)
         for step in range(1, COLLECTIVES + 1):
             number = (self.pointer + step) % COLLECTIVES
-            if self._ready(number) and not self._in_path(number):
+            if number in outside and (self._due(number) or not any_due):
                 self.pointer = number
+                self.picks += 1
+                if number in self.left_at:
+                    self.worst_wait = max(self.worst_wait, self.picks - self.left_at.pop(number) - 1)
                 return number
         return None
 
-    def _next_turn(self):
-        if self.waiting is None:
-            self.waiting = self._pick()
-        if self.waiting is not None:
-            if None in self.slots:
+    def _leave(self, slot):
+        number = self.slots[slot]
+        self.slots[slot] = None
+        if self._ready(number):
+            self.left_at[number] = self.picks
+
+    def _rotation(self):
+        count = len(self.slots)
+        first = 0 if self.current is None else self.current + 1
+        return [(first + step) % count for step in range(count)]
+
+    def _next_turn(self, turn_ended):
+        # candidate into a free slot, else a due one replaces the
+        # longest-resident collective that has had its turn in this round
+        if None in self.slots or turn_ended:
+            candidate = self._pick()
+            slot = None
+            if candidate is None:
+                pass
+            elif None in self.slots:
                 slot = self.slots.index(None)
-            else:
-                slot = self.current
-                self.slots[slot] = None
-            self.slots[slot] = self.waiting
-            self.waiting = None
-            self.current = slot
-            return slot
-        if self.current is not None:
-            count = len(self.slots)
-            for step in range(1, count + 1):
-                slot = (self.current + step) % count
-                number = self.slots[slot]
-                if number is not None and self._ready(number):
-                    self.current = slot
-                    return slot
-        return None
+            elif self._due(candidate):
+                spent = [index for index, number in enumerate(self.slots)
+                         if self._ready(number) and not self._due(number)]
+                if spent:
+                    slot = min(spent, key=lambda index: self.loaded[index])
+                    self._leave(slot)
+            if slot is not None:
+                self.slots[slot] = candidate
+                self.loads += 1
+                self.loaded[slot] = self.loads
+
+        # due residents first, all of them once the round is over
+        eligible = [slot for slot in self._rotation()
+                    if self.slots[slot] is not None and self._ready(self.slots[slot])]
+        due = [slot for slot in eligible if self._due(self.slots[slot])]
+        if not due and not any(self._due(number) for number in self.contexts):
+            self.flag ^= 1
+            due = eligible
+        if due:
+            return due[0]
+        return eligible[0] if eligible else None
 
     def turns(self, limit):
         """Yields (collective, granted sequence numbers) for up to limit turns."""
+        turn_ended = False
         for _ in range(limit):
-            slot = self._next_turn()
+            slot = self._next_turn(turn_ended)
             if slot is None:
                 return
-            context = self.contexts[self.slots[slot]]
+            self.current = slot
+            number = self.slots[slot]
+            context = self.contexts[number]
+            self.rounds[number] = 1 - self.flag
             context.deficit = min(context.deficit + context.quantum, DEFICIT_LIMIT)
             sequences = []
             while context.deficit > 0 and context.issued < context.total:
@@ -205,9 +243,10 @@ class Arbiter:
                 sequences.append(context.issued)
                 context.issued += 1
                 context.deficit -= 1
+            turn_ended = True
             if context.issued == context.total or self.held(context):
                 self.slots[slot] = None
-            self.waiting = self._pick()
+                turn_ended = False
             yield context.collective, sequences
 
     def grants(self, limit):
@@ -215,6 +254,34 @@ class Arbiter:
         for collective, sequences in self.turns(limit):
             order.extend((collective, sequence) for sequence in sequences)
         return order
+
+
+def fairness_spread(order, quanta, limit=16):
+    """Largest |g_i/q_i - g_j/q_j| over every interval of the grant order and
+    every pair of the first limit collectives granted, counting each
+    collective from its first to its last grant."""
+    first = {}
+    last = {}
+    for index, (collective, _) in enumerate(order):
+        first.setdefault(collective, index)
+        last[collective] = index
+    numbers = sorted(first, key=first.get)[:limit]
+    worst = 0.0
+    for position, one in enumerate(numbers):
+        for other in numbers[position + 1:]:
+            start = max(first[one], first[other])
+            stop = min(last[one], last[other])
+            difference = 0.0
+            low = high = 0.0
+            for collective, _ in order[start:stop + 1]:
+                if collective == one:
+                    difference += 1.0 / quanta[one]
+                elif collective == other:
+                    difference -= 1.0 / quanta[other]
+                low = min(low, difference)
+                high = max(high, difference)
+            worst = max(worst, high - low)
+    return worst
 
 
 def share_window(descriptors, window, warmup_turns=64):
@@ -761,6 +828,40 @@ def self_test():
     for number in range(7):
         sequences = [sequence for collective, sequence in order if collective == 4 * number]
         check(sequences == list(range(37)), "collective %d in order" % (4 * number))
+
+    # rounds keep every pair within two quanta, for small and large ready sets
+    rng = random.Random(5)
+    for count in (2, 4, 5, 7, 16, 256):
+        arbiter = Arbiter()
+        quanta = {}
+        for number in rng.sample(range(COLLECTIVES), count):
+            quanta[number] = rng.choice([1, 2, 4]) if count > 16 else rng.randrange(1, 256)
+            arbiter.add(unpack_descriptor(pack_descriptor(number, 600, 1, weights, quanta[number])))
+        order = arbiter.grants(12 * count)
+        if count > 16:
+            order = order[:4000]
+        spread = fairness_spread(order, quanta)
+        check(spread <= 2.0 + 1e-9, "%d ready, spread %.2f of 2" % (count, spread))
+        check(arbiter.worst_wait <= 2 * (count - 1),
+              "%d ready, wait %d picks of %d" % (count, arbiter.worst_wait, 2 * (count - 1)))
+
+    # a stream of newcomers cannot hold back a collective that left its slot
+    arbiter = Arbiter()
+    quanta = {}
+    for number in (200, 201, 202, 203, 204):
+        quanta[number] = 8
+        arbiter.add(unpack_descriptor(pack_descriptor(number, 10000, 1, weights, 8)))
+    order = []
+    turns = arbiter.turns(100000)
+    for newcomer in range(100):
+        quanta[newcomer] = 4
+        arbiter.add(unpack_descriptor(pack_descriptor(newcomer, 4, 1, weights, 4)))
+        for _ in range(2):
+            collective, sequences = next(turns)
+            order.extend((collective, sequence) for sequence in sequences)
+    check(arbiter.worst_wait <= 2 * 104, "newcomers, wait %d picks" % arbiter.worst_wait)
+    long_grants = sum(1 for collective, _ in order if collective >= 200)
+    check(long_grants >= len(order) // 3, "newcomers, long collectives got %d of %d" % (long_grants, len(order)))
 
     # a held collective gets nothing, the other every grant
     arbiter = Arbiter(held=lambda context: context.collective == 3)

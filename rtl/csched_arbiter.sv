@@ -11,6 +11,10 @@ module csched_arbiter #(
   input  logic         pick_valid,
   input  logic [7:0]   pick_collective,
   input  logic [255:0] pick_select,
+  input  logic         pick_round,
+  output logic [255:0] round,
+  output logic         current_round,
+  output logic         outside_due,
   output logic [255:0] active,
   output logic [255:0] pending,
   output logic [255:0] held,
@@ -58,6 +62,7 @@ module csched_arbiter #(
 
   logic [1:0]      queue_valid;
   logic [1:0][7:0] queue_entry;
+  logic [1:0]      queue_round;
   logic            queue_pop;
 
   assign pick_enable = ~queue_valid[1];
@@ -75,12 +80,17 @@ module csched_arbiter #(
   end
 
   always_ff @(posedge clock) begin
-    if (queue_pop)
+    if (queue_pop) begin
       queue_entry[0] <= queue_valid[1] ? queue_entry[1] : pick_collective;
-    else if (pick_valid & ~queue_valid[0])
+      queue_round[0] <= queue_valid[1] ? queue_round[1] : pick_round;
+    end else if (pick_valid & ~queue_valid[0]) begin
       queue_entry[0] <= pick_collective;
-    if (pick_valid & queue_valid[0] & ~queue_pop)
+      queue_round[0] <= pick_round;
+    end
+    if (pick_valid & queue_valid[0] & ~queue_pop) begin
       queue_entry[1] <= pick_collective;
+      queue_round[1] <= pick_round;
+    end
   end
 
   // ===========================================================================
@@ -91,6 +101,7 @@ module csched_arbiter #(
   // returning words always have a place to land.
   logic waiting_valid;
   logic read_pending;
+  logic read_round;
 
   assign read_request    = queue_valid[0] & ~waiting_valid & ~read_pending;
   assign read_collective = queue_entry[0];
@@ -105,6 +116,11 @@ module csched_arbiter #(
       read_pending <= 1'b0;
   end
 
+  always_ff @(posedge clock) begin
+    if (queue_pop)
+      read_round <= queue_round[0];
+  end
+
   // ===========================================================================
   // Waiting candidate
   // ===========================================================================
@@ -116,6 +132,7 @@ module csched_arbiter #(
   logic [7:0]  waiting_quantum;
   logic [7:0]  waiting_deficit;
   logic [31:0] waiting_weights;
+  logic        waiting_round;
   logic [1:0]  waiting_young;
 
   // Only the weights are taken from word H. Its acknowledged field may be
@@ -129,6 +146,7 @@ module csched_arbiter #(
       waiting_quantum    <= read_word_l[55:48];
       waiting_deficit    <= read_word_l[63:56];
       waiting_weights    <= read_word_h[63:32];
+      waiting_round      <= read_round;
     end
   end
 
@@ -195,9 +213,22 @@ module csched_arbiter #(
   logic [7:0]  current_collective;
   logic        current_finished;
   logic        evict_valid;
+  logic        evict_held;
   logic [7:0]  evict_collective;
 
   assign stall = skid_full | load_stall | drain_active | ~tag_available;
+
+  // Round bits in the pick path
+  logic       path_due;
+  logic [1:0] queue_due;
+  logic       read_due;
+  logic       waiting_due;
+  logic       loop_leave_round;
+
+  assign queue_due   = queue_valid & ~(queue_round ^ {2{current_round}});
+  assign read_due    = read_pending & (read_round == current_round);
+  assign waiting_due = waiting_valid & (waiting_round == current_round);
+  assign path_due    = |queue_due | read_due | waiting_due;
 
   csched_grant_loop #(
     .RESIDENTS (RESIDENTS)
@@ -221,6 +252,9 @@ module csched_arbiter #(
     .candidate_last_credit (waiting_last_credit),
     .candidate_tree        (waiting_tree),
     .candidate_hold        (waiting_hold),
+    .candidate_round       (waiting_round),
+    .outside_due           (outside_due),
+    .path_due              (path_due),
     .candidate_take        (candidate_take),
     .candidate_drop        (drop),
     .stall                 (stall),
@@ -234,7 +268,10 @@ module csched_arbiter #(
     .current_collective    (current_collective),
     .current_finished      (current_finished),
     .evict_valid           (evict_valid),
-    .evict_collective      (evict_collective)
+    .evict_held            (evict_held),
+    .evict_collective      (evict_collective),
+    .leave_round           (loop_leave_round),
+    .current_round         (current_round)
   );
 
   assign tag_allocate     = grant;
@@ -264,15 +301,17 @@ module csched_arbiter #(
   // Collective vectors
   // ===========================================================================
 
-  // At most one collective leaves the path per cycle. Only a finished
-  // collective or the one whose turn has just ended leaves without a hold.
+  // At most one collective leaves the path per cycle. A dropped candidate and
+  // a displaced held resident leave with a hold.
   logic       leave_valid;
   logic [7:0] leave_collective;
   logic       leave_held;
+  logic       leave_round;
 
   assign leave_valid      = current_leave | evict_valid | drop;
   assign leave_collective = current_leave ? current_collective : (evict_valid ? evict_collective : waiting_collective);
-  assign leave_held       = ~current_leave;
+  assign leave_held       = drop | (evict_valid & evict_held);
+  assign leave_round      = (current_leave | evict_valid) ? loop_leave_round : waiting_round;
 
   csched_collective_state u_state (
     .clock               (clock),
@@ -286,12 +325,16 @@ module csched_arbiter #(
     .leave_collective    (leave_collective),
     .leave_held          (leave_held),
     .leave_finished      (current_finished),
+    .leave_round         (leave_round),
+    .current_round       (current_round),
     .refresh_done        (refresh_done),
     .read_word           (read_word),
     .active              (active),
     .pending             (pending),
     .held                (held),
     .busy                (busy),
+    .round               (round),
+    .outside_due         (outside_due),
     .read_active         (read_active),
     .event_retire        (event_retire)
   );

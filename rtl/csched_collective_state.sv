@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// csched_collective_state.sv    Active, pending, held and busy vectors
+// csched_collective_state.sv    Active, pending, held, busy and round vectors
 // ----------------------------------------------------------------------------
 
 module csched_collective_state (
@@ -14,12 +14,16 @@ module csched_collective_state (
   input  logic [7:0]   leave_collective,
   input  logic         leave_held,
   input  logic         leave_finished,
+  input  logic         leave_round,
+  input  logic         current_round,
   input  logic         refresh_done,
   input  logic [2:0]   read_word,
   output logic [255:0] active,
   output logic [255:0] pending,
   output logic [255:0] held,
   output logic [255:0] busy,
+  output logic [255:0] round,
+  output logic         outside_due,
   output logic [31:0]  read_active,
   output logic         event_retire
 );
@@ -44,6 +48,7 @@ module csched_collective_state (
   logic [7:0]      leave_collective_q;
   logic            leave_held_q;
   logic            leave_finished_q;
+  logic            leave_round_q;
   logic [3:0]      retired_valid_q;
   logic [3:0][7:0] retired_collective_q;
 
@@ -61,6 +66,7 @@ module csched_collective_state (
     leave_collective_q   <= leave_collective;
     leave_held_q         <= leave_held;
     leave_finished_q     <= leave_finished;
+    leave_round_q        <= leave_round;
     retired_collective_q <= retired_collective;
   end
 
@@ -110,6 +116,32 @@ module csched_collective_state (
       held    <= (held & ~{256{refresh_done}}) | hold_mask;
       busy    <= (busy & ~leave_mask) | pick_select;
     end
+  end
+
+  // ===========================================================================
+  // Round bits
+  // ===========================================================================
+
+  // A new collective is due in the next round, and a leaving one brings back
+  // the bit of its slot. Only active collectives are ever read, so the bits
+  // need no reset.
+  always_ff @(posedge clock) begin
+    round <= (round & ~activate_mask & ~leave_mask) | (leave_mask & {256{leave_round_q}})
+           | (activate_mask & {256{~current_round}});
+  end
+
+  // The collective leaving now is still busy, so it is added on its own
+  logic [255:0] due_bits;
+  logic         leave_due;
+
+  assign due_bits = pending & ~held & ~busy & ~(round ^ {256{current_round}});
+  assign leave_due = leave_valid_q & ~leave_held_q & ~leave_finished_q & (leave_round_q == current_round);
+
+  always_ff @(posedge clock) begin
+    if (reset)
+      outside_due <= 1'b0;
+    else
+      outside_due <= |due_bits | leave_due;
   end
 
   // ===========================================================================

@@ -3,7 +3,8 @@
 // ----------------------------------------------------------------------------
 
 module csched_grant_loop #(
-  parameter int RESIDENTS = 4
+  parameter int RESIDENTS = 4,
+  localparam int RANK     = $clog2(RESIDENTS)
 ) (
   input  logic         clock,
   input  logic         reset,
@@ -24,6 +25,9 @@ module csched_grant_loop #(
   input  logic         candidate_last_credit,
   input  logic [3:0]   candidate_tree,
   input  logic         candidate_hold,
+  input  logic         candidate_round,
+  input  logic         outside_due,
+  input  logic         path_due,
   output logic         candidate_take,
   output logic         candidate_drop,
   input  logic         stall,
@@ -37,7 +41,10 @@ module csched_grant_loop #(
   output logic [7:0]   current_collective,
   output logic         current_finished,
   output logic         evict_valid,
-  output logic [7:0]   evict_collective
+  output logic         evict_held,
+  output logic [7:0]   evict_collective,
+  output logic         leave_round,
+  output logic         current_round
 );
 
   function automatic logic [RESIDENTS-1:0] lowest_set(input logic [RESIDENTS-1:0] bits);
@@ -47,6 +54,12 @@ module csched_grant_loop #(
     for (int i = 1; i < RESIDENTS; i++)
       below[i] = below[i-1] | bits[i-1];
     lowest_set = bits & ~below;
+  endfunction
+
+  // First set bit after the current slot, wrapping round
+  function automatic logic [RESIDENTS-1:0] rotate(input logic [RESIDENTS-1:0] bits,
+                                                  input logic [RESIDENTS-1:0] after);
+    rotate = (|(bits & after)) ? lowest_set(bits & after) : lowest_set(bits);
   endfunction
 
   // ===========================================================================
@@ -65,6 +78,8 @@ module csched_grant_loop #(
   logic [RESIDENTS-1:0]       slot_last_chunk;
   logic [RESIDENTS-1:0]       slot_last_credit;
   logic [RESIDENTS-1:0][1:0]  slot_young;
+  logic [RESIDENTS-1:0]       slot_round;
+  logic [RESIDENTS-1:0][RANK-1:0] slot_rank;
 
   logic                       turn_active;
   logic [RESIDENTS-1:0]       turn_slot;
@@ -146,22 +161,53 @@ module csched_grant_loop #(
   assign same_again = turn_active & ~current_hold & ~current_last_chunk;
 
   // ===========================================================================
+  // Rounds
+  // ===========================================================================
+
+  logic                 round_end;
+  logic                 round_next;
+  logic                 round_end_q;
+  logic                 left_due_q;
+  logic [RESIDENTS-1:0] slot_due;
+  logic                 resident_due;
+  logic                 none_due;
+
+  assign slot_due     = ~(slot_round ^ {RESIDENTS{current_round}});
+  assign resident_due = |(slot_valid & ~slot_hold & slot_due);
+
+  // The outside reduction lags by a cycle and sees the old flag after a round
+  // end, so a round never ends in the cycle after another one. A collective
+  // that left in the previous cycle is not yet in that reduction.
+  assign none_due   = ~outside_due & ~path_due & ~resident_due & ~left_due_q & ~round_end_q;
+  assign round_end  = change & none_due;
+  assign round_next = current_round ^ round_end;
+
+  // ===========================================================================
   // Slot for the candidate
   // ===========================================================================
 
   // The candidate only enters a slot and never takes the turn itself. A slot
   // is open when free or when its collective issues its last chunk now. A
   // held candidate takes only an open slot and is dropped otherwise. An
-  // unheld one displaces a held resident first, and the collective whose turn
-  // has just ended only when no resident is held.
+  // unheld one that is due replaces the longest-resident collective that has
+  // had its turn in this round and is not granting, so every resident leaves in turn and
+  // early turns spread over all collectives. It displaces a held resident
+  // only when every resident is held, so a held resident keeps its select
+  // whenever possible.
   logic [RESIDENTS-1:0] current_mask;
   logic [RESIDENTS-1:0] open;
   logic [RESIDENTS-1:0] held_slots;
+  logic [RESIDENTS-1:0] spent;
+  logic [RESIDENTS-1:0] oldest_spent;
   logic                 any_open;
-  logic                 any_held;
+  logic                 any_spent;
+  logic                 oldest_current;
+  logic                 all_held;
   logic                 take_open;
+  logic                 take_spent;
   logic                 take_held;
   logic                 take_current;
+  logic                 candidate_due;
   logic [RESIDENTS-1:0] target;
   logic [RESIDENTS-1:0] load;
 
@@ -169,30 +215,91 @@ module csched_grant_loop #(
   assign open         = ~slot_valid | (current_mask & {RESIDENTS{finish}});
   assign held_slots   = slot_valid & slot_hold;
   assign any_open     = |open;
-  assign any_held     = |held_slots;
+  assign all_held     = &held_slots;
+
+  assign candidate_due = candidate_round == current_round;
+
+  // The oldest spent resident is chosen from flops alone. When it is the
+  // current collective, the candidate waits for the end of its turn.
+  assign spent          = slot_valid & ~slot_hold & ~slot_due;
+  assign any_spent      = |spent;
+  assign oldest_current = |(oldest_spent & current_mask);
+
+  always_comb begin
+    for (int k = 0; k < RESIDENTS; k++) begin
+      oldest_spent[k] = spent[k];
+      for (int j = 0; j < RESIDENTS; j++)
+        if (j != k && spent[j] && slot_rank[j] > slot_rank[k])
+          oldest_spent[k] = 1'b0;
+    end
+  end
 
   assign take_open    = advance & candidate_valid & any_open;
-  assign take_held    = advance & candidate_valid & ~candidate_hold & ~any_open & any_held;
-  assign take_current = advance & candidate_valid & ~candidate_hold & ~any_open & ~any_held & turn_active & turn_end;
+  assign take_spent   = advance & candidate_valid & ~candidate_hold & candidate_due & ~any_open & any_spent
+                      & (~oldest_current | (turn_end & ~current_hold));
+  assign take_held    = advance & candidate_valid & ~candidate_hold & ~any_open & all_held;
+  assign take_current = take_spent & oldest_current;
 
-  assign candidate_take = take_open | take_held | take_current;
+  assign candidate_take = take_open | take_spent | take_held;
   assign candidate_drop = advance & candidate_valid & candidate_hold & ~any_open;
 
-  assign target = any_open ? lowest_set(open) : (any_held ? lowest_set(held_slots) : turn_slot);
+  assign target = any_open ? lowest_set(open) : (all_held ? lowest_set(held_slots) : oldest_spent);
   assign load   = target & {RESIDENTS{candidate_take}};
+
+  // Ranks stay a permutation, 0 for the newest resident
+  logic [RANK-1:0] target_rank;
+
+  always_comb begin
+    target_rank = '0;
+    for (int k = 0; k < RESIDENTS; k++)
+      target_rank = target_rank | (slot_rank[k] & {RANK{target[k]}});
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      for (int k = 0; k < RESIDENTS; k++)
+        slot_rank[k] <= RANK'(k);
+    end else if (candidate_take) begin
+      for (int k = 0; k < RESIDENTS; k++)
+        if (load[k])
+          slot_rank[k] <= '0;
+        else if (slot_rank[k] < target_rank)
+          slot_rank[k] <= slot_rank[k] + RANK'(1);
+    end
+  end
+
+  // A collective displaced in the cycle of a round end is due in the new round
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      current_round <= 1'b0;
+      round_end_q   <= 1'b0;
+      left_due_q    <= 1'b0;
+    end else begin
+      current_round <= round_next;
+      round_end_q   <= round_end;
+      left_due_q    <= take_spent & round_end;
+    end
+  end
 
   // ===========================================================================
   // Next turn
   // ===========================================================================
 
   // Rotation in slot order after the current slot, which comes last. A slot
-  // loaded in this cycle counts with the candidate's hold.
+  // loaded in this cycle counts with the candidate's hold and round. Due
+  // residents go first. With none due, the same rotation over all eligible
+  // residents serves both a round end and an early turn.
   logic [RESIDENTS-1:0] eligible;
+  logic [RESIDENTS-1:0] due_now;
+  logic [RESIDENTS-1:0] eligible_due;
   logic [RESIDENTS-1:0] after_current;
   logic [RESIDENTS-1:0] next_resident;
   logic                 any_eligible;
+  logic                 any_due;
 
-  assign eligible = (slot_valid & ~slot_hold & ~current_mask & ~load) | (load & {RESIDENTS{~candidate_hold}});
+  assign eligible     = (slot_valid & ~slot_hold & ~current_mask & ~load) | (load & {RESIDENTS{~candidate_hold}});
+  assign due_now      = (slot_due & ~load) | (load & {RESIDENTS{candidate_due}});
+  assign eligible_due = eligible & due_now;
 
   assign after_current[0] = 1'b0;
 
@@ -201,7 +308,8 @@ module csched_grant_loop #(
   end
 
   assign any_eligible  = |eligible;
-  assign next_resident = (|(eligible & after_current)) ? lowest_set(eligible & after_current) : lowest_set(eligible);
+  assign any_due       = |eligible_due;
+  assign next_resident = any_due ? rotate(eligible_due, after_current) : rotate(eligible, after_current);
 
   logic                 start_resident;
   logic                 start_again;
@@ -227,10 +335,10 @@ module csched_grant_loop #(
   // Displaced resident
   // ===========================================================================
 
-  // A held resident stays in its slot until a candidate needs the slot
+  // A resident other than the current one leaves without a grant
   logic [RESIDENTS-1:0] evict;
 
-  assign evict = target & {RESIDENTS{take_held}};
+  assign evict = target & {RESIDENTS{take_held | (take_spent & ~take_current)}};
 
   always_comb begin
     evict_collective = '0;
@@ -238,7 +346,8 @@ module csched_grant_loop #(
       evict_collective = evict_collective | (slot_collective[k] & {8{evict[k]}});
   end
 
-  assign evict_valid = take_held;
+  assign evict_valid = |evict;
+  assign evict_held  = take_held;
 
   // ===========================================================================
   // Slot updates
@@ -293,7 +402,10 @@ module csched_grant_loop #(
         slot_first[k]       <= candidate_first;
         slot_last_chunk[k]  <= candidate_last_chunk;
         slot_last_credit[k] <= candidate_last_credit;
+        slot_round[k]       <= renew[k] ? ~round_next : candidate_round;
       end else begin
+        if (renew[k] | (turn_slot[k] & start_again))
+          slot_round[k] <= ~round_next;
         if (slot_grant[k]) begin
           slot_issued[k]     <= issued_next;
           slot_first[k]      <= 1'b0;
@@ -359,6 +471,8 @@ module csched_grant_loop #(
       leave_deficit    = leave_deficit | (slot_deficit[k] & {8{leave_slot[k]}});
     end
   end
+
+  assign leave_round = |(slot_round & leave_slot);
 
   assign write_valid  = current_leave | evict_valid;
   assign write_word_l = {leave_grant ? 8'd0 : leave_deficit, leave_quantum, leave_allowed, leave_issued, leave_total};

@@ -8,10 +8,14 @@ module csched_pick (
   input  logic [255:0] pending,
   input  logic [255:0] held,
   input  logic [255:0] busy,
+  input  logic [255:0] round,
+  input  logic         current_round,
+  input  logic         outside_due,
   input  logic         pick_enable,
   output logic         pick_valid,
   output logic [7:0]   pick_collective,
-  output logic [255:0] pick_select
+  output logic [255:0] pick_select,
+  output logic         pick_round
 );
 
   // Each bit gets its own reduction of the bits below it rather than a
@@ -60,9 +64,13 @@ module csched_pick (
   assign group_equal  = 16'h0001 << last_pick[7:4];
   assign member_above = 16'hFFFE << last_pick[3:0];
 
+  // Collectives due in the current round go first. The others are searched
+  // only while none is due, so the next round's candidates are fetched early.
   logic [255:0] ready;
+  logic [255:0] due;
 
-  assign ready = pending & ~held & ~busy;
+  assign due   = ~(round ^ {256{current_round}});
+  assign ready = pending & ~held & ~busy & (due | {256{~outside_due}});
 
   logic [15:0]      any_ready;
   logic [15:0]      any_after;
@@ -147,5 +155,7 @@ module csched_pick (
   for (genvar i = 0; i < 256; i++) begin : select_bit
     assign pick_select[i] = pick_group[i/16] & pick_member[i%16];
   end
+
+  assign pick_round = |(pick_select & round);
 
 endmodule

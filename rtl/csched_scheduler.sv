@@ -77,6 +77,10 @@ module csched_scheduler #(
   logic         pick_valid;
   logic [7:0]   pick_collective;
   logic [255:0] pick_select;
+  logic         pick_round;
+  logic [255:0] round;
+  logic         current_round;
+  logic         outside_due;
 
   csched_pick u_pick (
     .clock           (clock),
@@ -84,10 +88,14 @@ module csched_scheduler #(
     .pending         (pending),
     .held            (held),
     .busy            (busy),
+    .round           (round),
+    .current_round   (current_round),
+    .outside_due     (outside_due),
     .pick_enable     (pick_enable),
     .pick_valid      (pick_valid),
     .pick_collective (pick_collective),
-    .pick_select     (pick_select)
+    .pick_select     (pick_select),
+    .pick_round      (pick_round)
   );
 
   // ===========================================================================
@@ -117,6 +125,10 @@ module csched_scheduler #(
     .pick_valid          (pick_valid),
     .pick_collective     (pick_collective),
     .pick_select         (pick_select),
+    .pick_round          (pick_round),
+    .round               (round),
+    .current_round       (current_round),
+    .outside_due         (outside_due),
     .active              (active),
     .pending             (pending),
     .held                (held),
