@@ -38,7 +38,7 @@ CONSTRAINTS      = flow/csched_flow.sdc $(wildcard constraints/*.sdc)
 BACKEND          = flow/backend.mk flow/layer_rc.tcl
 TREE_INPUTS      = $(STAMPS)/place $(BACKEND) flow/cts.tcl $(CONSTRAINTS)
 CTS_INPUTS       = $(STAMPS)/tree $(BACKEND) flow/cts.tcl $(CONSTRAINTS)
-GRT_INPUTS       = $(STAMPS)/cts $(BACKEND)
+GRT_INPUTS       = $(STAMPS)/cts $(BACKEND) flow/grt_repair.tcl
 ROUTE_INPUTS     = $(STAMPS)/grt $(BACKEND)
 REPAIR_INPUTS    = $(STAMPS)/route $(BACKEND) flow/route_repair.tcl flow/route_eco.tcl flow/route_eco.txt \
                    $(CONSTRAINTS)

@@ -52,16 +52,30 @@ export CLOCK_DELAY_STEP      = 20
 # above the platform's estimate and then from slew. The fitted layer RC takes
 # the load, and the margins keep room for the rest.
 export SETUP_SLACK_MARGIN    = 50
-export SLEW_MARGIN           = 20
-export CAP_MARGIN            = 20
+
+# On run r15 the extracted slew of pins estimated at 200 ps or more at global
+# route was up to 1.27 times the estimate, and up to 1.40 from 180 ps. With
+# 30% the slowest repaired pin (224 ps) stays under 320 ps at 1.40.
+export SLEW_MARGIN           = 30
+export CAP_MARGIN            = 30
+
+# The stock step's setup and hold repair come after its slew repair
+export POST_GLOBAL_ROUTE_TCL = $(CSCHED_ROOT)/flow/grt_repair.tcl
 
 # ============================================================================
 # Repair after detailed routing
 # ============================================================================
 
-# Setup repair on extracted parasitics by threshold-voltage swaps only, which
-# keep the routing as it is (flow/route_repair.tcl)
+# Repair on extracted parasitics (flow/route_repair.tcl)
 export ROUTE_SETUP_MARGIN    = 10
+
+# Slew and capacitance are repaired by a faster flavor of the driver, else a
+# larger drive. The slew limit in ps is the kit's 320 ps less 5%.
+export ROUTE_SLEW_LIMIT      = 304
+
+# Hold paths under this margin in ps get slower flavors where setup allows.
+# A flat check at a top has read hold 4 to 6 ps worse than the block alone.
+export ROUTE_HOLD_MARGIN     = 12
 
 # ============================================================================
 # Routing and finishing

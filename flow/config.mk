@@ -103,5 +103,8 @@ export DPL_MAX_DISPLACEMENT = 20
 
 export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN     = 0
-export HOLD_SLACK_MARGIN      = 15
+# Sign-off hold at FF was 9 to 12 ps below the flow's at global route (run
+# r15). 25 ps took over 1,700 more hold buffers (stopped trial), so 20 ps and
+# slower flavors after routing share the gap.
+export HOLD_SLACK_MARGIN      = 20
 export TNS_END_PERCENT        = 100

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# route_repair.tcl    Setup repair on extracted parasitics after routing, and wire edits
+# route_repair.tcl    Repair on extracted parasitics after routing
 # ----------------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -23,11 +23,56 @@ if {$::env(REPAIR_STEP) eq "fill"} {
       global_route -start_incremental
     }
     lassign $line name master
-    [$block findInst $name] swapMaster [$db findMaster $master]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 61 "[file tail $swaps_file] names $name, which is not in the database"
+    }
+    $inst swapMaster [$db findMaster $master]
     incr count
   }
   close $swaps
-  puts "route repair: $count threshold-voltage swaps applied"
+  puts "route repair: $count master changes applied"
+
+  # A larger drive leaves its footprint, so detailed placement makes room and
+  # the nets of every cell that changed size or moved are routed again
+  set changed {}
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getWidth]]
+  }
+  if {$count} {
+    set swaps [open $swaps_file]
+    while {[gets $swaps line] >= 0} {
+      lassign $line name master old_width
+      if {$old_width != [[[$block findInst $name] getMaster] getWidth]} {
+        lappend changed $name
+      }
+    }
+    close $swaps
+  }
+  if {[llength $changed]} {
+    detailed_placement
+    set nets {}
+    foreach inst [$block getInsts] {
+      if {[list {*}[$inst getLocation] [[$inst getMaster] getWidth]] ne [dict get $places [$inst getName]]
+          || [$inst getName] in $changed} {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            lappend nets $net
+          }
+        }
+      }
+    }
+    set nets [lsort -unique $nets]
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "route repair: [llength $changed] cells resized, [llength $nets] nets routed again"
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 1
+  }
 
   # Wire edits where the router's own rule check finds what its last
   # iteration did not (flow/route_eco.txt)
@@ -79,25 +124,192 @@ proc report_state {label} {
 report_state "routed, extracted"
 
 # ============================================================================
-# Threshold-voltage swaps
+# Setup by threshold-voltage swaps
 # ============================================================================
 
 # A swap between flavors keeps the cell's footprint and pins, so the routing
-# stands as it is. Repair with new cells was tried on the routed database of
-# run r08: the incremental detailed route that it needs reran its first
-# iteration over the whole block, with 1.5 million markers at 30% and 37 GB,
-# so slew and hold misses after routing are not repaired here.
+# stands as it is
 repair_timing -verbose -setup \
   -setup_margin $::env(ROUTE_SETUP_MARGIN) \
   -repair_tns 100 \
   -sequence vt_swap
-report_state "after threshold-voltage swaps"
+report_state "after setup swaps"
+
+# ============================================================================
+# Slew and capacitance
+# ============================================================================
+
+# Flavors from slow to fast, as the master name's last field
+set flavors {R L SL}
+
+proc flavor_master {master step} {
+  global flavors
+  if {![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} $master -> stem flavor]} {
+    return ""
+  }
+  set index [expr {[lsearch -exact $flavors $flavor] + $step}]
+  if {$index < 0 || $index >= [llength $flavors]} {
+    return ""
+  }
+  set name $stem[lindex $flavors $index]
+  return [expr {[[ord::get_db] findMaster $name] eq "NULL" ? "" : $name}]
+}
+
+# The next larger drive of the same function and flavor that may be used
+proc larger_master {master} {
+  if {![regexp {^(.*?x)([0-9p]+)(f?)(_ASAP7_75t_[A-Z]+)$} $master -> stem drive fast flavor]} {
+    return ""
+  }
+  set size [string map {p .} $drive]
+  set best ""
+  foreach cell [get_lib_cells */${stem}*${flavor}] {
+    set name [get_name $cell]
+    if {![regexp {^(.*?x)([0-9p]+)(f?)(_ASAP7_75t_[A-Z]+)$} $name -> other_stem other_drive]} {
+      continue
+    }
+    set other_size [string map {p .} $other_drive]
+    if {$other_stem ne $stem || $other_size <= $size} {
+      continue
+    }
+    if {![get_property $cell dont_use] && ($best eq "" || $other_size < $best_size)} {
+      set best $name
+      set best_size $other_size
+    }
+  }
+  return $best
+}
+
+# Pins over the limits, each with the instance that drives its net
+proc electrical_violators {} {
+  set report [file join $::env(RESULTS_DIR) 5_3_electrical.rpt]
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set channel [open $report]
+  set drivers [dict create]
+  while {[gets $channel line] >= 0} {
+    if {![regexp {^\s*(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    dict set drivers [get_full_name [get_cells -of_objects $driver]] $name
+  }
+  close $channel
+  return $drivers
+}
+
+# The limits less a margin, for extraction differences between this session
+# and sign-off's
+set_max_transition $::env(ROUTE_SLEW_LIMIT) [current_design]
+
+# A faster flavor first, as it keeps the routing. A driver that is already
+# the fastest is sized up, and the fill step then reroutes its nets.
+set unfixed {}
+for {set round 1} {$round <= 4} {incr round} {
+  set drivers [electrical_violators]
+  puts "route repair: electrical round $round, [dict size $drivers] drivers"
+  if {![dict size $drivers]} {
+    break
+  }
+  dict for {name pin} $drivers {
+    set master [get_name [get_lib_cells -of_objects [get_cells $name]]]
+    set better [flavor_master $master 1]
+    if {$better eq ""} {
+      set better [larger_master $master]
+    }
+    if {$better eq ""} {
+      lappend unfixed "$name ($master) at $pin"
+      continue
+    }
+    puts "route repair: $name $master -> $better for $pin"
+    replace_cell $name $better
+  }
+}
+report_state "after electrical repair"
+if {[llength $unfixed] || [dict size [electrical_violators]]} {
+  utl::error FLW 60 "slew or capacitance over the limits after repair: [lsort -unique $unfixed]"
+}
+
+# ============================================================================
+# Hold by threshold-voltage swaps
+# ============================================================================
+
+# On a hold path below the margin, the data cell with the most setup slack
+# takes the next slower flavor, while setup keeps its own margin. Flops stay
+# as they are: with RVT scan flops, setup fell to -1,022 ps on run r15's
+# layout. The kit's time unit, and so this session's, is the picosecond.
+set hold_margin  $::env(ROUTE_HOLD_MARGIN)
+set setup_margin $::env(ROUTE_SETUP_MARGIN)
+set slowed 0
+for {set round 1} {$round <= 20} {incr round} {
+  set paths [find_timing_paths -path_delay min -slack_max $hold_margin \
+               -group_path_count 1000 -endpoint_path_count 1]
+  puts "route repair: hold round $round, [llength $paths] endpoints under $hold_margin ps"
+  if {![llength $paths]} {
+    break
+  }
+  # Path objects are freed by any timing update, a slack query included, so
+  # the paths' data cells are listed first and judged after
+  set candidates {}
+  foreach path $paths {
+    set cells {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output" && [get_cells -quiet -of_objects $pin] ne ""} {
+        lappend cells [get_full_name $pin]
+      }
+    }
+    lappend candidates $cells
+  }
+  set chosen [dict create]
+  foreach cells $candidates {
+    set best ""
+    set best_slack $setup_margin
+    foreach name $cells {
+      set pin [get_pins $name]
+      set cell [get_cells -of_objects $pin]
+      set master [get_name [get_lib_cells -of_objects $cell]]
+      if {[regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC|fake)} $master]} {
+        continue
+      }
+      set slower [flavor_master $master -1]
+      set slack [get_property $pin slack_max]
+      if {$slower ne "" && $slack > $best_slack} {
+        set best [list [get_full_name $cell] $slower]
+        set best_slack $slack
+      }
+    }
+    if {$best ne ""} {
+      dict set chosen {*}$best
+    }
+  }
+  if {![dict size $chosen]} {
+    break
+  }
+  dict for {name slower} $chosen {
+    replace_cell $name $slower
+    incr slowed
+  }
+}
+puts "route repair: $slowed hold swaps to slower flavors"
+report_state "after hold swaps"
+
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+if {$setup_slack < 0} {
+  utl::error FLW 62 "setup slack $setup_slack after repair"
+}
 
 set swaps [open $swaps_file w]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[dict get $masters [$inst getName]] ne $master} {
-    puts $swaps [list [$inst getName] $master]
+  set old [dict get $masters [$inst getName]]
+  if {$old ne $master} {
+    puts $swaps [list [$inst getName] $master [[[ord::get_db] findMaster $old] getWidth]]
   }
 }
 close $swaps
