@@ -90,6 +90,7 @@
       "+test=holds",
       "+test=errors",
       "+test=rate",
+      "+test=fairness",
       "+test=resets",
       "+test=reset_sweep",
       "+test=reset_random +verilator+rand+reset+2 +verilator+seed+7"

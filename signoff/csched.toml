@@ -190,3 +190,60 @@ needs   = [
     "build/flow/handoff/csched_slow.spef",
     "build/flow/handoff/csched_fast.spef",
 ]
+
+# The Liberty check reads the final database and the slow SPEF, which a large
+# build copies only when they are named
+[[fault]]
+name    = "liberty_early_shift"
+build   = "python3 tests/faults/liberty_early_shift.py build/flow/handoff/csched_shift_slow_min.lib"
+command = "python3 scripts/check_liberty.py --views build/flow/handoff --odb build/flow/results/asap7/csched/base/6_final.odb --work build/liberty_fault --modes shift --corners slow --jobs 2"
+says    = "FAIL shift slow min: apb_pready output rise to scan_clk"
+needs   = [
+    "build/flow/results/asap7/csched/base/6_final.odb",
+    "build/flow/handoff/csched_slow.spef",
+]
+
+# ----------------------------------------------------------------------------
+# Faults in the DRR rounds
+# ----------------------------------------------------------------------------
+
+# The top-level bench catches these three
+[[fault]]
+patch = "tests/faults/evict_any_held.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/path_due_ignores_waiting.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/turn_keeps_due.patch"
+fails = "bench"
+
+# Only the scheduler unit bench sees these, each by its own error. Its run
+# residual fails on the clean design (listed as displaced_wait in
+# signoff/pending), so these runs leave it out.
+[[fault]]
+patch   = "tests/faults/pick_ignores_round.patch"
+command = "python3 tests/scheduler/scheduler_bench.py --skip residual --build build/scheduler_fault"
+says    = "loaded in a later round, picked ahead of displaced"
+
+[[fault]]
+patch   = "tests/faults/load_due_now.patch"
+command = "python3 tests/scheduler/scheduler_bench.py --skip residual --build build/scheduler_fault"
+says    = "loaded in a later round, picked ahead of displaced"
+
+[[fault]]
+patch   = "tests/faults/round_end_early.patch"
+command = "python3 tests/scheduler/scheduler_bench.py --skip residual --build build/scheduler_fault"
+says    = "starved"
+
+[[fault]]
+patch   = "tests/faults/newest_spent_leaves.patch"
+command = "python3 tests/scheduler/scheduler_bench.py --skip residual --build build/scheduler_fault"
+says    = "waited 3 picks of one other collective"
+
+[[fault]]
+patch   = "tests/faults/rotation_ignores_due.patch"
+command = "python3 tests/scheduler/scheduler_bench.py --skip residual --build build/scheduler_fault"
+says    = "waited 3 picks of one other collective"

@@ -1602,6 +1602,18 @@ module csched_tb;
       end
     endtask
 
+    // Next grant in the share log, or -1 once the wait passes the limit
+    static task automatic next_logged_grant(input int limit, inout int waited, output int collective);
+      collective = -1;
+      while (share_log.size() == 0) begin
+        wait_cycles(1);
+        waited++;
+        if (waited > limit)
+          return;
+      end
+      collective = share_log.pop_front();
+    endtask
+
     // Counts grants in a window that opens at a turn of the first member,
     // once every member has been granted, and checks each whole turn.
     static task automatic measure_shares(input int members [$], input int expected [$], input int window);
@@ -1629,16 +1641,11 @@ module csched_tb;
 
       while (taken < window) begin
         int collective;
-        if (share_log.size() == 0) begin
-          wait_cycles(1);
-          waited++;
-          if (waited > 20 * window + 2000) begin
-            fail($sformatf("share window of %0d grants did not fill", window));
-            break;
-          end
-          continue;
+        next_logged_grant(20 * window + 2000, waited, collective);
+        if (collective < 0) begin
+          fail($sformatf("share window of %0d grants did not fill", window));
+          break;
         end
-        collective = share_log.pop_front();
 
         if (!started) begin
           seen = 0;
@@ -2076,6 +2083,100 @@ module csched_tb;
           return;
         end
     endfunction
+
+    // ========================================================================
+    // Test: DRR fairness
+    // ========================================================================
+
+    // Five and six collectives with quanta of at least 8, then four with any
+    // quanta, under the two conditions of the fairness bound. The telemetry
+    // stays off, so nothing is held.
+    static task automatic test_fairness();
+      int  five [$];
+      int  six [$];
+      int  few [$];
+      real worst;
+
+      five  = '{8, 255, 16, 100, 8};
+      six   = '{8, 255, 16, 100, 40, 12};
+      few   = '{1, 255, 8, 3};
+      worst = 0.0;
+      program_masks_random(-1);
+      knob.ready_percent = 100;
+      fairness_window(five, 60, worst);
+      fairness_window(six, 20, worst);
+      fairness_window(few, 120, worst);
+      $display("FIGURE fairness_share_error_pct %0.2f", worst);
+    endtask
+
+    // The share error of a collective is the relative difference between its
+    // share of the window's grants and its DRR share quantum / sum of quanta,
+    // in percent. With |g_i/q_i - g_j/q_j| <= 2 for every pair, a window of W
+    // grants and quanta that sum to Q allow at most 2 (Q - q_i) / W of it.
+    // The window of 16 rounds opens once every collective has been granted.
+    // Each has 20 quanta of chunks and 256 more for the renewals of the
+    // first ones while the others are still loaded, so none finishes in it.
+    static task automatic fairness_window(input int quanta [$], input int first, inout real worst);
+      localparam int ROUNDS = 20;
+      localparam int BOUND  = 2;
+      int members [$];
+      int counts  [COLLECTIVES];
+      int sum;
+      int window;
+      int taken;
+      int waited;
+
+      sum = 0;
+      foreach (quanta[index]) begin
+        members.push_back(first + 5 * index);
+        sum += quanta[index];
+      end
+      foreach (members[index])
+        push_descriptor(descriptor_word(members[index], quanta[index] * ROUNDS + 256, usable_trees(), '0,
+                                        quanta[index], '0));
+      foreach (members[index])
+        wait_grants_of(members[index], 1, 4 * sum + 2000, "fairness start");
+
+      for (int collective = 0; collective < COLLECTIVES; collective++)
+        counts[collective] = 0;
+      share_log.delete();
+      knob.share_logging = 1'b1;
+      window = sum * (ROUNDS - 4);
+      taken  = 0;
+      waited = 0;
+      while (taken < window) begin
+        int collective;
+        next_logged_grant(2 * window + 2000, waited, collective);
+        if (collective < 0) begin
+          fail($sformatf("fairness window of %0d grants did not fill", window));
+          break;
+        end
+        counts[collective]++;
+        taken++;
+      end
+      knob.share_logging = 1'b0;
+      foreach (members[index])
+        if (issued[members[index]] >= total[members[index]])
+          fail($sformatf("collective %0d finished inside the fairness window", members[index]));
+
+      foreach (members[index]) begin
+        real share_error;
+        real limit;
+
+        share_error = 100.0 * (real'(counts[members[index]]) * sum / (real'(window) * quanta[index]) - 1.0);
+        if (share_error < 0.0)
+          share_error = -share_error;
+        limit = 100.0 * BOUND * (sum - quanta[index]) / window;
+        note($sformatf("collective %0d quantum %0d: %0d of %0d grants, share error %0.2f%% (limit %0.2f%%)",
+                       members[index], quanta[index], counts[members[index]], window, share_error, limit));
+        if (share_error > worst)
+          worst = share_error;
+        if (share_error > limit)
+          fail($sformatf("collective %0d at quantum %0d has a share error of %0.2f%%, limit %0.2f%%",
+                         members[index], quanta[index], share_error, limit));
+      end
+      drain_and_check(ROUNDS * sum + 256 * quanta.size() + 4000, "fairness");
+    endtask
 
     // ========================================================================
     // Test: completions, strays and intake order
@@ -3131,6 +3232,7 @@ module csched_tb;
       "holds":        begin Bench::power_up(); Bench::test_holds();        end
       "errors":       begin Bench::power_up(); Bench::test_errors();       end
       "rate":         begin Bench::power_up(); Bench::test_rate();         end
+      "fairness":     begin Bench::power_up(); Bench::test_fairness();     end
       "resets":       begin Bench::power_up(); Bench::test_resets();       end
       "reset_sweep":  begin Bench::power_up(); Bench::test_reset_sweep();  end
       "reset_random": Bench::test_reset_random();

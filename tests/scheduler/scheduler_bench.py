@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 
 import argparse
+import concurrent.futures
 import pathlib
 import subprocess
 import sys
@@ -27,6 +28,9 @@ RTL_FILES = [
 
 RUN_SECONDS = 600
 
+# Refresh times of R = 4 and R = 8 cycles; a run names its lanes or takes 4
+LANES = (4, 2)
+
 # ----------------------------------------------------------------------------
 # Runs
 # ----------------------------------------------------------------------------
@@ -45,7 +49,9 @@ def run_list():
         "test=shares count=6 quantum=8",
         "test=newcomers",
         "test=release",
+        "lanes=2 test=release",
         "test=residual",
+        "lanes=2 test=residual",
         "test=mix count=5 quantum=1",
         "test=mix count=5 quantum=8",
         "test=mix count=5 quantum=1 last=8",
@@ -60,6 +66,15 @@ def run_list():
         "test=drain",
         "test=late",
     ]
+    # Fairness under the bound's conditions: equal and wide quanta of at
+    # least 8 above four collectives, any quanta up to four
+    for count in (5, 6, 7, 8, 16, 64, 256):
+        runs.append(f"test=mix count={count} quantum=8 rounds=4")
+        runs.append(f"test=mix count={count} quanta=wide rounds=3")
+    runs.append("test=mix count=4 quanta=low rounds=3")
+    # Quanta below 8 above four collectives, measured without a bound
+    for count in (5, 16, 256):
+        runs.append(f"test=mix count={count} quanta=low rounds=3")
     for count in (8, 40, 256):
         for seed in (1, 2, 3):
             runs.append(f"test=stress count={count} verilator+seed+{seed}")
@@ -71,28 +86,31 @@ def run_list():
 # ----------------------------------------------------------------------------
 
 
-def build(rtl, work, threads):
+def build(rtl, work, lanes, threads):
     work.mkdir(parents=True, exist_ok=True)
     sources = [HERE / "scheduler_tb.sv"]
     sources += [rtl / name for name in RTL_FILES]
     sources += [ROOT / "sim" / "fakeregfile_64x64.sv"]
+    folder = work / f"obj_lanes{lanes}"
     command = [
         "verilator", "--binary", "--timing", "-j", str(threads),
-        "-Wno-fatal", "-Wno-lint", "-Wno-style",
-        "--top-module", "scheduler_tb", "-Mdir", str(work / "obj"),
+        "-Wno-fatal", "-Wno-lint", "-Wno-style", f"-GLANES={lanes}",
+        "--top-module", "scheduler_tb", "-Mdir", str(folder),
     ] + [str(source) for source in sources]
-    log = work / "build.log"
+    log = work / f"build_lanes{lanes}.log"
     with log.open("w") as handle:
         result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT)
     if result.returncode != 0:
         print(log.read_text()[-3000:])
         return None
-    return work / "obj" / "Vscheduler_tb"
+    return folder / "Vscheduler_tb"
 
 
-def simulate(image, work, index, arguments):
+def simulate(images, work, index, run):
+    arguments = [word for word in run.split() if not word.startswith("lanes=")]
+    lanes = [int(word.split("=")[1]) for word in run.split() if word.startswith("lanes=")] or [4]
     log = work / f"run_{index:02d}.log"
-    command = [str(image)] + ["+" + argument for argument in arguments.split()]
+    command = [str(images[lanes[0]])] + ["+" + argument for argument in arguments]
     try:
         with log.open("w") as handle:
             subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=RUN_SECONDS)
@@ -100,13 +118,13 @@ def simulate(image, work, index, arguments):
         return "FAIL", "time-out", log
     lines = log.read_text().splitlines()
     verdict = [line for line in lines if line.startswith(("PASS ", "FAIL "))]
-    figures = [line for line in lines if line.startswith("FIGURE ")]
+    figures = [line[len("FIGURE "):] for line in lines if line.startswith("FIGURE ")]
     errors = [line for line in lines if line.startswith("ERROR ")]
     if len(verdict) != 1:
         return "FAIL", "no verdict line", log
     status = verdict[0].split()[0]
-    detail = errors[0] if errors else (figures[0] if figures else "")
-    return status, detail, log
+    detail = errors[0] if errors else ""
+    return status, "\n        ".join([detail] + figures if detail else figures), log
 
 
 # ----------------------------------------------------------------------------
@@ -120,29 +138,40 @@ def main():
     parser.add_argument("--build", type=pathlib.Path, default=ROOT / "build" / "scheduler_bench")
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--only", help="run only the runs whose arguments contain this text")
+    parser.add_argument("--skip", help="leave out the runs whose arguments contain this text")
     options = parser.parse_args()
 
-    image = build(options.rtl.resolve(), options.build.resolve(), options.threads)
-    if image is None:
-        print("SCHEDULER BENCH FAIL: build failed")
-        return 1
+    work = options.build.resolve()
+    images = {}
+    for lanes in LANES:
+        images[lanes] = build(options.rtl.resolve(), work, lanes, options.threads)
+        if images[lanes] is None:
+            print(f"SCHEDULER BENCH FAIL: build at LANES {lanes} failed")
+            return 1
 
-    runs = [run for run in run_list() if options.only is None or options.only in run]
+    runs = [run for run in run_list()
+            if (options.only is None or options.only in run) and (options.skip is None or options.skip not in run)]
     if not runs:
         print("SCHEDULER BENCH FAIL: no run selected")
         return 1
 
+    # Each simulation is one thread
+    with concurrent.futures.ThreadPoolExecutor(max_workers=options.threads) as pool:
+        results = list(pool.map(lambda item: simulate(images, work, *item), enumerate(runs)))
+
     failures = 0
-    for index, arguments in enumerate(runs):
-        status, detail, log = simulate(image, options.build.resolve(), index, arguments)
+    failed = []
+    for run, (status, detail, log) in zip(runs, results):
+        print(f"{status:4}  {run:48}  {detail}")
         if status != "PASS":
             failures += 1
-        print(f"{status:4}  {arguments:48}  {detail}")
-        if status != "PASS":
             print(f"      log: {log}")
+            failed.append(run)
 
     if failures:
         print(f"SCHEDULER BENCH FAIL: {failures} of {len(runs)} runs failed")
+        for run in failed:
+            print(f"  failed: {run}")
         return 1
     print(f"SCHEDULER BENCH PASS: {len(runs)} runs")
     return 0

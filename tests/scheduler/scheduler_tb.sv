@@ -4,7 +4,9 @@
 
 `timescale 1ns/1ps
 
-module scheduler_tb;
+module scheduler_tb #(
+  parameter int LANES = 4
+);
 
   // ==========================================================================
   // Clock, reset and unit pins
@@ -56,7 +58,7 @@ module scheduler_tb;
   // Settings
   // ==========================================================================
 
-  localparam int REFRESH_CYCLES = 4;
+  localparam int REFRESH_CYCLES = 16 / LANES;
 
   int grant_ready_percent = 100;
   int grant_ready_gap     = 0;
@@ -481,36 +483,353 @@ module scheduler_tb;
     end
   end
 
+  // Grants of other collectives after a release are turns ahead of the
+  // watched one. With from_slot they count only once it holds a slot.
+  int watch_collective = -1;
+  int watch_from = 0;
+  bit watch_from_slot = 1'b0;
+  bit watch_in_slot = 1'b0;
+  int watch_loop_cycle = -1;
+  int watch_grant_cycle = -1;
+  int watch_ahead = 0;
+  int watch_last = -1;
+  int watch_turns [256];
+  int watch_turns_worst = 0;
+  int evicted = -1;
+
+  task automatic watch_start(int collective, int from, bit from_slot);
+    for (int i = 0; i < 256; i++)
+      watch_turns[i] = 0;
+    watch_from        = from;
+    watch_from_slot   = from_slot;
+    watch_in_slot     = 1'b0;
+    watch_loop_cycle  = -1;
+    watch_grant_cycle = -1;
+    watch_ahead       = 0;
+    watch_last        = -1;
+    watch_turns_worst = 0;
+    watch_collective  = collective;
+  endtask
+
+  always @(posedge clock) begin
+    if (!reset) begin
+      if (dut.u_arbiter.evict_valid)
+        evicted = dut.u_arbiter.evict_collective;
+      if (watch_collective >= 0) begin
+        for (int k = 0; k < 4; k++)
+          if (dut.u_arbiter.u_loop.slot_valid[k] && dut.u_arbiter.u_loop.slot_collective[k] == watch_collective)
+            watch_in_slot = 1'b1;
+        if (tag_allocate && watch_loop_cycle < 0) begin
+          if (entry_collective == watch_collective) begin
+            watch_loop_cycle = cycle;
+          end else if (cycle >= watch_from && (watch_in_slot || !watch_from_slot)) begin
+            watch_ahead++;
+            if (entry_collective != watch_last) begin
+              watch_turns[entry_collective]++;
+              if (watch_turns[entry_collective] > watch_turns_worst)
+                watch_turns_worst = watch_turns[entry_collective];
+            end
+          end
+          watch_last = entry_collective;
+        end
+        if (grant_valid && grant_ready && grant_data[7:0] == watch_collective && watch_grant_cycle < 0)
+          watch_grant_cycle = cycle;
+      end
+    end
+  end
+
   // A collective that leaves its slot unfinished and unheld was displaced.
-  // The wait counts the picks of other collectives until pick chooses it again.
+  // Its wait counts the picks of every other collective until pick chooses it
+  // again, and a collective loaded after the next round has begun must not be
+  // picked ahead of it.
+  localparam int WAIT_PICKS_EACH = 2;
+
   int picks = 0;
+  int picks_of [256];
   int displaced_at [256];
+  int displaced_cycle [256];
+  int displaced_rounds [256];
+  int displaced_picks [256][256];
   int displaced_worst = 0;
+  int displaced_each_worst = 0;
+  int displaced_cycles_worst = 0;
   int displacements = 0;
+  int overtakes = 0;
+  int round_changes = 0;
+  int round_change_cycle [$];
+  int load_cycle [256];
+  int load_rounds [256];
+  bit round_flag = 1'b0;
 
   initial begin
-    for (int i = 0; i < 256; i++)
+    for (int i = 0; i < 256; i++) begin
       displaced_at[i] = -1;
+      picks_of[i]     = 0;
+      load_cycle[i]   = -1;
+    end
   end
 
   always @(posedge clock) begin
     if (!reset) begin
+      // Round changes and descriptor loads
+      if (dut.current_round !== round_flag) begin
+        round_flag = dut.current_round;
+        round_changes++;
+        round_change_cycle.push_back(cycle);
+      end
+      if (dut.activate_valid) begin
+        load_cycle[dut.activate_collective]  = cycle;
+        load_rounds[dut.activate_collective] = round_changes;
+      end
+
       if (dut.u_pick.pick_valid) begin
         automatic int chosen = dut.u_pick.pick_collective;
 
         picks++;
+        picks_of[chosen]++;
         if (displaced_at[chosen] >= 0) begin
+          automatic int each = 0;
+
+          for (int other = 0; other < 256; other++)
+            if (other != chosen && picks_of[other] - displaced_picks[chosen][other] > each)
+              each = picks_of[other] - displaced_picks[chosen][other];
           if (picks - displaced_at[chosen] - 1 > displaced_worst)
             displaced_worst = picks - displaced_at[chosen] - 1;
+          if (cycle - displaced_cycle[chosen] > displaced_cycles_worst)
+            displaced_cycles_worst = cycle - displaced_cycle[chosen];
+          if (each > displaced_each_worst)
+            displaced_each_worst = each;
+          if (each > WAIT_PICKS_EACH) begin
+            $display("ERROR %0d: displaced collective %0d waited %0d picks of one other collective", cycle,
+                     chosen, each);
+            errors++;
+          end
           displaced_at[chosen] = -1;
         end
+
+        // A load one cycle after the round change may still count as before it
+        for (int waiting = 0; waiting < 256; waiting++)
+          if (displaced_at[waiting] >= 0 && waiting != chosen && load_cycle[chosen] >= 0
+              && load_rounds[chosen] > displaced_rounds[waiting]
+              && load_cycle[chosen] > round_change_cycle[displaced_rounds[waiting]] + 1) begin
+            $display("ERROR %0d: collective %0d, loaded in a later round, picked ahead of displaced %0d", cycle,
+                     chosen, waiting);
+            errors++;
+            overtakes++;
+          end
       end
+
       if (dut.u_arbiter.leave_valid && !dut.u_arbiter.leave_held && !dut.u_arbiter.current_finished) begin
-        displaced_at[dut.u_arbiter.leave_collective] = picks;
+        automatic int leaving = dut.u_arbiter.leave_collective;
+
+        displaced_at[leaving]     = picks;
+        displaced_cycle[leaving]  = cycle;
+        displaced_rounds[leaving] = round_changes;
+        for (int other = 0; other < 256; other++)
+          displaced_picks[leaving][other] = picks_of[other];
         displacements++;
       end
     end
   end
+
+  // ==========================================================================
+  // DRR fairness on the grant stream
+  // ==========================================================================
+
+  // For a pair a < b the bench follows G_a * q_b - G_b * q_a, so the bound
+  // |g_a / q_a - g_b / q_b| <= 2 over a stretch becomes a range of at most
+  // 2 * q_a * q_b. A stretch ends when either collective stops being ready or
+  // becomes held, or when the condition of its regime fails: the few-ready
+  // condition, the large-quanta condition, or none (measured only).
+  localparam int FAIR_BOUND       = 2;
+  localparam int FAIR_FEW         = 4;
+  localparam int FAIR_QUANTUM_MIN = 8;
+  localparam int FAIR_LEAD_IN     = 32;
+  localparam int REGIMES          = 3;
+  localparam int UNCONDITIONED    = 2;
+
+  descriptor_t fair_queue [256][$];
+  bit          fair_ready [256];
+  bit          fair_held [256];
+  int          fair_epoch [256];
+  int          fair_quantum [256];
+  longint      fair_grants [256];
+  int          fair_live = 0;
+  int          fair_small = 0;
+  int          fair_few_cycles = 0;
+  int          epoch_next = 1;
+  int          regime_epoch [REGIMES];
+  bit          regime_valid [REGIMES];
+  longint      pair_low [REGIMES][256][256];
+  longint      pair_high [REGIMES][256][256];
+  int          pair_key [REGIMES][256][256][3];
+  real         fair_worst [REGIMES];
+  int          fair_worst_pair [REGIMES][2];
+  longint      fair_updates [REGIMES];
+  int          fair_violations = 0;
+  int          fair_recheck = 0;
+  logic [191:0] fair_cost_last = '0;
+  logic [15:0]  fair_empty_last = '0;
+  logic [14:0]  fair_threshold_last = '0;
+
+  // A hold seen on the costs of this or any of the last three cycles counts,
+  // so the select's own two-cycle lag never splits a stretch the wrong way.
+  function automatic bit held_by_costs(int collective);
+    descriptor_t entry;
+    bit          held;
+
+    entry = fair_queue[collective][0];
+    held  = reference_select(tree_cost, tree_empty, entry.allowed, entry.weights, hold_threshold) >> 4;
+    for (int k = 1; k <= 3; k++)
+      if (cycle >= k)
+        held |= reference_select(cost_history[(cycle - k) % 16], empty_history[(cycle - k) % 16],
+                                 entry.allowed, entry.weights, threshold_history[(cycle - k) % 16]) >> 4;
+    return held;
+  endfunction
+
+  function automatic void fair_pair(int regime, int granted_one, int other);
+    int     a;
+    int     b;
+    longint old_difference;
+    longint new_difference;
+    longint spread;
+    longint limit;
+    real    value;
+
+    a              = granted_one < other ? granted_one : other;
+    b              = granted_one < other ? other : granted_one;
+    old_difference = fair_grants[a] * fair_quantum[b] - fair_grants[b] * fair_quantum[a];
+    new_difference = old_difference + ((granted_one == a) ? longint'(fair_quantum[b]) : -longint'(fair_quantum[a]));
+    if (pair_key[regime][a][b][0] != regime_epoch[regime] || pair_key[regime][a][b][1] != fair_epoch[a]
+        || pair_key[regime][a][b][2] != fair_epoch[b]) begin
+      pair_key[regime][a][b] = '{regime_epoch[regime], fair_epoch[a], fair_epoch[b]};
+      pair_low[regime][a][b]  = old_difference;
+      pair_high[regime][a][b] = old_difference;
+    end
+    if (new_difference < pair_low[regime][a][b])
+      pair_low[regime][a][b] = new_difference;
+    if (new_difference > pair_high[regime][a][b])
+      pair_high[regime][a][b] = new_difference;
+    fair_updates[regime]++;
+
+    spread = pair_high[regime][a][b] - pair_low[regime][a][b];
+    limit  = longint'(FAIR_BOUND) * fair_quantum[a] * fair_quantum[b];
+    value  = real'(spread) / real'(fair_quantum[a] * fair_quantum[b]);
+    if (value > fair_worst[regime]) begin
+      fair_worst[regime]      = value;
+      fair_worst_pair[regime] = '{a, b};
+    end
+    if (regime != UNCONDITIONED && spread > limit) begin
+      if (fair_violations < 5) begin
+        $display("ERROR %0d: |g/q| spread of %0d (quantum %0d) and %0d (quantum %0d) is %0.3f, bound %0d", cycle,
+                 a, fair_quantum[a], b, fair_quantum[b], value, FAIR_BOUND);
+        errors++;
+      end
+      fair_violations++;
+    end
+  endfunction
+
+  always @(posedge clock) begin
+    if (!reset) begin
+      automatic bit grant_seen = grant_valid && grant_ready;
+      automatic int granted_one = grant_data[7:0];
+      automatic bit first = grant_data[38];
+      automatic bit last = grant_data[39];
+
+      // Accepted descriptors
+      if (desc_valid && desc_ready) begin
+        automatic descriptor_t entry;
+
+        entry.collective = desc_data[7:0];
+        entry.total      = desc_data[23:8];
+        entry.allowed    = desc_data[39:24];
+        entry.weights    = desc_data[71:40];
+        entry.quantum    = desc_data[79:72];
+        if (entry.total != 0 && entry.allowed != 0 && entry.quantum != 0) begin
+          if (fair_queue[entry.collective].size() == 0)
+            fair_live++;
+          if (entry.quantum < FAIR_QUANTUM_MIN)
+            fair_small++;
+          fair_queue[entry.collective].push_back(entry);
+        end
+      end
+
+      // First grant of a descriptor
+      if (grant_seen && first && fair_queue[granted_one].size() != 0) begin
+        fair_ready[granted_one]   = 1'b1;
+        fair_epoch[granted_one]   = epoch_next++;
+        fair_quantum[granted_one] = fair_queue[granted_one][0].quantum;
+        fair_held[granted_one]    = held_by_costs(granted_one);
+      end
+
+      // Holds follow the costs for a few cycles after each change
+      if (tree_cost != fair_cost_last || tree_empty != fair_empty_last || hold_threshold != fair_threshold_last)
+        fair_recheck = 5;
+      fair_cost_last      = tree_cost;
+      fair_empty_last     = tree_empty;
+      fair_threshold_last = hold_threshold;
+      if (fair_recheck > 0) begin
+        for (int c = 0; c < 256; c++)
+          if (fair_ready[c] && held_by_costs(c) != fair_held[c]) begin
+            fair_held[c]  = !fair_held[c];
+            fair_epoch[c] = epoch_next++;
+          end
+        fair_recheck--;
+      end
+
+      // Conditions of this cycle. Condition 1 must also have held for the
+      // 32 cycles before, which the specification gives as its lead-in.
+      fair_few_cycles = (fair_live <= FAIR_FEW) ? fair_few_cycles + 1 : 0;
+      regime_valid[0]             = fair_few_cycles > FAIR_LEAD_IN;
+      regime_valid[1]             = fair_small == 0 && !(grant_seen && last);
+      regime_valid[UNCONDITIONED] = 1'b1;
+      for (int r = 0; r < REGIMES; r++)
+        if (!regime_valid[r])
+          regime_epoch[r] = epoch_next++;
+
+      // Pairs of the granted collective
+      if (grant_seen && fair_ready[granted_one] && !fair_held[granted_one])
+        for (int other = 0; other < 256; other++)
+          if (other != granted_one && fair_ready[other] && !fair_held[other])
+            for (int r = 0; r < REGIMES; r++)
+              if (regime_valid[r])
+                fair_pair(r, granted_one, other);
+      if (grant_seen)
+        fair_grants[granted_one]++;
+
+      // Last grant of a descriptor
+      if (grant_seen && last && fair_queue[granted_one].size() != 0) begin
+        if (fair_queue[granted_one][0].quantum < FAIR_QUANTUM_MIN)
+          fair_small--;
+        void'(fair_queue[granted_one].pop_front());
+        if (fair_queue[granted_one].size() == 0)
+          fair_live--;
+        fair_ready[granted_one] = 1'b0;
+        fair_epoch[granted_one] = epoch_next++;
+      end
+    end
+  end
+
+  task automatic report_fairness();
+    automatic int worst_regime = fair_worst[0] >= fair_worst[1] ? 0 : 1;
+
+    $display("FIGURE drr_spread %0.3f (bound %0d, pair %0d %0d, %0d and %0d pair updates under conditions 1 and 2)",
+             fair_worst[worst_regime], FAIR_BOUND, fair_worst_pair[worst_regime][0],
+             fair_worst_pair[worst_regime][1], fair_updates[0], fair_updates[1]);
+    $display("FIGURE drr_spread_unconditioned %0.3f (pair %0d %0d, not bounded)", fair_worst[UNCONDITIONED],
+             fair_worst_pair[UNCONDITIONED][0], fair_worst_pair[UNCONDITIONED][1]);
+    $display("FIGURE displaced_wait %0d picks of one other collective (limit %0d), %0d picks, %0d cycles, %0d displacements, %0d overtakes",
+             displaced_each_worst, WAIT_PICKS_EACH, displaced_worst, displaced_cycles_worst, displacements, overtakes);
+    if (fair_violations > 0) begin
+      $display("ERROR %0d pair updates broke the fairness bound", fair_violations);
+      errors++;
+    end
+    for (int i = 0; i < 256; i++)
+      if (displaced_at[i] >= 0) begin
+        $display("ERROR collective %0d was displaced and never picked again", i);
+        errors++;
+      end
+  endtask
 
   // ==========================================================================
   // Helpers
@@ -579,6 +898,7 @@ module scheduler_tb;
       $display("ERROR grant events %0d for %0d grants", event_grants, grants_seen);
       errors++;
     end
+    report_fairness();
     $display("RESULT %s grants=%0d collectives=%0d rejects=%0d waiting_cycles=%0d errors=%0d",
              test, grants_seen, completed, rejects_seen, waiting_cycles, errors);
     $display("COVER hold_ends=%0d evictions=%0d drops=%0d takes=%0d renewals=%0d load_stalls=%0d cycles=%0d",
@@ -774,9 +1094,8 @@ module scheduler_tb;
         final_checks();
       end
 
-      // Three long collectives and a stream of short newcomers every 4 cycles.
-      // A displaced long collective must be picked again within one sweep of
-      // the pointer over the collective numbers.
+      // Three long collectives and a stream of short newcomers every 4 cycles,
+      // which must not keep a displaced long collective out of the path
       "newcomers": begin
         for (int i = 1; i <= 3; i++)
           submit(i, 10000, 16'hFFFF, 32'h0, 8);
@@ -840,78 +1159,180 @@ module scheduler_tb;
         final_checks();
       end
 
-      // A held resident displaced by a candidate, then its cost falls
+      // A held resident beside unheld ones keeps its slot while a candidate
+      // takes the slot of an ending turn, then its cost falls. In every
+      // second release the other residents become held at the same time, so
+      // the turn comes at once and nothing is subtracted. Next, four
+      // held residents and an unheld candidate force one of them out of the
+      // path, and its cost falls once the candidate has finished.
       "residual": begin
-        automatic int worst = 0;
+        automatic int kept_worst = 0;
+        automatic int kept_raw_worst = 0;
+        automatic int out_worst = 0;
+        automatic int out_raw_worst = 0;
+        automatic int turns_worst = 0;
+        automatic int kept = 0;
+        automatic int dropped = 0;
 
         hold_threshold = 15'd100;
         for (int i = 1; i <= 3; i++)
-          submit(i, 3000, 16'h00FF, 32'h0, 1);
+          submit(i, 1500, 16'h00FF, 32'h0, 1);
         run(60);
-        for (int n = 0; n < 12; n++) begin
+        for (int n = 0; n < 24; n++) begin
           automatic int collective = 16 + 2 * n;
+          automatic bit alone = (n % 2 == 0);
           automatic int set_cycle;
+          automatic int sample_to_grant;
 
           tree_cost[12*9 +: 12] = 12'd4000;
           submit(collective, 4, 16'h0200, 32'h0, 4);
-          run(60);
-          submit(collective + 1, 2, 16'h00FF, 32'h0, 2);
           release_watch     = collective;
           release_held_seen = 0;
-          fork
-            begin
-              fork
-                wait (release_held_seen);
-                run(60);
-              join_any
-              disable fork;
-            end
-          join
-          run(n % 6);
+          run(60);
+          evicted = -1;
+          submit(collective + 1, 2, 16'h00FF, 32'h0, 2);
+          run(20 + n / 2);
+          if (evicted == collective) begin
+            $display("ERROR %0d: held collective %0d left its slot beside unheld residents", cycle, collective);
+            errors++;
+          end
+
+          // A held candidate that found no open slot was dropped, which is
+          // the out-of-path case
           tree_cost[12*9 +: 12] = 12'd10;
-          set_cycle           = cycle;
-          release_grant_cycle = -1;
-          while (release_grant_cycle < 0)
+          if (alone)
+            for (int t = 0; t < 8; t++)
+              tree_cost[12*t +: 12] = 12'd4000;
+          set_cycle = cycle;
+          watch_start(collective, set_cycle + 3, 1'b0);
+          while (watch_grant_cycle < 0)
             @(negedge clock);
-          if (release_grant_cycle - set_cycle > worst)
-            worst = release_grant_cycle - set_cycle;
+          set_costs_flat(100);
+          sample_to_grant = watch_grant_cycle - set_cycle + REFRESH_CYCLES + 5 - (alone ? 0 : watch_ahead);
+          if (release_held_seen) begin
+            dropped++;
+            if (sample_to_grant > out_worst)
+              out_worst = sample_to_grant;
+          end else begin
+            kept++;
+            if (watch_grant_cycle - set_cycle + REFRESH_CYCLES + 5 > kept_raw_worst)
+              kept_raw_worst = watch_grant_cycle - set_cycle + REFRESH_CYCLES + 5;
+            if (sample_to_grant > kept_worst)
+              kept_worst = sample_to_grant;
+          end
+          if (watch_turns_worst > turns_worst)
+            turns_worst = watch_turns_worst;
           run(40);
         end
-        // Bound 2R + 19 plus the turns of the three residents ahead
-        $display("FIGURE residual_cost_to_grant %0d cycles, sample_to_grant %0d (bound %0d)", worst,
-                 worst + REFRESH_CYCLES + 5, 2 * REFRESH_CYCLES + 22);
-        if (worst + REFRESH_CYCLES + 5 > 2 * REFRESH_CYCLES + 22) begin
-          $display("ERROR residual sample to grant %0d cycles", worst + REFRESH_CYCLES + 5);
+        drain_all(20000);
+
+        for (int n = 0; n < 12; n++) begin
+          automatic int first = 100 + 4 * n;
+          automatic int set_cycle;
+          automatic int sample_to_grant;
+          automatic int displaced;
+
+          tree_cost[12*9 +: 12] = 12'd4000;
+          for (int i = 0; i < 4; i++)
+            submit(first + i, 3, 16'h0200, 32'h0, 1);
+          run(40);
+          evicted = -1;
+          submit(200 + n, 6, 16'h00FF, 32'h0, 2);
+          while (evicted < 0 || granted[200 + n] < 6)
+            @(negedge clock);
+          displaced = evicted;
+          run(n);
+          tree_cost[12*9 +: 12] = 12'd10;
+          set_cycle = cycle;
+          watch_start(displaced, set_cycle, 1'b1);
+          while (watch_grant_cycle < 0)
+            @(negedge clock);
+          sample_to_grant = watch_grant_cycle - set_cycle + REFRESH_CYCLES + 5 - watch_ahead;
+          if (watch_grant_cycle - set_cycle + REFRESH_CYCLES + 5 > out_raw_worst)
+            out_raw_worst = watch_grant_cycle - set_cycle + REFRESH_CYCLES + 5;
+          if (sample_to_grant > out_worst)
+            out_worst = sample_to_grant;
+          if (watch_turns_worst > turns_worst)
+            turns_worst = watch_turns_worst;
+          drain_all(2000);
+        end
+        watch_collective = -1;
+        release_watch    = -1;
+
+        // R + 9 for a held resident that keeps its slot, 2R + 19 for one
+        // outside the path, both without the turns of residents ahead of it
+        $display("FIGURE residual_sample_to_grant %0d cycles kept (bound %0d, %0d with turns ahead, %0d of 24 kept), %0d out of the path (bound %0d, %0d with turns ahead), R %0d",
+                 kept_worst, REFRESH_CYCLES + 9, kept_raw_worst, kept, out_worst, 2 * REFRESH_CYCLES + 19,
+                 out_raw_worst, REFRESH_CYCLES);
+        if (kept_worst > REFRESH_CYCLES + 9) begin
+          $display("ERROR sample to grant %0d cycles for a held resident that kept its slot", kept_worst);
           errors++;
         end
-        release_watch = -1;
+        if (out_worst > 2 * REFRESH_CYCLES + 19) begin
+          $display("ERROR sample to grant %0d cycles for a held collective out of the path", out_worst);
+          errors++;
+        end
+        if (kept == 0) begin
+          $display("ERROR no held collective kept its slot");
+          errors++;
+        end
+        if (turns_worst > 1) begin
+          $display("ERROR a resident had %0d turns ahead of a collective released from a hold", turns_worst);
+          errors++;
+        end
         final_checks();
       end
 
-      // More ready collectives than slots, equal quanta or a larger last one
+      // More ready collectives than slots, with equal quanta, a larger last
+      // one, or a repeating pattern. Given rounds, each collective has that
+      // many quanta of chunks, so all of them finish in the same round.
       "mix": begin
-        automatic int last_quantum;
+        automatic int    last_quantum;
+        automatic int    rounds;
+        automatic string pattern;
+        automatic int    wide [8] = '{8, 255, 16, 100, 8, 37, 200, 64};
+        automatic int    low [8] = '{1, 8, 255, 3, 1, 40, 2, 16};
+        automatic int    members [] = new[count];
+        automatic int    quanta [] = new[count];
+        automatic int    sum = 0;
 
         if (!$value$plusargs("last=%d", last_quantum))
           last_quantum = quantum;
+        if (!$value$plusargs("quanta=%s", pattern))
+          pattern = "equal";
+        if (!$value$plusargs("rounds=%d", rounds))
+          rounds = 0;
+        for (int i = 0; i < count; i++) begin
+          members[i] = (count <= 64) ? 4 * i + (i % 4) : i;
+          case (pattern)
+            "wide":  quanta[i] = wide[i % 8];
+            "low":   quanta[i] = low[i % 8];
+            default: quanta[i] = (i == count - 1) ? last_quantum : quantum;
+          endcase
+          sum += quanta[i];
+        end
+        if (rounds > 0 && rounds * sum < 8000)
+          rounds = (8000 + sum - 1) / sum;
         for (int i = 0; i < count; i++)
-          submit(4 * i + (i % 4), 30000, 16'hFFFF, 32'h0, (i == count - 1) ? last_quantum : quantum);
+          submit(members[i], (rounds > 0) ? quanta[i] * rounds : 30000, 16'hFFFF, 32'h0, quanta[i]);
         run(300);
         measure(6000);
         $display("FIGURE grants_per_kcycle %0d (mix over 6000 cycles)", window_total / 6);
-        for (int i = 0; i < count; i++)
-          $display("  collective %0d quantum %0d: %0d grants (%0.1f%%)", 4 * i + (i % 4),
-                   (i == count - 1) ? last_quantum : quantum, window_grants[4 * i + (i % 4)],
-                   100.0 * real'(window_grants[4 * i + (i % 4)]) / real'(window_total));
+        for (int i = 0; i < count && i < 16; i++)
+          $display("  collective %0d quantum %0d: %0d grants (%0.1f%%)", members[i], quanta[i],
+                   window_grants[members[i]], 100.0 * real'(window_grants[members[i]]) / real'(window_total));
         if (window_total != 6000) begin
           $display("ERROR throughput %0d per 6000 cycles", window_total);
           errors++;
         end
-        for (int i = 0; i < count; i++)
-          if (window_grants[4 * i + (i % 4)] == 0) begin
-            $display("ERROR collective %0d starved", 4 * i + (i % 4));
-            errors++;
-          end
+
+        // A round longer than half the window need not reach every collective
+        if (2 * sum <= 6000)
+          for (int i = 0; i < count; i++)
+            if (window_grants[members[i]] == 0) begin
+              $display("ERROR collective %0d starved", members[i]);
+              errors++;
+            end
         final_checks();
       end
 
@@ -936,21 +1357,11 @@ module scheduler_tb;
     endcase
   end
 
-  // Displaced wait of the newcomer run, taken once every collective is done
+  // The newcomer run must displace, and its waits are checked as they end
   task automatic final_checks_displaced();
     drain_all(400000);
-    for (int i = 0; i < 256; i++)
-      if (displaced_at[i] >= 0) begin
-        $display("ERROR collective %0d was displaced and never picked again", i);
-        errors++;
-      end
-    $display("FIGURE displaced_wait_picks %0d (limit 255), %0d displacements", displaced_worst, displacements);
     if (displacements == 0) begin
       $display("ERROR no collective was displaced");
-      errors++;
-    end
-    if (displaced_worst > 255) begin
-      $display("ERROR a displaced collective waited %0d picks", displaced_worst);
       errors++;
     end
     final_checks();
