@@ -138,11 +138,13 @@ Review of the resident-slot change
 The resident slots, the per-slot selects, the intake hold and the empty-tree
 flags changed the architecture, so the specification was reviewed again by a
 reviewer who had no part in it and who had only the requirements and the
-specification. The findings are listed below with their state. R13 and R16
-were closed by the rounds of the grant path, which changed the pick, the slot
-choice and the turn order. R14 is closed except for held collectives that
-cannot keep a slot, and R17 is unchanged. Each residual case is stated in the
-specification.
+specification. The findings are listed below with their state. The rounds of
+the grant path, which changed the pick, the slot choice and the turn order,
+closed R13, and R16 within the conditions of section 4.2.4. R16 stays open for
+quanta below 8 with more than four ready collectives, R14 for held collectives
+that cannot keep a slot and for the turns ahead of a released collective, and
+R17 is unchanged. Each residual case is stated in the specification and listed
+in the sign-off pending list.
 
 .. list-table::
    :header-rows: 1
@@ -166,8 +168,9 @@ specification.
        first, so a displaced collective has its next turn by the end of the
        next round, after at most two picks of each other ready collective
        (CSCHED Specification, section 4.2.5).
-     - scheduler unit testbench, run ``newcomers`` (reports the wait in
-       picks)
+     - scheduler unit testbench, run ``newcomers`` and every run with
+       displacements, which assert the wait of section 4.2.5 (93 picks in
+       ``newcomers``, 237 before)
    * - R14
      - A held collective alone, LANES = 4. Its held bit clears, it is picked
        and selected, and the select says hold just before a lower cost lands.
@@ -183,8 +186,10 @@ specification.
        candidate held on arrival without an open slot, wait for the next full
        refresh and the pick pipeline. Five selects cannot watch the costs of
        collectives outside the path (section 4.4).
-     - scheduler unit testbench, runs ``release`` and ``residual``; open for
-       the residue
+     - scheduler unit testbench, runs ``release`` and ``residual`` at LANES 4
+       and 2. ``residual`` fails: a resident takes two turns ahead of a
+       collective released from a hold, where section 4.4 counts each
+       resident before its slot once. Open for that and for the residue
    * - R15
      - The cost unit, arbiter and resident selects were planned in the centre
        of the south band, at 148% of the area that is free there.
@@ -207,8 +212,11 @@ specification.
        stated with its conditions (section 4.2.4). With short turns and more than four ready collectives, early
        turns of the residents remain and their measured shares are stated
        (section 7.2).
-     - scheduler unit testbench, runs ``mix`` (shares printed, not yet
-       asserted)
+     - scheduler unit testbench, runs ``mix`` for 5, 6, 7, 8, 16, 64 and
+       256 collectives, which assert the bound under its conditions (worst
+       2.000), and the top-level run ``fairness``. Open for quanta below 8
+       with more than four ready collectives (751 for quantum 8 among five of
+       quantum 1, listed)
    * - R17
      - A second descriptor for an active collective blocks the intake, so
        descriptors for other collectives behind it wait until it retires.

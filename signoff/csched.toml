@@ -177,13 +177,16 @@ workload = "test=workload"
 # Faults
 # ----------------------------------------------------------------------------
 
-# The timed rate switch reads the routed netlist, the final database and both
-# SPEF files, which a large build copies only when they are named
+# The layout faults run with --release only, so that a check of the function
+# alone (CI) needs no layout. The timed rate switch reads the routed netlist,
+# the final database and both SPEF files, which a large build copies only
+# when they are named.
 [[fault]]
 name    = "clock_switch_runt"
 build   = "python3 tests/faults/clock_switch_runt.py"
 command = "make clock_switch_sdf"
 says    = "shorter than the settled"
+release = true
 needs   = [
     "build/flow/results/asap7/csched/base/6_final.v",
     "build/flow/results/asap7/csched/base/6_final.odb",
@@ -198,6 +201,7 @@ name    = "liberty_early_shift"
 build   = "python3 tests/faults/liberty_early_shift.py build/flow/handoff/csched_shift_slow_min.lib"
 command = "python3 scripts/check_liberty.py --views build/flow/handoff --odb build/flow/results/asap7/csched/base/6_final.odb --work build/liberty_fault --modes shift --corners slow --jobs 2"
 says    = "FAIL shift slow min: apb_pready output rise to scan_clk"
+release = true
 needs   = [
     "build/flow/results/asap7/csched/base/6_final.odb",
     "build/flow/handoff/csched_slow.spef",
