@@ -171,7 +171,7 @@ check_floorplan: place
 SIGNOFF     := signoff run signoff/csched.toml -j $(NUM_CORES)
 CHECK_BUILD := $(CURDIR)/build/checks
 
-.PHONY: bench model early clock_switch ci signoff scheduler_bench
+.PHONY: bench model early clock_switch faults ci signoff scheduler_bench
 
 bench:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(CHECK_BUILD)/function
@@ -220,7 +220,14 @@ check_liberty: views
 	$(PYTHON_EXE) scripts/check_liberty.py --views $(HANDOFF) --odb $(RESULTS)/6_final.odb \
 	  --work $(BUILD)/reports/liberty_check --jobs $(NUM_CORES)
 
+# The faults that need no layout: deliberate bugs in the DRR rounds
+faults:
+	$(SIGNOFF) --only faults --out $(CHECK_BUILD)/faults
+
+# The faults copy the build folder, so they run once the flow has stopped
+# writing it
 ci: bench model clock_switch early
+	$(MAKE) --no-print-directory faults
 	openroad -python -exit scripts/check_floorplan.py $(RESULTS)/3_2_place_scan.odb flow/config.mk
 
 # ============================================================================

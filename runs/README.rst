@@ -202,3 +202,13 @@ written by ``signoff run signoff/csched.toml --record`` from ``make signoff`` (r
      - 0
      - 12,062
      - the pictures' move out of the stages keeps run r13's final database
+   * - r15x
+     - 7325a7a and 3c28864 (scripts) on runs r13 to r15
+     - placement repeats, slew estimate against extraction, repair trials
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - the mirroring step is the first that differs between clean runs and goes; 30% slew and capacitance margins, a last repair at global route, and repair after routing
