@@ -84,17 +84,18 @@ Only `signoff`'s SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: `signoff run --only lock,design,bench,mutants,coverage`, the model's self-test, the RTL clock switch bench, the flow through global placement, `signoff run --early` on the placed database, and `scripts/check_floorplan.py` |
+| `make ci` | the landing checks: `signoff run --only lock,design,bench,mutants,coverage`, the model's self-test, the RTL clock switch bench, the flow through global placement, `signoff run --early` on the placed database, `make faults`, and `scripts/check_floorplan.py` |
 | `make synth` ... `make finish` | the flow stages (synth, floorplan, global_place, place, tree, cts, grt, route, repair, finish); each reruns only when the content of its inputs changed |
-| `make views` | the hand-off folder `build/flow/handoff`: GDS, LEF, netlist, SPEF per corner, a standalone SDC and a Liberty model per mode and corner, and a manifest that names the commit and the run given as `RUN=name` (default `unrecorded`) |
+| `make views` | the hand-off folder `build/flow/handoff`: GDS, LEF, netlist, SPEF per corner, a standalone SDC and a max and a min Liberty model per mode and corner, and a manifest that names the commit and the run given as `RUN=name` (default `unrecorded`) |
 | `make signoff` | the whole flow from a clean checkout to GDS and the views, the whole sign-off run (`--record`, which writes `runs/signoff.csv`), and the project's own checks below |
 | `make scan_shift`, `make four_state`, `make clock_switch_netlist` | netlist simulations in Icarus with zero delay: scan shift through all 8 chains, four-state reset, and the rate switch |
 | `make clock_switch_sdf` | the rate switch in Icarus with SDF of the routed layout at SS and FF |
-| `make check_liberty` | each Liberty model against the block's own timing, within 5 ps |
+| `make check_liberty` | each max and min Liberty model against the block's own timing, within 5 ps |
 | `make clock_report`, `make utilization`, `make slvt_share` | sched_clk insertion, skew and shortest phases per mode and corner, utilization and outline, SLVT share |
 | `make clock_whatif` | the clock report with trunk and macro clock buffers swapped in memory (what-ifs for the duty cycle, not layouts) |
 | `make pictures` | pictures of the placement and the final layout coloured by unit, of all routing and of the clock nets |
-| `make scheduler_bench`, `make clock_switch`, `make model` | the scheduler unit testbench, the RTL clock switch bench, the reference model's self-test |
+| `make scheduler_bench`, `make clock_switch`, `make model` | the scheduler unit testbench (69 runs at LANES 4 and 2; `residual` fails at both, listed), the RTL clock switch bench, the reference model's self-test |
+| `make faults` | `signoff run --only faults`: eight deliberate bugs in the DRR rounds, each of which a bench must catch (the two layout faults run only with `--release`) |
 
 The test command that CI runs is `make ci` (through `.ci/run`). At commit
 3a0db1f it passed on a fresh clone with an empty HOME in 9.4 minutes on an
@@ -111,13 +112,13 @@ apply and no script checks it.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; top `csched` |
 | `sim/` | simulation models of the two macros |
-| `tb/` | self-checking top-level testbench (eleven runs) |
+| `tb/` | self-checking top-level testbench (twelve runs) |
 | `model/` | Python reference model, also the generator of `tests/cases/` |
-| `tests/` | bench vectors (`cases/`), the RTL clock switch bench, the scheduler unit testbench and the netlist simulations |
+| `tests/` | bench vectors (`cases/`), the RTL clock switch bench, the scheduler unit testbench, the netlist simulations and the deliberate-bug faults (`faults/`) |
 | `constraints/` | SDC for modes full, reduced and shift |
 | `flow/` | ORFS settings and the floorplan, power grid, scan, placement, clock tree, repair after routing with its wire edits, and views stages |
 | `scripts/` | floorplan, clock, utilization, SLVT, Liberty and port budget scripts, the layer RC fit, SDF writer and pictures |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `signoff/` | sign-off configuration, locked limits, the pending list and the frozen check's start (release 1.0's die, rows, macros and pins) |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, run records, the sign-off record and the layout pictures |
 
@@ -128,6 +129,15 @@ The RTL is frozen at commit 0fa7a9e. The outline frozen with it is a die of
 (27,797.6 um2), sized at 4.5:1 from 53% starting utilization. From here on an
 RTL change needs a reason from a report, a review finding or a failing test,
 and CI runs coverage as well.
+
+Release 1.1 changes the RTL of the grant path as a late change on the
+released block (commit 7d47112, DRR rounds, CSCHED Specification, section
+4.2), for review R13, R16 and, in part, R14. The top stays as released: the
+sign-off configuration's `[frozen]` table checks the ports, pin shapes, pin
+order, outline and macro places against release 1.0's final database (run
+r13), whose die, rows, macros and pins are `signoff/csched_1.0_start.def`
+(written by `scripts/write_frozen_start.py`). The floorplan, power grid and
+clock tree plan are the flow's as in release 1.0.
 
 ## Run r13
 
@@ -159,6 +169,39 @@ The project's own checks on run r13's layout:
 | `make check_liberty` | PASS, within 0.01 ps |
 | `make clock_report` | PASS |
 | `make utilization`, `make slvt_share` | PASS |
+
+## Release 1.1
+
+Release 1.1 is in progress and not yet signed off. Its parts so far:
+
+- The sign-off must repeat from any clean checkout. Across runs r13 to r15
+  the first result that differed was the placement database, in the
+  orientation of one or two cells set by the mirroring step, which is left
+  out since commit 7325a7a; two placements of the same input then gave
+  byte-equal databases. The repair before routing keeps 30% slew and
+  capacitance margins, which cover the largest ratio of extracted to
+  estimated slew measured on run r15 (1.27 above 200 ps, 1.40 above 180 ps),
+  and repeats the slew repair after the global route step's setup and hold
+  repair. After routing, the extracted database gets a faster flavor or a
+  larger drive for every pin over the limits (304 ps for slew), and slower
+  flavors on hold paths under 12 ps (commit 3c28864,
+  `runs/r15x_repeat_and_repair_trials.rst`).
+- The DRR rounds and their tests (commits 7d47112 and b196de2). The
+  fairness bound of section 4.2.4 holds in every run within its conditions;
+  two runs fail and are listed (section "Closed and open").
+- The hand-off views gain a min Liberty model per mode and corner for a
+  top's hold, and the Liberty check compares the early arcs too (commit
+  e7f6a72). The timed rate switch is judged against its sources' settled
+  phases (commit c3684f7).
+- Run r16, the first clean `make signoff` of the release candidate (commit
+  b196de2), is recorded in `runs/r16_clean_release_candidate.rst`.
+
+Release 1.0 stays buildable from its commit: `git checkout 620753d`, an
+empty build folder, then `make signoff RUN=name`. On this machine that gave
+run r13's final database byte for byte three times (runs r13, r14, r15). A
+rebuild elsewhere may mirror cells differently after placement and give
+another layout, which can fail the electrical check as the open item below
+shows; release 1.0's flow has none of the repairs above.
 
 ## Release 1.0
 
@@ -246,26 +289,34 @@ Open, with figures in `signoff/pending` and `runs/`:
   that differs from run r13's from the clock tree on (section "Release
   1.0"). Release 1.0's sign-off therefore repeats for run r13's layout only.
 
-- Review R13, R14 and R16 (displaced wait up to 255 picks, 237 measured;
-  fairness with five to seven ready collectives) and two mutant survivors
-  that no legal input reaches. One stuck access step in the CSR block makes
-  its capture follow an address that the bridge holds for the whole access.
-  The other stops the merge cache's refusal count, which feeds a claim that
-  never acts, since a waiting entry is read within eight cycles. The third
-  survivor of run r13 (a fixed retire-bank priority) is caught by the bench
-  run `retire`, added after release 1.0. With it, the checks of `make bench`
-  (`signoff run --only lock,design,bench,coverage,mutants`) at commit b7d739e
-  caught 30 of 30 mutants and 18 of 20 in control logic, at 100% of
-  lines and 99.7% of branches. The one branch not reached is the refusal
-  count's hold at 15, which the claim would need.
-- The mirroring step after detailed placement does not repeat exactly. In
-  runs r11 and r12 it flipped two cells differently and the layouts parted
-  from the clock tree on; in runs r14 and r15 it flipped one and two cells
-  differently from run r13, the tree stage put them back, and the final
-  databases are equal byte for byte (runs r14 and r15). A clean run can therefore give its own layout, and
-  a router marker that the sign-off rule check finds on one (as in run r11)
-  needs a wire edit written for that layout. Whether the flow repeats without
-  the mirroring step was not tried.
-- Repair after routing makes threshold-voltage swaps and listed wire edits
-  only. Repair with new cells needs an incremental detailed route, which reran
-  its first iteration over the whole block (run r09).
+- Fairness below quantum 8 (`drr_fairness`, review R16). With more than
+  four ready collectives and turns shorter than the 5 cycles in which the
+  candidate path delivers a collective, residents take early turns to keep
+  one grant per cycle, and the DRR difference grows with the interval: a
+  quantum-8 collective among five of quantum 1 gets 59.2% against 61.5%
+  (scheduler unit bench, run `mix`; CSCHED Specification, section 7.2).
+  Within the conditions of section 4.2.4 every run stays within the bound
+  of 2.
+- Holds (`displaced_wait`, review R14). A held collective outside the path
+  misses the sample-to-grant bound (2R + 19 by section 4.4), and the
+  scheduler bench run `residual` fails at LANES 4 and 2: a resident takes two
+  turns ahead of a collective released from a hold, where section 4.4 counts
+  each resident before its slot once. R13 is closed (a displaced collective
+  waits at most 2 picks of each other collective; 93 picks in `newcomers`,
+  237 before). R17 is unchanged.
+- Two mutant survivors that no legal input reaches (`mutant_survivors`). One
+  stuck access step in the CSR block makes its capture follow an address
+  that the bridge holds for the whole access. The other stops the merge
+  cache's refusal count, which feeds a claim that never acts, since a
+  waiting entry is read within eight cycles.
+- Hold margin. The worst sign-off hold was +5.7 ps at FF (run r13), within
+  the 4 to 6 ps by which a flat check at a top has read worse than the block
+  alone. 10 ps at sign-off is the aim of release 1.1. A hold margin of 25 ps
+  in the flow had taken over 1,700 more hold buffers when its trial was
+  stopped (`runs/r15x_repeat_and_repair_trials.rst`), because sign-off hold
+  at FF lies 9 to 12 ps below the flow's global-route figure on the macro
+  write-data paths. The flow now uses 20 ps and slower flavors after routing,
+  which raised the flow's worst extracted hold on r15's layout from 3.20 to
+  7.73 ps; whether sign-off reaches 10 ps is shown by run r16.
+- Size: 93,422 cells at synthesis with the DRR rounds (90,867 before),
+  against the requirements' estimate of 50,000.
