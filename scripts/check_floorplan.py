@@ -87,7 +87,18 @@ target = float(settings["TARGET_UTILIZATION"])
 at_floorplan = utilization(floorplan)
 at_placement = utilization(block)
 print(f"utilization {at_floorplan:.2f}% at floorplan, {at_placement:.2f}% placed, target {target:.0f}%")
-if abs(at_floorplan - target) > UTILIZATION_TOLERANCE:
+# The outline was sized from the target when it was frozen. A later netlist
+# keeps the outline, so its utilization may only rise within the repair room.
+frozen = settings.get("FROZEN_DIE", "").split()
+if frozen:
+    width, height = (round(float(value) * unit) for value in frozen)
+    if (die.dx(), die.dy()) != (width, height):
+        fail(f"die {die.dx() / unit:.3f} x {die.dy() / unit:.3f} um is not the frozen "
+             f"{width / unit:.3f} x {height / unit:.3f} um")
+    if not target - UTILIZATION_TOLERANCE <= at_floorplan <= target + REPAIR_GROWTH:
+        fail(f"floorplan utilization {at_floorplan:.2f}% in the frozen outline is outside "
+             f"{target - UTILIZATION_TOLERANCE:.0f}..{target + REPAIR_GROWTH:.0f}%")
+elif abs(at_floorplan - target) > UTILIZATION_TOLERANCE:
     fail(f"floorplan utilization {at_floorplan:.2f}% is not {target:.0f} +- {UTILIZATION_TOLERANCE}%")
 if not target - UTILIZATION_TOLERANCE <= at_placement <= target + REPAIR_GROWTH:
     fail(f"placed utilization {at_placement:.2f}% outside {target - UTILIZATION_TOLERANCE:.0f}"
