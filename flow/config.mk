@@ -103,8 +103,10 @@ export DPL_MAX_DISPLACEMENT = 20
 
 export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN     = 0
-# Sign-off hold at FF was 9 to 12 ps below the flow's at global route (run
-# r15). 25 ps took over 1,700 more hold buffers (stopped trial), so 20 ps and
-# slower flavors after routing share the gap.
-export HOLD_SLACK_MARGIN      = 20
+# Sign-off hold at FF lies 9 to 12 ps below the flow's at global route (run
+# r15), on the macro write-data paths. 20 ps took 7,243 hold buffers
+# against 4,011 at 15 (runs r16, r13) and 25 ps over 5,709 before its trial
+# was stopped, so the margin stays at 15 and slower flavors after routing take
+# the rest.
+export HOLD_SLACK_MARGIN      = 15
 export TNS_END_PERCENT        = 100
