@@ -311,12 +311,14 @@ Open, with figures in `signoff/pending` and `runs/`:
   waiting entry is read within eight cycles.
 - Hold margin. The worst sign-off hold was +5.7 ps at FF (run r13), within
   the 4 to 6 ps by which a flat check at a top has read worse than the block
-  alone. 10 ps at sign-off is the aim of release 1.1. A hold margin of 25 ps
-  in the flow had taken over 1,700 more hold buffers when its trial was
-  stopped (`runs/r15x_repeat_and_repair_trials.rst`), because sign-off hold
-  at FF lies 9 to 12 ps below the flow's global-route figure on the macro
-  write-data paths. The flow now uses 20 ps and slower flavors after routing,
+  alone. 10 ps at sign-off is the aim of release 1.1. Sign-off hold at FF
+  lies 9 to 12 ps below the flow's global-route figure on the macro
+  write-data paths, and raising the flow's hold margin is costly: 20 ps took
+  7,243 hold buffers at the tree stage of run r16 against 4,011 at 15 ps
+  (run r13), and 25 ps had taken over 5,709 when its trial was stopped
+  (`runs/r15x_repeat_and_repair_trials.rst`). The flow keeps 15 ps and gives
+  slower flavors to data cells on hold paths under 12 ps after routing,
   which raised the flow's worst extracted hold on r15's layout from 3.20 to
-  7.73 ps; whether sign-off reaches 10 ps is shown by run r16.
+  7.73 ps. Paths with no cell to slow (flop to macro pin) stay below 10 ps.
 - Size: 93,422 cells at synthesis with the DRR rounds (90,867 before),
   against the requirements' estimate of 50,000.
