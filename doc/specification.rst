@@ -1312,10 +1312,11 @@ that rest on the macro models are estimates. Figures not yet measured say so.
      - Measured
    * - Cells at synthesis
      - about 91,000 (corrected from the estimate of 50,000, section 8)
-     - 90,867 (run r13, frozen RTL)
+     - 93,422 with the DRR rounds (run r16), 90,867 before (run r13)
    * - Cell area at synthesis
      - about 7,000 um2
-     - 13,792 um2 (run r08; the RTL has not changed since)
+     - 14,129 um2 with the DRR rounds (run r16), 13,792 um2 before (run
+       r13)
    * - ``LANES``
      - nearest the size estimate
      - 2, the smallest accepted count (run r02)
@@ -1331,7 +1332,7 @@ that rest on the macro models are estimates. Figures not yet measured say so.
      - 1,000 (``test=workload``)
    * - ``bench_max_sample_to_grant_cycles`` - ``bench_refresh_cycles``
      - at most 11
-     - 15 - 8 = 7 (``test=workload``)
+     - 14 - 8 = 6 (``test=workload``, commit b196de2)
    * - ``sched_clk`` insertion from the mux inputs, full and reduced
      - at most 350 ps
      - 278.6 and 272.9 ps at SS, 179.3 and 176.5 ps at FF, routed and
@@ -1340,11 +1341,13 @@ that rest on the macro models are estimates. Figures not yet measured say so.
      - at most 80 ps
      - 28.0 ps at SS, 24.9 ps at FF, routed and extracted (run r13)
    * - Shortest ``sched_clk`` phase in the switch simulation
-     - at least 625 ps
+     - at least 625 ps in the RTL bench and the zero-delay run; in the
+       timed run, no phase shorter than the shorter settled source phase at
+       the same pin (section 9.3)
      - 625 ps in the RTL bench (100 seeds) and in the zero-delay netlist
-       simulation; 609 ps (SS) and 616 ps (FF) in the timed netlist
-       simulation, where every full-rate low phase is shorter than 625 ps
-       (run r13, open)
+       simulation; no runt in the timed netlist simulation at SS and FF,
+       settled full-rate duty 50.2 to 51.3% (run r15 layout, commit
+       c3684f7)
    * - Static IR drop per rail
      - at most 2.5%
      - 0.80% (5.62 mV), an estimate on the macro models (run r13)
