@@ -212,3 +212,13 @@ written by ``signoff run signoff/csched.toml --record`` from ``make signoff`` (r
      - 
      - 
      - the mirroring step is the first that differs between clean runs and goes; 30% slew and capacitance margins, a last repair at global route, and repair after routing
+   * - r16
+     - b196de2
+     - clean checkout through the views; partial sign-off
+     - +0.0136
+     - 0
+     - +0.0118
+     - 0
+     - 0
+     - 
+     - first run of the 1.1 candidate: frozen, slack and electrical pass; hold margin 20 ps costs 7,243 hold buffers, back to 15
