@@ -194,7 +194,18 @@ Release 1.1 is in progress and not yet signed off. Its parts so far:
   e7f6a72). The timed rate switch is judged against its sources' settled
   phases (commit c3684f7).
 - Run r16, the first clean `make signoff` of the release candidate (commit
-  b196de2), is recorded in `runs/r16_clean_release_candidate.rst`.
+  b196de2), ran all flow stages and the views in 3 h 01 min; its whole
+  sign-off run had not finished when this was written. A partial sign-off
+  on its layout passed frozen, placement, electrical, slack and corners:
+  setup +0.0136 ns at SS in mode full, hold at least +0.0118 ns in every
+  mode and corner, no pin over its slew or capacitance limit, after 78 min of
+  detailed routing (32.8 GB) with no marker. That hold rests on a 20 ps hold
+  margin and 7,243 hold buffers, which is why the margin is back at 15 ps
+  (record `runs/r16_clean_release_candidate.rst`, pictures
+  `runs/r16_routing.png` and `runs/r16_clock_tree.png`).
+- Not yet done for release 1.1: two clean `make signoff` runs with SIGNOFF
+  PASS, `--release`, and the hand-off folder and clock reports rebuilt on its
+  layout.
 
 Release 1.0 stays buildable from its commit: `git checkout 620753d`, an
 empty build folder, then `make signoff RUN=name`. On this machine that gave
@@ -320,5 +331,7 @@ Open, with figures in `signoff/pending` and `runs/`:
   slower flavors to data cells on hold paths under 12 ps after routing,
   which raised the flow's worst extracted hold on r15's layout from 3.20 to
   7.73 ps. Paths with no cell to slow (flop to macro pin) stay below 10 ps.
+  At 20 ps, run r16 reached +11.8 ps at sign-off in every mode and corner,
+  so 10 ps costs about 3,200 hold buffers in this flow.
 - Size: 93,422 cells at synthesis with the DRR rounds (90,867 before),
   against the requirements' estimate of 50,000.
