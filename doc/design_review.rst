@@ -189,7 +189,11 @@ in the sign-off pending list.
      - scheduler unit testbench, runs ``release`` and ``residual`` at LANES 4
        and 2. ``residual`` fails: a resident takes two turns ahead of a
        collective released from a hold, where section 4.4 counts each
-       resident before its slot once. Open for that and for the residue
+       resident before its slot once. The cause is the one-bit round of a
+       resident that is held and due when the round flag flips, since it then
+       names the next round. Moving such residents to the new round at the
+       round end passes ``residual`` at both lane counts but not the rest of
+       R14, so it is not in release 1.1. Open for that and for the residue
    * - R15
      - The cost unit, arbiter and resident selects were planned in the centre
        of the south band, at 148% of the area that is free there.
@@ -216,7 +220,9 @@ in the sign-off pending list.
        256 collectives, which assert the bound under its conditions (worst
        2.000), and the top-level run ``fairness``. Open for quanta below 8
        with more than four ready collectives (751 for quantum 8 among five of
-       quantum 1, listed)
+       quantum 1, listed), and in intervals that begin after a hold, where a
+       kept deficit lengthens the first turn (runs ``holds`` at seeds 9 and
+       18 fail with 3.0 and 3.75, listed)
    * - R17
      - A second descriptor for an active collective blocks the intake, so
        descriptors for other collectives behind it wait until it retires.

@@ -291,6 +291,15 @@ due in the round are fetched (section 7.2), and each early turn adds up to one
 quantum to that collective's side of the bound. Section 7.2 gives the
 measured shares in that case.
 
+The bound is misstated for an interval that begins soon after a hold of i or
+j. A turn cut by a hold keeps its deficit (section 4.4), so the first turn
+after the hold is longer than one quantum and the round argument above does
+not apply to it. The scheduler unit testbench measures 3.0 and 3.75 in such
+intervals (run ``holds`` with six collectives at seeds 9 and 18, both listed
+as failing), and 26 of the seeds 1 to 80 of that run fail. Either the bound
+must exclude these intervals or the deficit kept by a hold must be capped.
+This is open in release 1.1.
+
 4.2.5 Wait after leaving a slot
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -59,6 +59,8 @@ def run_list():
         "test=mix count=7 quantum=1",
         "test=holds count=6",
         "test=holds count=12",
+        "test=holds count=6 verilator+seed+9",
+        "test=holds count=6 verilator+seed+18",
         "test=seven_held",
         "test=empty",
         "test=backpressure",
@@ -138,7 +140,8 @@ def main():
     parser.add_argument("--build", type=pathlib.Path, default=ROOT / "build" / "scheduler_bench")
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--only", help="run only the runs whose arguments contain this text")
-    parser.add_argument("--skip", help="leave out the runs whose arguments contain this text")
+    parser.add_argument("--skip", action="append", default=[],
+                        help="leave out the runs whose arguments contain this text (repeatable)")
     options = parser.parse_args()
 
     work = options.build.resolve()
@@ -150,7 +153,7 @@ def main():
             return 1
 
     runs = [run for run in run_list()
-            if (options.only is None or options.only in run) and (options.skip is None or options.skip not in run)]
+            if (options.only is None or options.only in run) and not any(text in run for text in options.skip)]
     if not runs:
         print("SCHEDULER BENCH FAIL: no run selected")
         return 1

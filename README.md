@@ -94,7 +94,7 @@ Only `signoff`'s SIGNOFF PASS counts as signed off.
 | `make clock_report`, `make utilization`, `make slvt_share` | sched_clk insertion, skew and shortest phases per mode and corner, utilization and outline, SLVT share |
 | `make clock_whatif` | the clock report with trunk and macro clock buffers swapped in memory (what-ifs for the duty cycle, not layouts) |
 | `make pictures` | pictures of the placement and the final layout coloured by unit, of all routing and of the clock nets |
-| `make scheduler_bench`, `make clock_switch`, `make model` | the scheduler unit testbench (69 runs at LANES 4 and 2; `residual` fails at both, listed), the RTL clock switch bench, the reference model's self-test |
+| `make scheduler_bench`, `make clock_switch`, `make model` | the scheduler unit testbench (71 runs at LANES 4 and 2; `residual` at both and `holds` at seeds 9 and 18 fail, listed), the RTL clock switch bench, the reference model's self-test |
 | `make faults` | `signoff run --only faults`: eight deliberate bugs in the DRR rounds, each of which a bench must catch (the two layout faults run only with `--release`) |
 
 The test command that CI runs is `make ci` (through `.ci/run`). At commit
@@ -308,11 +308,24 @@ Open, with figures in `signoff/pending` and `runs/`:
   (scheduler unit bench, run `mix`; CSCHED Specification, section 7.2).
   Within the conditions of section 4.2.4 every run stays within the bound
   of 2.
+- Fairness after a hold (`hold_fairness`, review R16). A turn cut by a hold
+  keeps its deficit, so the first turn after the hold runs past the quantum,
+  and in intervals that begin there the difference of grants per quantum
+  reaches 3.0 and 3.75 against the bound of 2 (scheduler bench run `holds`
+  with six collectives at seeds 9 and 18, both kept as failing runs; 26 of
+  seeds 1 to 80 fail). CSCHED Specification, section 4.2.4, states the bound
+  without excluding these intervals.
 - Holds (`displaced_wait`, review R14). A held collective outside the path
-  misses the sample-to-grant bound (2R + 19 by section 4.4), and the
-  scheduler bench run `residual` fails at LANES 4 and 2: a resident takes two
-  turns ahead of a collective released from a hold, where section 4.4 counts
-  each resident before its slot once. R13 is closed (a displaced collective
+  misses the sample-to-grant bound of section 7.1 and is bounded by 2R + 19
+  instead (section 4.4; 18 cycles against 15 at R = 4), and the scheduler
+  bench run `residual` fails at LANES 4 and 2: a resident takes two turns
+  ahead of a collective released from a hold, where section 4.4 counts each
+  resident before its slot once. The cause is the one-bit round of a
+  resident that is held and due when the round flag flips: the bit then
+  names the next round. Moving such residents to the new round at the round
+  end passed `residual` at both lane counts in a trial, but the run `holds`
+  then failed at its default seed, so the change is not in release 1.1.
+  R13 is closed (a displaced collective
   waits at most 2 picks of each other collective; 93 picks in `newcomers`,
   237 before). R17 is unchanged.
 - Two mutant survivors that no legal input reaches (`mutant_survivors`). One
