@@ -295,6 +295,10 @@ for {set round 1} {$round <= 20} {incr round} {
     replace_cell $name $slower
     incr slowed
   }
+
+  # Incremental timing after several swaps in one round read setup at
+  # -281 ps on run r17's layout, where delays computed afresh read +17 ps
+  sta::delays_invalid
 }
 puts "route repair: $slowed hold swaps to slower flavors"
 report_state "after hold swaps"
