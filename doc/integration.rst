@@ -247,7 +247,7 @@ own drop against the 2.5% limit and reports the figure, which must also meet
 the 1.5% share.
 
 The power figures for the top's grid are listed below, from the sign-off run
-of run r13: vectorless power at TT in mode full on the activity of the
+of run r17 (release 1.1): vectorless power at TT in mode full on the activity of the
 testbench's workload run (``test=workload``), and static IR drop with ideal
 supplies at the M7 pins. The macros' models are typical only, so the macro
 figures and everything that includes them are estimates. Reduced rate was not
@@ -262,9 +262,9 @@ analysed.
    * - Macros (12)
      - 68.6 mW (estimate)
    * - Standard cells: sequential, combinational, clock
-     - 10.1, 8.7 and 5.4 mW
+     - 10.4, 8.9 and 5.5 mW
    * - Total
-     - 92.8 mW (estimate)
+     - 93.4 mW (estimate)
    * - Static IR drop, worst rail
      - 0.80% (5.62 mV) on VSS, 0.74% on VDD, within the block's 1.5%
        share (estimate)
@@ -369,17 +369,19 @@ and read up to 45 ps (52 ps in shift) more pessimistic than the mode SDCs.
 ``make check_liberty`` compares every arc of both models with the block's own
 timing on the routed layout and fails on a difference over 5 ps. It reads the
 clock-to-output tables as OpenSTA does, with the output pin's capacitance in
-the load. On the final database of run r15, with the models written again on
-top of commit 96151f5, every arc of the 12 models agreed within 0.01 ps. A
+the load. On the final database of run r17 (release 1.1), every arc of the
+12 max and 12 min models agreed within 0.01 ps, and the early gap of the max
+models (the hold error a top would make by reading them for hold) was 38.8
+to 85.4 ps. On the final database of run r15 a
 wrapper top that read the shift models at SS in OpenSTA also saw the block's
 own port slack within 0.01 ps, at every timed port except the clock ports and
 ``rate_sel``, which has a delay bound only. The folder of run r15 was written
-before these changes. It has no min models, and its max models read the
+before the min models. It has no min models, and its max models read the
 ``desc_*`` outputs up to 12.9 ps late, so it must be rebuilt with
 ``make views``.
 
-The block was timed alone. Its worst hold slack inside the block is +5.7 ps
-at FF (run r13), which is small against the few ps by which a flat timing run
+The block was timed alone. Its worst hold slack inside the block is +7.2 ps
+at FF in every mode (run r17), which is small against the few ps by which a flat timing run
 of the top, with the top's own parasitics and derates around the ports, may
 differ. A flat hold check of the block's registers inside the top is
 recommended before the top is signed off.
@@ -388,16 +390,22 @@ recommended before the top is signed off.
 =================
 
 The block's sign-off run gave SIGNOFF PASS in all three modes on the layout
-of run r13. What stays open is the project's own and is listed in the README
-(section "Closed and open") and in the pending list of the sign-off
-configuration. For integration, the open item that matters is the timed rate
-switch. Every full-rate low phase of ``sched_clk`` is 609 to 622 ps against
-625 ps, because the clock path falls slower than it rises by up to 16 ps. The
-top should allow for this duty-cycle distortion. It appears at every
-full-rate cycle, not only during a switch.
+of release 1.1 (runs r17 and r18, commit 4b9f47b), with the frozen check
+confirming release 1.0's ports, pins, pin order, outline and macro placement.
+What stays open is the project's own and is listed in the README (section
+"Closed and open") and in the pending list of the sign-off configuration.
+The block's functional open items (fairness after a hold, the wait of a held
+collective outside the grant path) do not change the interface.
+
+The timed rate switch passes the criterion of CSCHED Specification, section
+9.3, at SS and FF. The clock path falls slower than it rises, so every
+full-rate low phase of ``sched_clk`` at the sinks is 607 to 615 ps and the
+settled full-rate duty cycle is 50.4 to 51.4%, whether or not a switch takes
+place. The top should allow for this duty-cycle distortion, which the block's
+pulse-width checks cover.
 
 The insertion of ``sched_clk`` to balance against, from ``make clock_report``
-on the routed and extracted layout of run r13, measured from the mux inputs:
+on the routed and extracted layout of run r17, measured from the mux inputs:
 
 .. list-table::
    :header-rows: 1
@@ -409,22 +417,22 @@ on the routed and extracted layout of run r13, measured from the mux inputs:
      - Skew (ps)
    * - full
      - SS
-     - 278.6
-     - 28.0
+     - 270.6
+     - 32.2
    * - full
      - FF
-     - 179.3
-     - 24.9
+     - 176.0
+     - 25.5
    * - reduced
      - SS
-     - 272.9
-     - 28.0
+     - 283.5
+     - 32.2
    * - reduced
      - FF
-     - 176.5
-     - 24.9
+     - 181.3
+     - 25.5
 
 The same report gives the shortest ``sched_clk`` phases at the sinks from
-static timing (midway between early and late arrival, run r13): in mode full
-635.2 ps high and 610.0 ps low at SS, 632.3 ps high and 614.2 ps low at FF.
-The timed switch simulation reads 609 ps and 616 ps low at its probes.
+static timing (midway between early and late arrival, run r17): in mode full
+638.0 ps high and 607.0 ps low at SS, 633.5 ps high and 613.9 ps low at FF.
+The timed switch simulation reads 607 ps and 613 ps low at its probes.

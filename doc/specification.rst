@@ -1321,7 +1321,8 @@ that rest on the macro models are estimates. Figures not yet measured say so.
      - Measured
    * - Cells at synthesis
      - about 91,000 (corrected from the estimate of 50,000, section 8)
-     - 93,422 with the DRR rounds (run r16), 90,867 before (run r13)
+     - 93,422 with the DRR rounds (runs r16 and r17), 90,867 before (run
+       r13)
    * - Cell area at synthesis
      - about 7,000 um2
      - 14,129 um2 with the DRR rounds (run r16), 13,792 um2 before (run
@@ -1335,7 +1336,8 @@ that rest on the macro models are estimates. Figures not yet measured say so.
        11.1)
    * - Utilization at the floorplan
      - 53%
-     - 52.90%, and 55.96% routed (run r13)
+     - 54.18% on the frozen outline with the DRR rounds, and 57.75% routed
+       (run r17); 52.90% and 55.96% before (run r13)
    * - ``bench_grants_per_kcycle``
      - at least 1,000
      - 1,000 (``test=workload``)
@@ -1344,26 +1346,25 @@ that rest on the macro models are estimates. Figures not yet measured say so.
      - 14 - 8 = 6 (``test=workload``, commit b196de2)
    * - ``sched_clk`` insertion from the mux inputs, full and reduced
      - at most 350 ps
-     - 278.6 and 272.9 ps at SS, 179.3 and 176.5 ps at FF, routed and
-       extracted (run r13)
+     - 270.6 and 283.5 ps at SS, 176.0 and 181.3 ps at FF, routed and
+       extracted (run r17)
    * - ``sched_clk`` skew, full and reduced
      - at most 80 ps
-     - 28.0 ps at SS, 24.9 ps at FF, routed and extracted (run r13)
+     - 32.2 ps at SS, 25.5 ps at FF, routed and extracted (run r17)
    * - Shortest ``sched_clk`` phase in the switch simulation
      - at least 625 ps in the RTL bench and the zero-delay run; in the
        timed run, no phase shorter than the shorter settled source phase at
        the same pin (section 9.3)
      - 625 ps in the RTL bench (100 seeds) and in the zero-delay netlist
        simulation; no runt in the timed netlist simulation at SS and FF,
-       settled full-rate duty 50.2 to 51.3% (run r15 layout, commit
-       c3684f7)
+       settled full-rate duty 50.4 to 51.4% (run r17)
    * - Static IR drop per rail
      - at most 2.5%
-     - 0.80% (5.62 mV), an estimate on the macro models (run r13)
+     - 0.80% (5.62 mV), an estimate on the macro models (run r17)
    * - Setup and hold slack, three modes, SS and FF
      - at least 0
-     - setup +40 ps in mode full at SS, hold +5.7 ps worst of all modes
-       and corners (run r13)
+     - setup +17.4 ps in mode full at SS, hold +7.2 ps worst of all modes
+       and corners (run r17)
    * - SLVT share of cells
      - at most 35%
-     - 14.76% of 98,372 routed cells (run r13)
+     - 16.95% of 101,884 routed cells (run r17)

@@ -7,7 +7,7 @@ mode full with 5% OCV. Up to placement the 80 ps skew budget is added as
 uncertainty, and from the clock tree on the clocks are propagated and hold is
 the worst at SS and FF. Each run has a record beside this file.
 ``signoff.csv`` holds the main figures of the last whole sign-off run and is
-written by ``signoff run signoff/csched.toml --record`` from ``make signoff`` (run r13).
+written by ``signoff run signoff/csched.toml --record`` from ``make signoff`` (run r17).
 
 .. list-table::
    :header-rows: 1
@@ -222,3 +222,33 @@ written by ``signoff run signoff/csched.toml --record`` from ``make signoff`` (r
      - 0
      - 
      - first run of the 1.1 candidate: frozen, slack and electrical pass; hold margin 20 ps costs 7,243 hold buffers, back to 15
+   * - r17
+     - 1da2730 to routing, then 4b9f47b
+     - clean checkout to GDS and whole sign-off; SIGNOFF PASS
+     - +0.0174
+     - 0
+     - +0.0072
+     - 0
+     - 0
+     - 12,561
+     - release 1.1; the repair stage's incremental timing read -281 ps after hold swaps (FLW-62) and recomputes delays since 4b9f47b
+   * - r18
+     - 1da2730 to routing, then 4b9f47b
+     - second clean checkout beside r17; SIGNOFF PASS
+     - +0.0174
+     - 0
+     - +0.0072
+     - 0
+     - 0
+     - 12,561
+     - the flow repeats: databases and final netlist byte-equal to r17's
+   * - r19
+     - 4b9f47b
+     - clean checkout, stopped in detailed routing
+     - +0.050 (grt)
+     - 
+     - +0.012 (grt)
+     - 0
+     - not run
+     - 
+     - equal to r17 and r18 through the clock tree; stopped for time and memory

@@ -10,51 +10,53 @@ collectives. The block is one flat level (`csched`) in ASAP7 with 12 SRAM
 macros, and runs at 800 MHz (mode `full`) or 500 MHz (mode `reduced`) behind a
 glitch-free clock mux, plus scan shift (mode `shift`), on one layout.
 
-![Routed layout, run r13](runs/r13_routing.png)
+![Routed layout, run r17](runs/r17_routing.png)
 
-`make signoff` from a clean checkout with an empty build folder gives
-**SIGNOFF PASS** in all three modes on one layout (run r13 at commit 620753d,
-27 checks passed, the rest not applicable, section "Run r13"). Two more
-clean runs, at commit 9e12a35 (run r14) and at commit 8c1a92b (run r15),
-rebuilt the same final database byte for byte and gave the same verdict. A
-fourth clean run of commit 96151f5 on another machine of the same kind gave
-another layout and **SIGNOFF FAIL** on slew and capacitance (section
-"Release 1.0"), so the pass holds for run r13's layout, not yet for every
-layout the flow makes. The timed rate switch is now judged as a glitch-free
-mux is judged, against the settled phases of its own sources at each pin
-(CSCHED Specification, section 9.3), and passes on run r15's layout; under the
-former 625 ps bound every full-rate low phase fell 3 to 16 ps short. The open
-items are listed in `signoff/pending` and under "Closed and open".
+Release 1.1 (commit 4b9f47b, runs r17 and r18) gives **SIGNOFF PASS** in all
+three modes on one layout, with the frozen check passing against release
+1.0's pins, outline and macro placement (29 checks passed, the rest not
+applicable). Both runs started as `make signoff` in fresh clones with empty
+build folders at commit 1da2730 and built byte-equal routed databases. Both
+then stopped in the repair stage on a fault of its timing update (section
+"Release 1.1"), and after the fix in commit 4b9f47b each finished from its
+routed database. A third clean run at 4b9f47b (r19) gave the same databases
+through the clock tree and was stopped in detailed routing for lack of time,
+so a single `make signoff` from an empty build folder at the release commit
+has not yet run to its end. Release 1.0 (commit 620753d, run r13) stays
+buildable from its commit. The open items are listed in `signoff/pending`
+and under "Closed and open".
 
 ## Targets and results
 
-Each figure names the run that made it (records in `runs/`). Run r13 is
-`make signoff RUN=r13` from a clean checkout with an empty build folder,
-every stage at commit 620753d and 8 threads. Figures that rest on the
-macros' typical-only models are estimates.
+Each figure names the run that made it (records in `runs/`). Run r17 is
+release 1.1: `make signoff RUN=r17` from a clean checkout with an empty
+build folder at commit 1da2730 through detailed routing, and the later stages
+at commit 4b9f47b, 8 threads (`runs/r17_release_1_1.rst`, which also sets
+each figure against release 1.0's run r13). Figures that rest on the macros'
+typical-only models are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, all three modes, one layout | SIGNOFF PASS | SIGNOFF PASS | r13, `make signoff` |
-| Setup slack at SS, mode full | at least 0 | +0.040 ns | r13 sign-off |
-| Hold slack, worst of all modes and corners | at least 0 | +0.0057 ns | r13 sign-off |
-| sched_clk insertion from the mux inputs, SS / FF, routed | at most 350 ps | 278.6 / 179.3 ps full, 272.9 / 176.5 ps reduced | r13, `make clock_report` |
-| sched_clk skew, SS / FF, routed | at most 80 ps | 28.0 / 24.9 ps, both modes | r13, `make clock_report` |
-| Clock pin slew at TT | at most 60 ps | 48.1 ps, no pin over | r13 sign-off |
-| Slew and capacitance | Liberty's limits | no miss | r13 sign-off (electrical) |
-| Router and rule-check markers | none | 0 | r13 (detailed routing and sign-off) |
-| Static IR drop per rail | 2.5% (block share 1.5%) | 0.80% VSS, 0.74% VDD (estimate) | r13 sign-off |
-| Power at the workload, TT, mode full | | 92.8 mW, 68.6 mW of it in the macros (estimate) | r13 sign-off |
-| Outline | die 28,742 to 28,743 um2 | 359.640 x 79.920 um, 28,742.4 um2 | r13 sign-off |
-| Utilization, floorplan / routed | 53% at the floorplan | 52.90% / 55.96% | r13, `make utilization` |
-| Cell area, placed cells | | 12,062 um2, 98,372 cells | r13 |
-| Cells at synthesis | about 91,000 (corrected from the estimate of 50,000) | 90,867 | r13 |
-| SLVT share | at most 35% | 14.76% | r13, `make slvt_share` |
-| Grants per 1,000 cycles, workload | 1,000 | 1,000 | r13, bench |
-| Sample to grant minus refresh cycles | at most 11 | 15 - 8 = 7 | r13, bench |
-| Coverage, mutants, gate-level bench, equivalence, LVS, DRC | the specification's | passed | r13 sign-off |
-| Timed rate switch, sched_clk phases | none shorter than the shorter settled source phase at the same pin (Specification, section 9.3) | no runt at SS or FF; settled full-rate duty 50.2 to 51.3% | r15 layout, `tests/netlist/clock_switch_sdf.py` at commit c3684f7 |
-| Liberty views against the block's timing | within 5 ps | within 0.01 ps | r13, `make check_liberty` |
+| Sign-off, all three modes, one layout | SIGNOFF PASS | SIGNOFF PASS, frozen check included | r17 and r18, `make signoff` |
+| Setup slack at SS, mode full | at least 0 | +0.0174 ns | r17 sign-off |
+| Hold slack, worst of all modes and corners | at least 0 (aim 10 ps) | +0.0072 ns (FF) | r17 sign-off |
+| sched_clk insertion from the mux inputs, SS / FF, routed | at most 350 ps | 270.6 / 176.0 ps full, 283.5 / 181.3 ps reduced | r17, `make clock_report` |
+| sched_clk skew, SS / FF, routed | at most 80 ps | 32.2 / 25.5 ps, both modes | r17, `make clock_report` |
+| Clock pin slew at TT | at most 60 ps | 45.3 ps, no pin over | r17 sign-off |
+| Slew and capacitance | Liberty's limits | no miss; worst 0.283 of 0.32 ns, 16 of 23.04 fF | r17 sign-off (electrical) |
+| Router and rule-check markers | none | 0 | r17 (detailed routing and sign-off) |
+| Static IR drop per rail | 2.5% (block share 1.5%) | 0.80% VSS, 0.74% VDD (estimate) | r17 sign-off |
+| Power at the workload, TT, mode full | | 93.4 mW, 68.6 mW of it in the macros (estimate) | r17 sign-off |
+| Outline | die 28,742 to 28,743 um2, frozen at release 1.0 | 359.640 x 79.920 um, 28,742.4 um2 | r17 sign-off (frozen) |
+| Utilization, floorplan / routed | 53% at the floorplan (RTL freeze) | 54.18% / 57.75% on the frozen outline (listed) | r17, `make utilization` |
+| Cell area, placed cells | | 12,561 um2, 101,884 cells | r17 |
+| Cells at synthesis | about 91,000 (corrected from the estimate of 50,000) | 93,422 | r17 |
+| SLVT share | at most 35% | 16.95% | r17, `make slvt_share` |
+| Grants per 1,000 cycles, workload | 1,000 | 1,000 | r17, bench |
+| Sample to grant minus refresh cycles | at most 11 | 14 - 8 = 6 | r17, bench |
+| Coverage, mutants, gate-level bench, equivalence, LVS, DRC | the specification's | passed | r17 sign-off |
+| Timed rate switch, sched_clk phases | none shorter than the shorter settled source phase at the same pin (Specification, section 9.3) | no runt at SS or FF; settled full-rate duty 50.4 to 51.4% | r17, `make clock_switch_sdf` |
+| Liberty views, max and min, against the block's timing | within 5 ps | within 0.01 ps | r17, `make check_liberty` |
 
 ### Port budgets
 
@@ -139,7 +141,68 @@ r13), whose die, rows, macros and pins are `signoff/csched_1.0_start.def`
 (written by `scripts/write_frozen_start.py`). The floorplan, power grid and
 clock tree plan are the flow's as in release 1.0.
 
-## Run r13
+## Release 1.1
+
+Release 1.1 is commit 4b9f47b. It keeps release 1.0's ports, pin shapes, pin
+order, outline and macro placement (the `[frozen]` table of the sign-off
+configuration checks them against `signoff/csched_1.0_start.def`, written
+from run r13's database by `scripts/write_frozen_start.py`), and changes:
+
+- The DRR rounds (CSCHED Specification, section 4.2): a round bit per
+  collective, due collectives picked first, and the longest-resident spent
+  collective displaced. The fairness bound of section 4.2.4 holds in every
+  run within its conditions. Three cases fail and are listed (section
+  "Closed and open").
+- A sign-off that repeats. The mirroring step after detailed placement,
+  the first step whose result differed between clean runs (r13 to r15),
+  is left out. The repair before routing keeps 30% slew and capacitance
+  margins, which cover the largest ratio of extracted to estimated slew
+  measured on run r15, and repeats the slew repair after the global route
+  step's own repair. After routing, the extracted database gets a faster
+  flavor or a larger drive for every pin over its limits, and slower flavors
+  on hold paths under 12 ps (`runs/r15x_repeat_and_repair_trials.rst`).
+- A min Liberty model per mode and corner for a top's hold, and the Liberty
+  check on the early arcs too. The timed rate switch is judged against its
+  sources' settled phases (specification, section 9.3).
+
+Runs r17 and r18 started as `make signoff` at commit 1da2730 in fresh clones
+with empty build folders, 8 threads, side by side, with r18 held at the start
+of detailed routing until r17's had ended, since two detailed routes do not
+fit in this machine's memory. Every database from synthesis to detailed
+routing was byte-equal between them, except the global route database, whose
+DEF and route guides were equal. Both stopped in the repair stage with
+FLW-62: after six buffer swaps for hold, the incremental timing read setup at
+-281 ps, where delays computed afresh read +17.42 ps. Commit 4b9f47b
+recomputes delays after each round of swaps. Each clone was brought to it and
+`make signoff` was started again, which reran repair, finish, the views, the
+sign-off run and the own checks on the routed database. Both gave SIGNOFF
+PASS with the frozen check passing, and their final databases and netlists
+are byte-equal (the GDS files differ only in their record dates). The own
+checks all pass but `make utilization`, which fails because the 1.1 netlist
+fills the frozen outline to 54.18% at the floorplan (listed). `signoff run
+signoff/csched.toml --release` on run r17's checkout and build folder was
+still running when this was written. Records: `runs/r17_release_1_1.rst` (with the table of 1.1
+against 1.0) and `runs/r18_release_1_1_repeat.rst`; pictures
+`runs/r17_routing.png` and `runs/r17_clock_tree.png`.
+
+Run r19 was `make signoff` from an empty build folder at commit 4b9f47b. Its
+databases equalled r17's and r18's through the clock tree, and it was stopped
+in detailed routing, because it could not end within the session and its
+detailed route would have shared memory with two sign-off runs. A `make
+signoff` that runs from an empty build folder to its end at the release
+commit is therefore still to be done (`runs/r19_clean_stopped.rst`).
+
+The hand-off folder (`make views`), its manifest, the Liberty check, the
+clock report and the integration notes are rebuilt on run r17's layout.
+
+Release 1.0 stays buildable from its commit: `git checkout 620753d`, an
+empty build folder, then `make signoff RUN=name`. On this machine that gave
+run r13's final database byte for byte three times (runs r13, r14, r15). A
+rebuild elsewhere may mirror cells differently after placement and give
+another layout, which can fail the electrical check as the open item below
+shows; release 1.0's flow has none of the repairs above.
+
+## Release 1.0 run r13
 
 Run r13 (`make signoff RUN=r13`) started in a fresh clone at commit 620753d
 with an empty build folder, 8 threads, and nothing else large beside it. It
@@ -169,50 +232,6 @@ The project's own checks on run r13's layout:
 | `make check_liberty` | PASS, within 0.01 ps |
 | `make clock_report` | PASS |
 | `make utilization`, `make slvt_share` | PASS |
-
-## Release 1.1
-
-Release 1.1 is in progress and not yet signed off. Its parts so far:
-
-- The sign-off must repeat from any clean checkout. Across runs r13 to r15
-  the first result that differed was the placement database, in the
-  orientation of one or two cells set by the mirroring step, which is left
-  out since commit 7325a7a; two placements of the same input then gave
-  byte-equal databases. The repair before routing keeps 30% slew and
-  capacitance margins, which cover the largest ratio of extracted to
-  estimated slew measured on run r15 (1.27 above 200 ps, 1.40 above 180 ps),
-  and repeats the slew repair after the global route step's setup and hold
-  repair. After routing, the extracted database gets a faster flavor or a
-  larger drive for every pin over the limits (304 ps for slew), and slower
-  flavors on hold paths under 12 ps (commit 3c28864,
-  `runs/r15x_repeat_and_repair_trials.rst`).
-- The DRR rounds and their tests (commits 7d47112 and b196de2). The
-  fairness bound of section 4.2.4 holds in every run within its conditions;
-  two runs fail and are listed (section "Closed and open").
-- The hand-off views gain a min Liberty model per mode and corner for a
-  top's hold, and the Liberty check compares the early arcs too (commit
-  e7f6a72). The timed rate switch is judged against its sources' settled
-  phases (commit c3684f7).
-- Run r16, the first clean `make signoff` of the release candidate (commit
-  b196de2), ran all flow stages and the views in 3 h 01 min; its whole
-  sign-off run had not finished when this was written. A partial sign-off
-  on its layout passed frozen, placement, electrical, slack and corners:
-  setup +0.0136 ns at SS in mode full, hold at least +0.0118 ns in every
-  mode and corner, no pin over its slew or capacitance limit, after 78 min of
-  detailed routing (32.8 GB) with no marker. That hold rests on a 20 ps hold
-  margin and 7,243 hold buffers, which is why the margin is back at 15 ps
-  (record `runs/r16_clean_release_candidate.rst`, pictures
-  `runs/r16_routing.png` and `runs/r16_clock_tree.png`).
-- Not yet done for release 1.1: two clean `make signoff` runs with SIGNOFF
-  PASS, `--release`, and the hand-off folder and clock reports rebuilt on its
-  layout.
-
-Release 1.0 stays buildable from its commit: `git checkout 620753d`, an
-empty build folder, then `make signoff RUN=name`. On this machine that gave
-run r13's final database byte for byte three times (runs r13, r14, r15). A
-rebuild elsewhere may mirror cells differently after placement and give
-another layout, which can fail the electrical check as the open item below
-shows; release 1.0's flow has none of the repairs above.
 
 ## Release 1.0
 
@@ -263,18 +282,20 @@ only.
 
 ## Closed and open
 
-Closed: the specification, interface and review table; the RTL at full size,
-frozen; the reference model, the top-level testbench (eleven runs) and the
-scheduler unit testbench (49 runs); the three SDC files; the flow from a clean
-checkout through scan insertion, placement, the designed clock tree, global and
-detailed routing, repair after routing, and GDS; the whole sign-off run with
-SIGNOFF PASS in all three modes on one layout, from a clean checkout with an
-empty build folder (run r13). Since run r08: setup went from -0.087 to
-+0.040 ns, and shift hold at SS from -0.225 to +0.0067 ns (+0.0057 ns worst
-of all modes and corners, at FF). Clock pin slew at TT went from 98 to 48.1 ps. Router and
-rule-check markers went from 19 to 0. The hand-off folder, the Liberty check,
-the clock report and the integration notes are built on the signed-off
-layout.
+Closed: the specification, interface and review table; the RTL at full size;
+the reference model, the top-level testbench (twelve runs, `fairness`
+included) and the scheduler unit testbench (71 runs); the three SDC files;
+the flow from a clean checkout through scan insertion, placement, the
+designed clock tree, global and detailed routing, repair after routing, and
+GDS; the whole sign-off run with SIGNOFF PASS in all three modes on one
+layout for release 1.0 (run r13) and for release 1.1 (runs r17 and r18, the
+frozen check included). Release 1.1 repeats: two clean runs built the same
+databases to detailed routing and, after the repair fix, the same final
+database. Slew and capacitance now close with margin (worst 0.283 of 0.32 ns
+and 16 of 23.04 fF in run r17, against 0.3288 ns and 23.16 fF in the failing
+run of release 1.0). The hand-off folder with max and min Liberty models,
+the Liberty check, the clock report and the integration notes are built on
+run r17's layout.
 
 The timed rate switch simulation (`make clock_switch_sdf`) judges the mux
 as a glitch-free mux is judged. During and after a switch, no phase at the
@@ -285,13 +306,24 @@ duty-cycle distortion on the clock path. Under it, run r15 gave a shortest
 full-rate low phase of 621 ps at SS and 622 ps at FF at the mux output, and
 609 to 618 ps at the leaves, with or without a switch; three what-if
 approaches on the routed layouts (runs r11w and r13w) left 621.7 ps at best.
-On run r15's layout the new criterion passes at both corners, with state
-kept and no timing-check violation. The settled full-rate duty cycle is 50.2
-to 51.3%, and the reduced-rate one 50.4 to 50.9%. A netlist whose full
+On run r17's layout the new criterion passes at both corners, with state
+kept and no timing-check violation. The settled full-rate duty cycle is 50.4
+to 51.4%, and the reduced-rate one 50.1 to 50.7% (`runs/r17_clock_switch_sdf.txt`). A netlist whose full
 request ignores the reduced enable (fault `clock_switch_runt`) shows four
 low phases of 56 to 68 ps at every probe and fails.
 
 Open, with figures in `signoff/pending` and `runs/`:
+
+- No `make signoff` has yet run from an empty build folder to its end at
+  the release commit 4b9f47b. Runs r17 and r18 were clean to detailed
+  routing at 1da2730 and finished at 4b9f47b from their routed databases
+  after the repair stage's timing fault, and run r19, clean at 4b9f47b, was
+  stopped in detailed routing for lack of time.
+- Floorplan utilization (`floorplan_utilization`). `make utilization` fails:
+  54.18% at the floorplan against 52.0 to 54.0%, since the outline stays
+  release 1.0's, which was sized from 53% at the RTL freeze (52.90% in run
+  r13), and the DRR rounds add 2.8% of cells. Routed utilization is 57.75%
+  with setup and the electrical limits met (run r17).
 
 - A clean `make signoff` of commit 96151f5 on another machine of the same
   kind gave SIGNOFF FAIL: 3 pins over the 0.32 ns slew limit at SS (worst
@@ -333,9 +365,13 @@ Open, with figures in `signoff/pending` and `runs/`:
   that the bridge holds for the whole access. The other stops the merge
   cache's refusal count, which feeds a claim that never acts, since a
   waiting entry is read within eight cycles.
-- Hold margin. The worst sign-off hold was +5.7 ps at FF (run r13), within
-  the 4 to 6 ps by which a flat check at a top has read worse than the block
-  alone. 10 ps at sign-off is the aim of release 1.1. Sign-off hold at FF
+- Hold margin. The worst sign-off hold is +7.2 ps at FF in every mode in
+  release 1.1 (run r17, 3,790 hold buffers), against +5.7 ps in release 1.0
+  (run r13). That leaves 1.2 to 3.2 ps beyond the 4 to 6 ps by which a flat
+  check at a top has read worse than the block alone. 10 ps at sign-off is the aim of
+  release 1.1 and is missed. The worst path is a flop that drives a context
+  macro's `wdata_in` pin directly, where repair after routing has no data
+  cell to slow. Sign-off hold at FF
   lies 9 to 12 ps below the flow's global-route figure on the macro
   write-data paths, and raising the flow's hold margin is costly: 20 ps took
   7,243 hold buffers at the tree stage of run r16 against 4,011 at 15 ps
