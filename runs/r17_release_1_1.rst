@@ -84,6 +84,19 @@ writes ``runs/signoff.csv``. ``signoff lock`` passes in the workspace. No pin
 is over its limits: the worst slew is 0.283 ns at SS against 0.32 ns, and the
 worst capacitance is 16 fF at FF against 23.04 fF.
 
+``signoff run signoff/csched.toml -j 8 --release`` on the same checkout and
+build folder, with its own output folder, started at 04:15:
+
+.. code-block:: text
+
+   PASS  faults       10 of 10 items passed, 884 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS csched: 30 passed; not applicable: lock, antenna, rebuilt, levels
+
+The ten faults are the eight deliberate bugs in the DRR rounds and the two
+layout faults (a runt from the rate switch's handshake, an early arc 10 ps
+off in the shift min model at SS), which ran here for the first time.
+
 Own checks
 ----------
 

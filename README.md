@@ -180,8 +180,11 @@ PASS with the frozen check passing, and their final databases and netlists
 are byte-equal (the GDS files differ only in their record dates). The own
 checks all pass but `make utilization`, which fails because the 1.1 netlist
 fills the frozen outline to 54.18% at the floorplan (listed). `signoff run
-signoff/csched.toml --release` on run r17's checkout and build folder was
-still running when this was written. Records: `runs/r17_release_1_1.rst` (with the table of 1.1
+signoff/csched.toml --release` on run r17's checkout and build folder at
+4b9f47b gave SIGNOFF PASS (30 passed, the record check and all ten faults
+included, of which the two layout faults, `clock_switch_runt` and
+`liberty_early_shift`, ran for the first time; lock, antenna, rebuilt and
+levels not applicable in the clone). Records: `runs/r17_release_1_1.rst` (with the table of 1.1
 against 1.0) and `runs/r18_release_1_1_repeat.rst`; pictures
 `runs/r17_routing.png` and `runs/r17_clock_tree.png`.
 
