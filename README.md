@@ -143,7 +143,8 @@ clock tree plan are the flow's as in release 1.0.
 
 ## Release 1.1
 
-Release 1.1 is commit 4b9f47b. It keeps release 1.0's ports, pin shapes, pin
+Release 1.1 is commit 4b9f47b (later commits change only records and
+documents, no stage input). It keeps release 1.0's ports, pin shapes, pin
 order, outline and macro placement (the `[frozen]` table of the sign-off
 configuration checks them against `signoff/csched_1.0_start.def`, written
 from run r13's database by `scripts/write_frozen_start.py`), and changes:
@@ -166,8 +167,9 @@ from run r13's database by `scripts/write_frozen_start.py`), and changes:
   sources' settled phases (specification, section 9.3).
 
 Runs r17 and r18 started as `make signoff` at commit 1da2730 in fresh clones
-with empty build folders, 8 threads, side by side, with r18 held at the start
-of detailed routing until r17's had ended, since two detailed routes do not
+with empty build folders, 8 threads, side by side, with r18 held for 20 min
+at the start of global routing and for 13 min at the start of detailed
+routing until r17's had ended, since two detailed routes do not
 fit in this machine's memory. Every database from synthesis to detailed
 routing was byte-equal between them, except the global route database, whose
 DEF and route guides were equal. Both stopped in the repair stage with
