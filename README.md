@@ -100,9 +100,9 @@ Only `signoff`'s SIGNOFF PASS counts as signed off.
 | `make faults` | `signoff run --only faults`: eight deliberate bugs in the DRR rounds, each of which a bench must catch (the two layout faults run only with `--release`) |
 
 The test command that CI runs is `make ci` (through `.ci/run`). At commit
-3a0db1f it passed on a fresh clone with an empty HOME in 9.4 minutes on an
-otherwise idle machine (13.3 minutes at 5b333a2, 10.5 at e6d05c0), against 22
-minutes on the machine of earlier runs. Most
+cb13aaf it passed on a fresh clone with an empty HOME in 14.7 minutes on an
+otherwise idle machine (9.4 minutes at 3a0db1f, before the faults were
+added). Most
 of the time goes to synthesis, global placement and the mutants.
 
 The design is one flat level, so flat timing across a hierarchy does not
