@@ -122,12 +122,18 @@ module csched_collective_state (
   // Round bits
   // ===========================================================================
 
-  // A new collective is due in the next round, and a leaving one brings back
-  // the bit of its slot. Only active collectives are ever read, so the bits
-  // need no reset.
+  // A new collective and one whose hold ends are due in the next round, and
+  // a leaving one brings back the bit of its slot. A released collective
+  // must not be due in the current round, or pick could queue it behind a
+  // candidate of the next round, which then keeps the round from ending.
+  // Only active collectives are ever read, so the bits need no reset.
+  logic [255:0] release_mask;
+
+  assign release_mask = held & {256{refresh_done}} & ~hold_mask;
+
   always_ff @(posedge clock) begin
-    round <= (round & ~activate_mask & ~leave_mask) | (leave_mask & {256{leave_round_q}})
-           | (activate_mask & {256{~current_round}});
+    round <= (round & ~activate_mask & ~leave_mask & ~release_mask) | (leave_mask & {256{leave_round_q}})
+           | (activate_mask & {256{~current_round}}) | (release_mask & {256{~current_round}});
   end
 
   // The collective leaving now is still busy, so it is added on its own

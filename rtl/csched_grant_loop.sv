@@ -404,8 +404,12 @@ module csched_grant_loop #(
         slot_last_credit[k] <= candidate_last_credit;
         slot_round[k]       <= renew[k] ? ~round_next : candidate_round;
       end else begin
+        // A resident that is held at a round end is due in the new round,
+        // since it has missed its turn in the old one.
         if (renew[k] | (turn_slot[k] & start_again))
           slot_round[k] <= ~round_next;
+        else if (round_end)
+          slot_round[k] <= round_next;
         if (slot_grant[k]) begin
           slot_issued[k]     <= issued_next;
           slot_first[k]      <= 1'b0;
@@ -422,6 +426,10 @@ module csched_grant_loop #(
         end else if (slot_grant[k]) begin
           slot_deficit[k]     <= slot_deficit[k] - 8'd1;
           slot_last_credit[k] <= last_credit_next;
+        end else if (turn_slot[k] & hold_end) begin
+          // A hold forfeits the rest of the turn, as an empty flow does in DRR
+          slot_deficit[k]     <= 8'd0;
+          slot_last_credit[k] <= 1'b0;
         end
       end
     end
@@ -442,8 +450,8 @@ module csched_grant_loop #(
 
   // Word L is written only when a collective leaves its slot, which leaves
   // the port to the descriptor load in almost every cycle. A grant in the
-  // leaving cycle is the last chunk or the last credit, so the deficit
-  // written after it is zero.
+  // leaving cycle is the last chunk or the last credit, and a held resident
+  // keeps no deficit, so the deficit written in both cases is zero.
   logic [RESIDENTS-1:0] leave_slot;
   logic                 leave_grant;
   logic [15:0]          leave_total;
@@ -475,6 +483,6 @@ module csched_grant_loop #(
   assign leave_round = |(slot_round & leave_slot);
 
   assign write_valid  = current_leave | evict_valid;
-  assign write_word_l = {leave_grant ? 8'd0 : leave_deficit, leave_quantum, leave_allowed, leave_issued, leave_total};
+  assign write_word_l = {(leave_grant | evict_held) ? 8'd0 : leave_deficit, leave_quantum, leave_allowed, leave_issued, leave_total};
 
 endmodule
