@@ -340,8 +340,10 @@ in a cycle in which the matching valid is 1. Either bus may carry any tag.
 A descriptor is transferred on each rising edge of ``sched_clk`` at which
 ``desc_valid`` and ``desc_ready`` are both 1. ``desc_ready`` comes from a flop
 and does not depend on ``desc_valid`` in the same cycle. The intake holds up to
-two descriptors and processes them in the order received. ``desc_valid`` may be
-removed before a transfer.
+two descriptors and processes them in the order received. ``desc_ready`` is 1
+whenever the intake holds fewer than two descriptors and ``rst_n`` is high,
+from the edge given in section 4 on. ``desc_valid`` may be removed before a
+transfer.
 
 3.2 Grants
 ----------
@@ -406,7 +408,7 @@ a transfer while the logic behind it is in reset.
      - ``scan_out`` = 0 while ``test_mode`` is 0
      - same
 
-The timing at the end of each reset is listed below. A cycle count after
+The timing at the start and end of each reset is listed below. A cycle count after
 ``rst_n`` rises is counted in rising edges of ``sched_clk``, and one after
 ``presetn`` rises in rising edges of ``pclk``.
 
@@ -423,8 +425,14 @@ The timing at the end of each reset is listed below. A cycle count after
        ``rst_n`` rises, and lasts ``DRAIN_CYCLES`` (256) cycles. ``STATUS.DRAIN``
        is 1 during the window. No grant is made and all completions are dropped
        without being counted. A completion within four cycles of either end of
-       the window may be taken or dropped.
-   * - APB access after ``rst_n``
+       the window may be taken or dropped, but a completion for a tag granted
+       after the window is always taken. The first grant is on ``grant_data``
+       in the third cycle after the window ends.
+   * - APB access after ``rst_n`` falls
+     - An access whose setup phase falls on the second ``pclk`` edge after
+       ``rst_n`` falls, or later, and that ends before ``rst_n`` rises, ends
+       with PSLVERR.
+   * - APB access after ``rst_n`` rises
      - An access whose setup phase falls on the fifth ``pclk`` edge after
        ``rst_n`` rises, or later, is served normally. An earlier one may end with
        PSLVERR and no effect.
@@ -440,7 +448,8 @@ The timing at the end of each reset is listed below. A cycle count after
 
 The registers are 32 bits wide at byte addresses and are reset by ``rst_n``
 only. Reserved bits read 0 and ignore writes, and the counters are 32 bits wide
-and wrap. The map is listed below, with reset values for ``LANES`` = 4.
+and wrap. The map is listed below, with reset values for the default ``LANES``
+of 2.
 
 .. list-table::
    :header-rows: 1
@@ -459,7 +468,7 @@ and wrap. The map is listed below, with reset values for ``LANES`` = 4.
    * - 0x004
      - ``CAPABILITY``
      - RO
-     - 0x0100_4404
+     - 0x0100_4802
      - [3:0] LANES, [11:8] REFRESH_CYCLES (16/LANES), [15:12] RESIDENTS,
        [31:16] DRAIN_CYCLES
    * - 0x008
@@ -535,7 +544,8 @@ to 0x1FC and 0x300 to 0xFFC) are unmapped.
 ------------------
 
 ``ID`` reads "CSCH" in ASCII. ``CAPABILITY`` reports the parameters of the
-instance, and with ``LANES`` = 2 its REFRESH_CYCLES field reads 8.
+instance. It reads 0x0100_4802 with ``LANES`` = 2, 0x0100_4404 with 4 and
+0x0100_4208 with 8.
 
 ``STATUS.DRAIN`` is 1 during the drain window, and the first read after
 ``rst_n`` therefore finds it set. ``STATUS.RATE`` is the selection of the clock

@@ -28,7 +28,7 @@ parameters of the top module are listed below.
      - Range
      - Meaning
    * - ``LANES``
-     - 4
+     - 2
      - 2, 4, 8
      - Cost lanes. Sets the size of the block and the refresh time of 16/LANES
        cycles.
@@ -261,7 +261,8 @@ collective leaves first, every collective passes through the slots in turn.
 4.2.4 Fairness
 ~~~~~~~~~~~~~~
 
-The fairness is stated on the grant stream alone. For the bound, a collective
+The fairness is stated on the grant stream alone, and a grant counts in the
+cycle of its transfer. For the bound, a collective
 is ready from the cycle of its first grant on ``grant_data`` to the cycle of its
 last grant, and an interval is any run of consecutive cycles. Let i and j be
 two collectives that are both ready through the whole interval and are never
@@ -333,8 +334,8 @@ collective stays in its slot with its select running, and the rotation skips
 it while the select holds it. A resident therefore takes part in the rotation
 again within the two cycles of its select after its cost falls. When the
 rotation gives it the turn at once, the first grant after the hold reaches
-``grant_data`` at most R + 9 cycles after the sample that ends the hold
-(section 7.1).
+``grant_data`` at most R + 9 cycles after the sample that ends the hold,
+counted as v - c of section 7.1.
 
 A held resident keeps its slot while any resident is not held, since a
 candidate then displaces an unheld resident or waits (section 4.2.3). It leaves its slot
@@ -346,8 +347,8 @@ set in the cycle of ``refresh_done`` wins, so that collective waits for the
 next round. After its held bit clears, the collective passes through pick,
 read and the waiting select like a newly ready collective. When a slot is open
 and no other collective waits ahead of it, its first grant then reaches
-``grant_data`` at most 2R + 19 cycles after the sample that ends the hold,
-plus the turns of the residents that come before its slot in the rotation.
+``grant_data`` at most 2R + 19 cycles after the sample that ends the hold
+(v - c), plus the turns of the residents that come before its slot in the rotation.
 Only these two cases miss the bound of section 7.1, because the block has five
 selects and cannot watch the costs of collectives outside the path.
 
@@ -511,9 +512,10 @@ The total macro area is 8 x 234.1 + 4 x 375.1 = 3,373 um2.
 -------------------
 
 A depth sample must influence a grant within a full cost refresh plus 11 cycles.
-The count below starts with the cycle in which the sample is on the telemetry
-pins and ends with the cycle in which the grant that reflects it is on
-``grant_data``, with ``grant_ready`` high. R = 16/LANES is the refresh time.
+The count is v - c, where the sample is on the telemetry pins in cycle c and
+the grant that reflects it is on ``grant_data``, with ``grant_ready`` high, in
+cycle v. R = 16/LANES is the refresh time. The steps of the path are listed
+below.
 
 .. list-table::
    :header-rows: 1
@@ -546,12 +548,13 @@ The limit is R + 11, which leaves three cycles for registers that placement may
 add. At four lanes the path takes at most 12 cycles against a limit of 15. The
 testbench reports the worst case it sees (``bench_max_sample_to_grant_cycles``)
 together with R read from ``CAPABILITY`` (``bench_refresh_cycles``), and their
-difference must not exceed 11.
+difference must not exceed 11. The testbench uses the same count, and the
+worst case it has measured at LANES 2 is 15 (R + 7).
 
 The count applies to a collective whose turn comes at once. A held collective
 that keeps its slot takes part in the rotation again from the output of its own
 select, and its first grant after the hold reaches ``grant_data`` at most R + 9
-cycles after the sample that ends the hold, within the limit. A held
+cycles after the sample that ends the hold (v - c), within the limit. A held
 collective outside the path misses the limit (section 4.4). Whether a resident
 kept its slot or entered one after the hold, the rotation may give the turns of
 other residents first, and these turns are not counted in the limit.
@@ -624,12 +627,46 @@ quantum 1 and 1 at quantum 8 (47,259 grants) and 4 for 7 at quantum 1
 collectives at quanta 8 to 255, and 3 or 4 collectives at quanta 1 to 200)
 reach exactly 2.
 
-A cycle without a grant occurs only in the following cases: a descriptor load
-that takes the write ports after waiting 16 cycles, a context read delayed by a
-full merge cache in a cycle when the loop needs the candidate, a hold, a
-``grant_ready`` stall, and the drain window after ``rst_n``. The testbench
-measures ``bench_grants_per_kcycle`` over 1,000 cycles of steady traffic, and it
-must reach 1,000.
+A cycle without a grant occurs only in the following cases: the start of
+traffic through an empty grant path, a descriptor load that takes the write
+ports after waiting 16 cycles, a context read delayed by a full merge cache in
+a cycle when the loop needs the candidate, a hold, a ``grant_ready`` stall, and
+the drain window after ``rst_n``. The testbench measures
+``bench_grants_per_kcycle`` over 1,000 cycles of steady traffic, and it must
+reach 1,000.
+
+With the grant path empty, the first grant of a collective is on
+``grant_data`` at most 15 cycles after its descriptor is transferred. The
+stages of sections 4.1 and 4.5 give this count, listed below from the cycle of
+the transfer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Stage
+     - Cycles
+   * - Intake register and check
+     - 2
+   * - Context write, which sets the active and pending bits
+     - 1
+   * - Pick (section 4.1), after up to two cycles of waiting for its next
+       search
+     - 3 to 5
+   * - Queue and context read
+     - 2
+   * - Waiting register and select
+     - 3
+   * - Slot load, turn start and grant in the loop
+     - 1
+   * - Skid output
+     - 1
+   * - Total
+     - 13 to 15
+
+The scheduler unit testbench measures 13 to 15 cycles at LANES 2 and 8. A
+collective loaded during the drain window waits in the grant path, and its
+first grant is on ``grant_data`` in the third cycle after the window ends.
 
 8 Size
 ======
@@ -1164,20 +1201,25 @@ is counted from the mux inputs. The mux cells and every flop on the two source
 clocks are placed there as one cluster, and the test mux is sized up to a
 two-drive LVT cell because it drives the trunk root.
 
-``sched_clk`` drives a buffered horizontal trunk on M6, symmetric about the
-center. The tracker macros reach 43 um, past mid height, so the trunk runs just
-above them. The trunk has three levels of LVT buffers. The root stands at the
-center, a half buffer at the center of each half of the die, and a tap above the
-center of each port group column. Each half buffer drives the four taps of its
-half, and each tap drives every register in its column. The root and half nets
-are routed at double spacing.
+``sched_clk`` drives a buffered horizontal trunk, symmetric about the center.
+The tracker macros reach 43 um, past mid height, so the trunk runs just above
+them. The trunk has three levels of ``BUFx16f_ASAP7_75t_SL``. The root stands at
+the center, a half buffer at the center of each half of the die, and a tap above
+the center of each port group column. Each half buffer drives the four taps of
+its half, and each tap drives every register in its column. The root and half
+nets are routed at double spacing.
 
-The tree builder makes the leaf trees below the taps, with clusters of up to 40
+The tree builder makes the leaf trees below the taps from SLVT buffers
+(``BUFx4_ASAP7_75t_SL`` to ``BUFx12f_ASAP7_75t_SL``), with clusters of up to 25
 sinks within 80 um. Its own root buffer behind each tap is removed, so a tap
-drives the first level of its tree. A macro clock pin loads 25 fF, as much as a
-leaf cluster, so each macro gets a buffer of its own on the net that feeds the
-nearest leaf buffer. The macros then see the same depth as the registers
-without slowing a leaf. Clock nets are routed on M4 to M7.
+drives the first level of its tree. A leaf buffer whose sinks see more than
+40 ps of slew at SS on the leaf wire estimate is sized up, at most to
+``BUFx16f_ASAP7_75t_SL``. A macro clock pin loads 25 fF, as much as a leaf
+cluster, so each macro gets a ``BUFx12f_ASAP7_75t_SL`` of its own on the net
+that feeds the nearest leaf buffer. The macros then see the same depth as the
+registers without slowing a leaf. No layer range is set for clock nets. The
+tree is built with the long wires estimated on M5 and M6, and the leaf nets are
+routed mostly on M2 and M3.
 
 ``pclk`` enters at the east edge with the APB pins, and its test mux sits beside
 the bridge. The tree builder makes its tree from the test mux output.
@@ -1185,11 +1227,10 @@ the bridge. The tree builder makes its tree from the test mux output.
 11.7 Scan
 ---------
 
-There are 8 chains of about equal length, about 900 flops each, stitched by
-placement. The ``pclk``-domain flops are joined to their chain through one
-lockup latch. The mux flops and reset synchronizer flops are not scanned, and no
-chain ends on the first stage of a synchronizer. A full load at 100 MHz takes
-about 9 us.
+There are 8 chains of 1,200 and 1,201 flops, stitched by placement. The
+``pclk``-domain flops are joined to their chain through one lockup latch. The
+mux flops and reset synchronizer flops are not scanned, and no chain ends on
+the first stage of a synchronizer. A full load at 100 MHz takes about 12 us.
 
 12 Timing budgets
 =================
@@ -1343,7 +1384,7 @@ that rest on the macro models are estimates. Figures not yet measured say so.
      - 1,000 (``test=workload``)
    * - ``bench_max_sample_to_grant_cycles`` - ``bench_refresh_cycles``
      - at most 11
-     - 14 - 8 = 6 (``test=workload``, commit b196de2)
+     - 15 - 8 = 7 (``test=workload``, commit 3276614)
    * - ``sched_clk`` insertion from the mux inputs, full and reduced
      - at most 350 ps
      - 270.6 and 283.5 ps at SS, 176.0 and 181.3 ps at FF, routed and

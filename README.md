@@ -53,7 +53,7 @@ typical-only models are estimates.
 | Cells at synthesis | about 91,000 (corrected from the estimate of 50,000) | 93,422 | r17 |
 | SLVT share | at most 35% | 16.95% | r17, `make slvt_share` |
 | Grants per 1,000 cycles, workload | 1,000 | 1,000 | r17, bench |
-| Sample to grant minus refresh cycles | at most 11 | 14 - 8 = 6 | r17, bench |
+| Sample to grant minus refresh cycles (v - c, Specification 7.1) | at most 11 | 15 - 8 = 7 | bench at commit 3276614 |
 | Coverage, mutants, gate-level bench, equivalence, LVS, DRC | the specification's | passed | r17 sign-off |
 | Timed rate switch, sched_clk phases | none shorter than the shorter settled source phase at the same pin (Specification, section 9.3) | no runt at SS or FF; settled full-rate duty 50.4 to 51.4% | r17, `make clock_switch_sdf` |
 | Liberty views, max and min, against the block's timing | within 5 ps | within 0.01 ps | r17, `make check_liberty` |
