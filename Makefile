@@ -171,7 +171,7 @@ check_floorplan: place
 SIGNOFF     := signoff run signoff/csched.toml -j $(NUM_CORES)
 CHECK_BUILD := $(CURDIR)/build/checks
 
-.PHONY: bench model early clock_switch faults ci signoff scheduler_bench
+.PHONY: bench model early clock_switch faults ci signoff scheduler_bench lanes_bench
 
 bench:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(CHECK_BUILD)/function
@@ -187,6 +187,10 @@ model:
 
 scheduler_bench:
 	$(PYTHON_EXE) tests/scheduler/scheduler_bench.py --build $(CHECK_BUILD)/scheduler
+
+# The top-level bench's DRR hold runs at four lanes as well as the default two
+lanes_bench:
+	$(PYTHON_EXE) tests/lanes/lanes_bench.py --build $(CHECK_BUILD)/lanes
 
 # ============================================================================
 # Netlist simulations
@@ -226,7 +230,7 @@ faults:
 
 # The faults copy the build folder, so they run once the flow has stopped
 # writing it
-ci: bench model clock_switch early
+ci: bench model clock_switch early scheduler_bench lanes_bench
 	$(MAKE) --no-print-directory faults
 	openroad -python -exit scripts/check_floorplan.py $(RESULTS)/3_2_place_scan.odb flow/config.mk
 

@@ -211,7 +211,7 @@ needs   = [
 # Faults in the DRR rounds
 # ----------------------------------------------------------------------------
 
-# The top-level bench catches these three
+# The top-level bench catches these five
 [[fault]]
 patch = "tests/faults/evict_any_held.patch"
 fails = "bench"
@@ -224,31 +224,41 @@ fails = "bench"
 patch = "tests/faults/turn_keeps_due.patch"
 fails = "bench"
 
-# Only the scheduler unit bench sees these, each by its own error. Its run
-# residual and two seeds of the run holds fail on the clean design (listed as
-# displaced_wait and hold_fairness in signoff/pending), so these runs leave
-# them out.
+[[fault]]
+patch = "tests/faults/release_due_now.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/hold_keeps_deficit.patch"
+fails = "bench"
+
+# Only the scheduler unit bench sees these, each by its own error
+[[fault]]
+patch   = "tests/faults/held_keeps_round.patch"
+command = "python3 tests/scheduler/scheduler_bench.py --build build/scheduler_fault"
+says    = "a resident had 2 turns ahead of a collective released from a hold"
+
 [[fault]]
 patch   = "tests/faults/pick_ignores_round.patch"
-command = "python3 tests/scheduler/scheduler_bench.py --skip residual --skip seed+9 --skip seed+18 --build build/scheduler_fault"
+command = "python3 tests/scheduler/scheduler_bench.py --build build/scheduler_fault"
 says    = "loaded in a later round, picked ahead of displaced"
 
 [[fault]]
 patch   = "tests/faults/load_due_now.patch"
-command = "python3 tests/scheduler/scheduler_bench.py --skip residual --skip seed+9 --skip seed+18 --build build/scheduler_fault"
+command = "python3 tests/scheduler/scheduler_bench.py --build build/scheduler_fault"
 says    = "loaded in a later round, picked ahead of displaced"
 
 [[fault]]
 patch   = "tests/faults/round_end_early.patch"
-command = "python3 tests/scheduler/scheduler_bench.py --skip residual --skip seed+9 --skip seed+18 --build build/scheduler_fault"
+command = "python3 tests/scheduler/scheduler_bench.py --build build/scheduler_fault"
 says    = "starved"
 
 [[fault]]
 patch   = "tests/faults/newest_spent_leaves.patch"
-command = "python3 tests/scheduler/scheduler_bench.py --skip residual --skip seed+9 --skip seed+18 --build build/scheduler_fault"
+command = "python3 tests/scheduler/scheduler_bench.py --build build/scheduler_fault"
 says    = "waited 3 picks of one other collective"
 
 [[fault]]
 patch   = "tests/faults/rotation_ignores_due.patch"
-command = "python3 tests/scheduler/scheduler_bench.py --skip residual --skip seed+9 --skip seed+18 --build build/scheduler_fault"
+command = "python3 tests/scheduler/scheduler_bench.py --build build/scheduler_fault"
 says    = "waited 3 picks of one other collective"

@@ -76,7 +76,15 @@ module csched_tb;
   logic [7:0]   scan_in     = '0;
   wire  [7:0]   scan_out;
 
+  // The bench proper keeps the design's parameters. The lane runs outside
+  // the sign-off bench define CSCHED_TB_LANES to build other lane counts.
+`ifdef CSCHED_TB_LANES
+  csched #(
+    .LANES (`CSCHED_TB_LANES)
+  ) dut (
+`else
   csched dut (
+`endif
     .clk_full    (clk_full),
     .clk_reduced (clk_reduced),
     .rate_sel    (rate_sel),
@@ -267,6 +275,7 @@ module csched_tb;
   logic [11:0] cost         [TREES];
   logic        tree_empty   [TREES];
   logic [11:0] cost_history [HISTORY][TREES];
+  logic        empty_history [HISTORY][TREES];
   int          depth_base   [PORTS];
   int          average_shift         = SHIFT_RESET;
   int          hold_threshold        = THRESHOLD_RESET;
@@ -309,6 +318,44 @@ module csched_tb;
   } knobs_t;
 
   knobs_t knob;
+
+  // DRR rounds monitor. The tests set the watch; the clock step reads it.
+  localparam int WATCHED = 8;
+
+  typedef struct {
+    bit     on                       = 1'b0;
+    bit     run_logging              = 1'b0;
+    int     members [$];
+    int     gap_limit [COLLECTIVES];
+    longint gap_from  [COLLECTIVES];
+    int     gap_worst [COLLECTIVES];
+  } watch_t;
+
+  typedef struct {
+    int     collective;
+    int     length;
+    bit     last;
+    longint start_cycle;
+    longint end_cycle;
+  } run_t;
+
+  watch_t watch;
+  int     fair_member [COLLECTIVES];
+  bit     fair_ready  [COLLECTIVES];
+  bit     fair_held   [COLLECTIVES];
+  int     fair_epoch  [COLLECTIVES];
+  longint fair_grants [COLLECTIVES];
+  int     fair_epoch_next = 1;
+  int     fair_regime_epoch [2];
+  int     fair_few_cycles = 0;
+  longint pair_low  [2][WATCHED][WATCHED];
+  longint pair_high [2][WATCHED][WATCHED];
+  int     pair_key  [2][WATCHED][WATCHED][3];
+  real    fair_worst = 0.0;
+  int     fair_violations = 0;
+  int     gap_violations = 0;
+  run_t   run_log [$];
+  run_t   run_now = '{-1, 0, 1'b0, 0, 0};
 
   // ==========================================================================
   // Bench procedures
@@ -358,8 +405,10 @@ module csched_tb;
 
     static function automatic void fill_history();
       for (int entry = 0; entry < HISTORY; entry++)
-        for (int tree = 0; tree < TREES; tree++)
-          cost_history[entry][tree] = cost[tree];
+        for (int tree = 0; tree < TREES; tree++) begin
+          cost_history[entry][tree]  = cost[tree];
+          empty_history[entry][tree] = tree_empty[tree];
+        end
     endfunction
 
     static function automatic void clear_expectations();
@@ -517,8 +566,10 @@ module csched_tb;
       end
       if (changed)
         recompute_costs();
-      for (int tree = 0; tree < TREES; tree++)
-        cost_history[cycle % HISTORY][tree] = cost[tree];
+      for (int tree = 0; tree < TREES; tree++) begin
+        cost_history[cycle % HISTORY][tree]  = cost[tree];
+        empty_history[cycle % HISTORY][tree] = tree_empty[tree];
+      end
     endfunction
 
     static function automatic void completion_arrived(input int tag);
@@ -822,6 +873,8 @@ module csched_tb;
       accepted = drive.desc_valid && seen_desc_ready;
       if (accepted)
         accept_descriptor(drive.desc_data);
+      if (watch.on)
+        rounds_step(granted, seen_grant_data, accepted, drive.desc_data);
       check_reset_ports();
 
       seen_grant_valid = grant_valid;
@@ -1769,6 +1822,242 @@ module csched_tb;
     endtask
 
     // ========================================================================
+    // DRR rounds monitor
+    // ========================================================================
+
+    // A collective counts as held while any cost vector of the last
+    // latency_limit cycles holds it, which covers every cycle in which the
+    // design can hold it.
+    static function automatic bit held_in_window(input int collective);
+      for (int age = 0; age <= latency_limit; age++) begin
+        int entry;
+        bit usable;
+        entry  = int'((cycle - age) % HISTORY);
+        usable = 1'b0;
+        for (int t = 0; t < TREES; t++)
+          if (allowed[collective][t] && !empty_history[entry][t]
+              && weighted_cost(int'(cost_history[entry][t]), int'(weights[collective][2 * t +: 2])) <= hold_threshold)
+            usable = 1'b1;
+        if (!usable)
+          return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    static function automatic void rounds_begin(input int members [$]);
+      for (int collective = 0; collective < COLLECTIVES; collective++) begin
+        fair_member[collective]     = -1;
+        fair_ready[collective]      = 1'b0;
+        fair_held[collective]       = 1'b0;
+        fair_epoch[collective]      = 0;
+        fair_grants[collective]     = 0;
+        watch.gap_limit[collective] = 0;
+        watch.gap_from[collective]  = -1;
+        watch.gap_worst[collective] = 0;
+      end
+      for (int regime = 0; regime < 2; regime++) begin
+        fair_regime_epoch[regime] = 0;
+        for (int a = 0; a < WATCHED; a++)
+          for (int b = 0; b < WATCHED; b++)
+            pair_key[regime][a][b] = '{-1, -1, -1};
+      end
+      foreach (members[index])
+        fair_member[members[index]] = index;
+      watch.members     = members;
+      watch.run_logging = 1'b0;
+      fair_few_cycles   = 0;
+      fair_worst        = 0.0;
+      fair_violations   = 0;
+      gap_violations    = 0;
+      run_log.delete();
+      run_now  = '{-1, 0, 1'b0, 0, 0};
+      watch.on = 1'b1;
+    endfunction
+
+    static function automatic void rounds_end(input string where);
+      watch.on = 1'b0;
+      note($sformatf("%s: fairness spread %0.3f (bound 2), %0d pair violations, %0d waits over the limit", where,
+                     fair_worst, fair_violations, gap_violations));
+      foreach (watch.members[index])
+        if (watch.gap_limit[watch.members[index]] > 0)
+          note($sformatf("%s: collective %0d waited at most %0d cycles, limit %0d", where, watch.members[index],
+                         watch.gap_worst[watch.members[index]], watch.gap_limit[watch.members[index]]));
+    endfunction
+
+    // For a pair a < b the monitor follows G_a q_b - G_b q_a, so the bound
+    // |g_a/q_a - g_b/q_b| <= 2 over any interval is a range of 2 q_a q_b. The
+    // range starts afresh whenever either collective becomes ready, held or
+    // unheld, and whenever the condition of the regime fails.
+    static function automatic void fair_pair(input int regime, input int granted_one, input int other);
+      int     a;
+      int     b;
+      int     first;
+      int     second;
+      longint earlier;
+      longint later;
+      longint spread;
+      real    value;
+
+      a      = granted_one < other ? granted_one : other;
+      b      = granted_one < other ? other : granted_one;
+      first  = fair_member[a];
+      second = fair_member[b];
+      earlier = fair_grants[a] * quantum[b] - fair_grants[b] * quantum[a];
+      later  = earlier + ((granted_one == a) ? longint'(quantum[b]) : -longint'(quantum[a]));
+      if (pair_key[regime][first][second][0] != fair_regime_epoch[regime] || pair_key[regime][first][second][1] != fair_epoch[a]
+          || pair_key[regime][first][second][2] != fair_epoch[b]) begin
+        pair_key[regime][first][second]  = '{fair_regime_epoch[regime], fair_epoch[a], fair_epoch[b]};
+        pair_low[regime][first][second]  = earlier;
+        pair_high[regime][first][second] = earlier;
+      end
+      if (later < pair_low[regime][first][second])
+        pair_low[regime][first][second] = later;
+      if (later > pair_high[regime][first][second])
+        pair_high[regime][first][second] = later;
+
+      spread = pair_high[regime][first][second] - pair_low[regime][first][second];
+      value  = real'(spread) / real'(quantum[a] * quantum[b]);
+      if (value > fair_worst)
+        fair_worst = value;
+      if (spread > longint'(2) * quantum[a] * quantum[b]) begin
+        if (fair_violations == 0)
+          fail($sformatf("|g/q| spread of %0d (quantum %0d) and %0d (quantum %0d) is %0.3f, bound 2", a, quantum[a],
+                         b, quantum[b], value));
+        fair_violations++;
+      end
+    endfunction
+
+    static function automatic void rounds_step(input bit granted, input logic [39:0] grant, input bit accepted,
+                                               input logic [127:0] descriptor);
+      int live_count;
+      int low_quanta;
+      bit started;
+      bit valid [2];
+      int collective;
+
+      // holds
+      foreach (watch.members[index]) begin
+        int member;
+        bit held;
+        member = watch.members[index];
+        if (!live[member])
+          continue;
+        held = held_in_window(member);
+        if (held != fair_held[member]) begin
+          fair_held[member]  = held;
+          fair_epoch[member] = fair_epoch_next++;
+          if (!held && watch.gap_from[member] >= 0)
+            watch.gap_from[member] = cycle - latency_limit;
+        end
+      end
+
+      // conditions of the fairness bound
+      live_count = intake.size();
+      low_quanta      = 0;
+      started    = intake.size() == 0;
+      foreach (intake[index])
+        if (intake[index][79:72] < 8)
+          low_quanta++;
+      for (int other = 0; other < COLLECTIVES; other++)
+        if (live[other] && issued[other] < total[other]) begin
+          live_count++;
+          if (quantum[other] < 8)
+            low_quanta++;
+          if (issued[other] == 0)
+            started = 1'b0;
+        end
+      fair_few_cycles = (live_count <= 4 && started) ? fair_few_cycles + 1 : 0;
+      valid[0] = fair_few_cycles > 32;
+      valid[1] = low_quanta == 0 && !(granted && grant[39]);
+      for (int regime = 0; regime < 2; regime++)
+        if (!valid[regime])
+          fair_regime_epoch[regime] = fair_epoch_next++;
+
+      if (accepted && watch.gap_limit[descriptor[7:0]] > 0)
+        watch.gap_from[descriptor[7:0]] = cycle;
+      if (!granted)
+        return;
+      collective = grant_collective(grant);
+
+      // runs of one collective
+      if (collective != run_now.collective) begin
+        if (watch.run_logging && run_now.collective >= 0)
+          run_log.push_back(run_now);
+        run_now = '{collective, 0, 1'b0, cycle, cycle};
+      end
+      run_now.length++;
+      run_now.last      = grant[39];
+      run_now.end_cycle = cycle;
+
+      // waits
+      if (watch.gap_limit[collective] > 0 && watch.gap_from[collective] >= 0 && !fair_held[collective]) begin
+        int gap;
+        gap = int'(cycle - watch.gap_from[collective]);
+        if (gap > watch.gap_worst[collective])
+          watch.gap_worst[collective] = gap;
+        if (gap > watch.gap_limit[collective]) begin
+          if (gap_violations == 0)
+            fail($sformatf("collective %0d waited %0d cycles for a grant, limit %0d", collective, gap,
+                           watch.gap_limit[collective]));
+          gap_violations++;
+        end
+      end
+      watch.gap_from[collective] = grant[39] ? -1 : cycle;
+
+      // pairs
+      if (fair_member[collective] < 0)
+        return;
+      if (grant[38]) begin
+        fair_ready[collective] = 1'b1;
+        fair_epoch[collective] = fair_epoch_next++;
+      end
+      if (fair_ready[collective] && !fair_held[collective])
+        foreach (watch.members[index]) begin
+          int other;
+          other = watch.members[index];
+          if (other != collective && fair_ready[other] && !fair_held[other])
+            for (int regime = 0; regime < 2; regime++)
+              if (valid[regime])
+                fair_pair(regime, collective, other);
+        end
+      fair_grants[collective]++;
+      if (grant[39]) begin
+        fair_ready[collective] = 1'b0;
+        fair_epoch[collective] = fair_epoch_next++;
+      end
+    endfunction
+
+    // A turn is exactly one quantum. The same collective takes two turns in
+    // a row only across a round end, so a run of its grants is one or two
+    // quanta unless it issues the last chunk.
+    static function automatic void check_runs(input string where, input int members [$], input int quanta [$]);
+      int checked;
+      int doubled;
+      int wrong;
+      checked = 0;
+      doubled = 0;
+      wrong   = 0;
+      foreach (run_log[index])
+        foreach (members[member])
+          if (run_log[index].collective == members[member] && !run_log[index].last) begin
+            checked++;
+            if (run_log[index].length == 2 * quanta[member]) begin
+              doubled++;
+            end else if (run_log[index].length != quanta[member]) begin
+              if (wrong == 0)
+                fail($sformatf("%s: run of %0d grants to collective %0d at quantum %0d, cycles %0d to %0d", where,
+                               run_log[index].length, members[member], quanta[member], run_log[index].start_cycle,
+                               run_log[index].end_cycle));
+              wrong++;
+            end
+          end
+      note($sformatf("%s: %0d runs checked, %0d of two quanta, %0d of neither one nor two", where, checked,
+                     doubled, wrong));
+      if (checked == 0)
+        fail($sformatf("%s: no run of grants checked", where));
+    endfunction
+
+    // ========================================================================
     // Test support
     // ========================================================================
 
@@ -2634,6 +2923,314 @@ module csched_tb;
     endtask
 
     // ========================================================================
+    // Test: holds in the DRR rounds
+    // ========================================================================
+
+    localparam int PORT_A = 0;
+    localparam int PORT_B = 8;
+    localparam int PORT_C = 16;
+
+    // Sample to first grant of a collective outside the path
+    static function automatic int path_slack();
+      return 2 * refresh_cycles + 19;
+    endfunction
+
+    // +part=N runs only part N
+    static task automatic test_hold_rounds();
+      int part;
+      if (!$value$plusargs("part=%d", part))
+        part = 0;
+      knob.ready_percent   = 100;
+      knob.latency_minimum = 1;
+      knob.latency_maximum = 30;
+      apb_write(ADDRESS_CTRL, 32'h0);
+      apb_write(ADDRESS_HOLD_THRESHOLD, 32'd2000);
+      write_tree_mask(0, 64'h1 << PORT_A);
+      if (part == 0 || part == 1)
+        fairness_after_holds();
+      if (part == 0 || part == 2)
+        turn_after_hold();
+      if (part == 0 || part == 3)
+        resident_release();
+      if (part == 0 || part == 4)
+        held_beside_unheld(1'b0, 1'b0);
+      if (part == 0 || part == 5)
+        held_beside_unheld(1'b1, 1'b0);
+      if (part == 0 || part == 6)
+        held_beside_unheld(1'b0, 1'b1);
+      if (part == 0 || part == 7)
+        held_beside_unheld(1'b1, 1'b1);
+    endtask
+
+    // Four collectives held on tree 1, by its cost or because its mask is
+    // empty, beside 13 and 23 on tree 0. With released set, the holds end
+    // while 13 and 23 are running.
+    static task automatic held_beside_unheld(input bit empty, input bit released);
+      int     held_quanta [4];
+      int     members [$];
+      int     quanta [$];
+      int     base [2];
+      longint capture;
+      string  where;
+
+      held_quanta = '{44, 16, 39, 31};
+      members     = '{13, 23};
+      quanta      = '{28, 31};
+      where       = empty ? "held beside unheld, empty tree" : "held beside unheld, threshold";
+      if (released)
+        where = {where, ", released"};
+      if (empty) begin
+        write_tree_mask(1, '0);
+      end else begin
+        write_tree_mask(1, 64'h1 << PORT_B);
+        for (int sample = 0; sample < 3; sample++) begin
+          drive_sample(PORT_B, FULL_COST, capture);
+          wait_cycles(2);
+        end
+      end
+      wait_cycles(SETTLE);
+
+      // Each unheld one waits at most two turns of the other
+      rounds_begin('{130, 131, 132, 133, 13, 23});
+      watch.gap_limit[13] = 2 * 31 + path_slack();
+      watch.gap_limit[23] = 2 * 28 + path_slack();
+      watch.run_logging   = 1'b1;
+      base = '{grants_of[13], grants_of[23]};
+      for (int index = 0; index < 4; index++)
+        push_descriptor(descriptor_word(130 + index, 300, 16'h0002, '0, held_quanta[index], '0));
+      push_descriptor(descriptor_word(13, 3360, 16'h0001, '0, 28, '0));
+      push_descriptor(descriptor_word(23, 3720, 16'h0001, '0, 31, '0));
+
+      // After the release every collective waits at most two turns of each
+      // other one
+      if (released) begin
+        longint release_cycle;
+        wait_grants_of(13, base[0] + 700, 20000, where);
+        watch.run_logging = 1'b0;
+        if (empty) begin
+          write_tree_mask(1, 64'h1 << PORT_B);
+          release_cycle = cycle;
+        end else begin
+          drive_sample(PORT_B, 0, capture);
+          release_cycle = capture;
+        end
+        for (int index = 0; index < 4; index++) begin
+          watch.gap_limit[130 + index] = 2 * (189 - held_quanta[index]) + path_slack();
+          watch.gap_from[130 + index]  = release_cycle;
+        end
+        watch.gap_limit[13] = 2 * (189 - 28) + path_slack();
+        watch.gap_limit[23] = 2 * (189 - 31) + path_slack();
+      end
+      wait_grants_of(13, base[0] + 3360, 20000, where);
+      wait_grants_of(23, base[1] + 3720, 20000, where);
+      watch.run_logging = 1'b0;
+      check_runs(where, members, quanta);
+      if (!released)
+        for (int index = 0; index < 4; index++)
+          if (live[130 + index] && issued[130 + index] != 0)
+            fail($sformatf("%s: held collective %0d granted", where, 130 + index));
+
+      // Release the four so that they drain
+      if (empty)
+        write_tree_mask(1, 64'h1 << PORT_B);
+      set_average(PORT_B, 0);
+      drain_and_check(8000, where);
+      rounds_end(where);
+      write_tree_mask(1, '0);
+    endtask
+
+    // A at quantum 72 on tree 0 and B at a quantum of 1 to 6 on tree 1. A is
+    // held for 150 cycles, each time from a later point of its turn, and its
+    // first turn after the hold is exactly one quantum.
+    static task automatic turn_after_hold();
+      localparam int A = 60;
+      localparam int B = 64;
+      int     starts [8];
+      int     worst;
+      int     wrong;
+      string  lengths;
+      longint capture;
+
+      starts  = '{71, 68, 66, 64, 62, 58, 50, 30};
+      worst   = 0;
+      wrong   = 0;
+      lengths = "";
+      write_tree_mask(1, 64'h1 << PORT_B);
+      set_average(PORT_A, 0);
+      set_average(PORT_B, 0);
+      wait_cycles(SETTLE);
+      rounds_begin('{A, B});
+      watch.run_logging = 1'b1;
+      push_descriptor(descriptor_word(A, 3000, 16'h0001, '0, 72, '0));
+      push_descriptor(descriptor_word(B, 3000, 16'h0002, '0, $urandom_range(6, 1), '0));
+      wait_grants_of(A, grants_of[A] + 1, 1000, "turn after hold");
+
+      foreach (starts[index]) begin
+        longint released;
+        int     waited;
+        int     next_turn;
+
+        waited = 0;
+        while (!(run_now.collective == A && run_now.length >= starts[index]) && waited < 4000) begin
+          wait_cycles(1);
+          waited++;
+        end
+        drive_sample(PORT_A, FULL_COST, capture);
+        wait_cycles(150);
+        drive_sample(PORT_A, 0, capture);
+        released = capture;
+        next_turn = -1;
+        waited   = 0;
+        while (next_turn < 0 && waited < 4000) begin
+          wait_cycles(1);
+          waited++;
+          foreach (run_log[run])
+            if (next_turn < 0 && run_log[run].collective == A && run_log[run].end_cycle > released)
+              next_turn = run;
+        end
+        if (next_turn < 0) begin
+          fail($sformatf("turn after hold: no turn of %0d after the hold from grant %0d", A, starts[index]));
+          continue;
+        end
+        lengths = $sformatf("%s %0d", lengths, run_log[next_turn].length);
+        if (run_log[next_turn].length > worst)
+          worst = run_log[next_turn].length;
+        if (run_log[next_turn].length != 72 && !run_log[next_turn].last) begin
+          if (wrong == 0)
+            fail($sformatf("turn after hold: first turn of %0d after a hold from grant %0d is %0d grants, quantum 72",
+                           A, starts[index], run_log[next_turn].length));
+          wrong++;
+        end
+      end
+      note($sformatf("turn after hold: first turns after the holds%s, quantum 72, B at quantum %0d", lengths,
+                     quantum[B]));
+      drain_and_check(8000, "turn after hold");
+      rounds_end("turn after hold");
+    endtask
+
+    // Quanta 11, 14 and 19 on trees 0, 1 and 2. One of them at a time is held
+    // for R to 3R + 30 cycles, a hundred times, and the fairness bound holds
+    // over every interval without a hold, also one that starts right after it.
+    static task automatic fairness_after_holds();
+      int     members [3];
+      int     ports [3];
+      int     quanta [3];
+      longint capture;
+
+      members = '{70, 74, 78};
+      ports   = '{PORT_A, PORT_B, PORT_C};
+      quanta  = '{11, 14, 19};
+      foreach (ports[index]) begin
+        write_tree_mask(index, 64'h1 << ports[index]);
+        set_average(ports[index], 0);
+      end
+      wait_cycles(SETTLE);
+      rounds_begin('{70, 74, 78});
+      foreach (members[index])
+        push_descriptor(descriptor_word(members[index], 5000, 16'h0001 << index, '0, quanta[index], '0));
+      foreach (members[index])
+        wait_grants_of(members[index], grants_of[members[index]] + 1, 1000, "fairness after holds");
+      for (int hold = 0; hold < 100; hold++) begin
+        int victim;
+        victim = $urandom_range(2);
+        drive_sample(ports[victim], FULL_COST, capture);
+        wait_cycles($urandom_range(3 * refresh_cycles + 30, refresh_cycles));
+        drive_sample(ports[victim], 0, capture);
+        wait_cycles($urandom_range(80, 20));
+      end
+      drain_and_check(20000, "fairness after holds");
+      rounds_end("fairness after holds");
+      write_tree_mask(2, '0);
+    endtask
+
+    // Residents 10, 20 and 30 and a short 41 on tree 0, then 101 held on
+    // tree 1. Once 41 has issued its last chunk, one sample ends the hold,
+    // and 101 is granted within the bound for a collective outside the path
+    // plus one turn of each other resident, none of which has two turns
+    // first. The pair comes back with new numbers and the sample comes 3
+    // cycles later each time, so that it falls at every point of a round.
+    static task automatic resident_release();
+      localparam int DELAYS = 32;
+      int     residents [3];
+      int     limit;
+      int     worst;
+      int     turns_worst;
+      longint capture;
+
+      residents   = '{10, 20, 30};
+      limit       = path_slack() + 20 + 16 + 16;
+      worst       = 0;
+      turns_worst = 0;
+      write_tree_mask(1, 64'h1 << PORT_B);
+      set_average(PORT_A, 0);
+      set_average(PORT_B, 0);
+      wait_cycles(SETTLE);
+      rounds_begin('{10, 20, 30});
+      watch.run_logging = 1'b1;
+      push_descriptor(descriptor_word(10, 6000, 16'h0001, '0, 20, '0));
+      push_descriptor(descriptor_word(20, 6000, 16'h0001, '0, 16, '0));
+      push_descriptor(descriptor_word(30, 6000, 16'h0001, '0, 16, '0));
+
+      for (int delay = 0; delay < DELAYS; delay++) begin
+        int     short_one;
+        int     released;
+        int     short_base;
+        int     released_base;
+        int     latency;
+        int     turns [3];
+        longint sample;
+        string  where;
+
+        short_one     = 41 + delay;
+        released      = 101 + delay;
+        short_base    = grants_of[short_one];
+        released_base = grants_of[released];
+        where     = $sformatf("resident release, sample %0d cycles after the last chunk", 3 * delay);
+        push_descriptor(descriptor_word(short_one, 60, 16'h0001, '0, 32, '0));
+        drive_sample(PORT_B, FULL_COST, capture);
+        wait_cycles(1);
+        drive_sample(PORT_B, FULL_COST, capture);
+        push_descriptor(descriptor_word(released, 10, 16'h0002, '0, 5, '0));
+
+        wait_grants_of(short_one, short_base + 60, 4000, where);
+        wait_cycles(3 * delay);
+        drive_sample(PORT_B, 0, capture);
+        sample = capture;
+        wait_grants_of(released, released_base + 1, 4000, where);
+        latency = int'(last_grant_cycle[released] - sample);
+
+        // Turns that start after the sample
+        foreach (residents[index]) begin
+          turns[index] = 0;
+          foreach (run_log[run])
+            if (run_log[run].collective == residents[index] && run_log[run].start_cycle > sample
+                && run_log[run].end_cycle < last_grant_cycle[released])
+              turns[index]++;
+          if (turns[index] > 1 && turns_worst <= 1)
+            fail($sformatf("%s: collective %0d took %0d turns ahead of collective %0d", where, residents[index],
+                           turns[index], released));
+          if (turns[index] > turns_worst)
+            turns_worst = turns[index];
+        end
+        if (latency > limit && worst <= limit)
+          fail($sformatf("%s: collective %0d granted %0d cycles after the sample that ends its hold, limit %0d",
+                         where, released, latency, limit));
+        if (latency > worst)
+          worst = latency;
+        if (trace)
+          note($sformatf("%s: first grant after %0d cycles, turns ahead %0d %0d %0d", where, latency, turns[0],
+                         turns[1], turns[2]));
+        wait_grants_of(released, released_base + 10, 4000, where);
+        run_log.delete();
+      end
+      note($sformatf("resident release: first grant at most %0d cycles after the sample, limit %0d; at most %0d turns of one resident ahead",
+                     worst, limit, turns_worst));
+      watch.run_logging = 1'b0;
+      drain_and_check(24000, "resident release");
+      rounds_end("resident release");
+    endtask
+
+    // ========================================================================
     // Test: error inputs and backpressure
     // ========================================================================
 
@@ -3229,12 +3826,18 @@ module csched_tb;
       "shares":       begin Bench::power_up(); Bench::test_shares();       end
       "completions":  begin Bench::power_up(); Bench::test_completions();  end
       "retire":       begin Bench::power_up(); Bench::test_retire();       end
-      "holds":        begin Bench::power_up(); Bench::test_holds();        end
+      "holds":        begin
+        Bench::power_up();
+        Bench::test_hold_rounds();
+        Bench::pulse_scheduler_reset(RST_N_MINIMUM_NS, 1'b0, '0, 1'b0);
+        Bench::test_holds();
+      end
       "errors":       begin Bench::power_up(); Bench::test_errors();       end
       "rate":         begin Bench::power_up(); Bench::test_rate();         end
       "fairness":     begin Bench::power_up(); Bench::test_fairness();     end
       "resets":       begin Bench::power_up(); Bench::test_resets();       end
       "reset_sweep":  begin Bench::power_up(); Bench::test_reset_sweep();  end
+      "hold_rounds":  begin Bench::power_up(); Bench::test_hold_rounds();  end
       "reset_random": Bench::test_reset_random();
       default: Bench::fail({"unknown test ", test_name});
     endcase

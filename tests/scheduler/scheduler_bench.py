@@ -80,6 +80,14 @@ def run_list():
     for count in (8, 40, 256):
         for seed in (1, 2, 3):
             runs.append(f"test=stress count={count} verilator+seed+{seed}")
+    # Holds in the DRR rounds
+    for lanes in ("", "lanes=2 "):
+        for hold in ("threshold", "empty"):
+            runs.append(f"{lanes}test=starve hold={hold}")
+            runs.append(f"{lanes}test=starve hold={hold} release=1")
+        runs.append(f"{lanes}test=hold_turn")
+        runs.append(f"{lanes}test=hold_fairness")
+        runs.append(f"{lanes}test=release_wait")
     return runs
 
 

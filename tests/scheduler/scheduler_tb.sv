@@ -60,6 +60,9 @@ module scheduler_tb #(
 
   localparam int REFRESH_CYCLES = 16 / LANES;
 
+  // Sample to first grant of a collective outside the path
+  localparam int PATH_SLACK = 2 * REFRESH_CYCLES + 19;
+
   int grant_ready_percent = 100;
   int grant_ready_gap     = 0;
   int tag_percent         = 100;
@@ -631,6 +634,107 @@ module scheduler_tb #(
       end
     end
   end
+
+  // ==========================================================================
+  // Turns and waits on the grant stream
+  // ==========================================================================
+
+  // A turn on grant_data is a run of grants of one collective. A watched
+  // collective must see its next grant within its gap limit, counted from its
+  // descriptor, its last grant or the end of its hold.
+  typedef struct {
+    int collective;
+    int length;
+    bit last;
+    int start_cycle;
+    int end_cycle;
+  } turn_t;
+
+  turn_t turn_log [$];
+  bit    turn_logging = 1'b0;
+  int    turn_collective = -1;
+  int    turn_length = 0;
+  bit    turn_last = 1'b0;
+  int    turn_start = 0;
+  int    gap_limit [256];
+  int    gap_from [256];
+  int    gap_worst [256];
+  int    gap_violations = 0;
+
+  initial begin
+    for (int i = 0; i < 256; i++) begin
+      gap_limit[i] = 0;
+      gap_from[i]  = -1;
+      gap_worst[i] = 0;
+    end
+  end
+
+  always @(posedge clock) begin
+    if (!reset) begin
+      if (desc_valid && desc_ready && gap_limit[desc_data[7:0]] > 0)
+        gap_from[desc_data[7:0]] = cycle;
+
+      if (grant_valid && grant_ready) begin
+        automatic int collective = grant_data[7:0];
+
+        if (collective != turn_collective) begin
+          if (turn_logging && turn_collective >= 0)
+            turn_log.push_back('{turn_collective, turn_length, turn_last, turn_start, cycle - 1});
+          turn_collective = collective;
+          turn_length     = 0;
+          turn_start      = cycle;
+        end
+        turn_length++;
+        turn_last = grant_data[39];
+
+        if (gap_limit[collective] > 0 && gap_from[collective] >= 0) begin
+          automatic int gap = cycle - gap_from[collective];
+
+          if (gap > gap_worst[collective])
+            gap_worst[collective] = gap;
+          if (gap > gap_limit[collective]) begin
+            if (gap_violations < 5) begin
+              $display("ERROR %0d: collective %0d waited %0d cycles for a grant, limit %0d", cycle, collective, gap,
+                       gap_limit[collective]);
+              errors++;
+            end
+            gap_violations++;
+          end
+        end
+        gap_from[collective] = grant_data[39] ? -1 : cycle;
+      end
+    end
+  end
+
+  // A turn is exactly one quantum. The same collective takes two turns in a
+  // row only across a round end, so a run of its grants is one or two quanta
+  // unless it issues the last chunk.
+  task automatic check_turns(int members [$], int quanta [$]);
+    automatic int checked = 0;
+    automatic int doubled = 0;
+    automatic int wrong = 0;
+
+    foreach (turn_log[t])
+      foreach (members[m])
+        if (turn_log[t].collective == members[m] && !turn_log[t].last) begin
+          checked++;
+          if (turn_log[t].length == 2 * quanta[m]) begin
+            doubled++;
+          end else if (turn_log[t].length != quanta[m]) begin
+            if (wrong < 5) begin
+              $display("ERROR %0d: run of %0d grants to collective %0d at quantum %0d", turn_log[t].end_cycle,
+                       turn_log[t].length, members[m], quanta[m]);
+              errors++;
+            end
+            wrong++;
+          end
+        end
+    $display("FIGURE turn_runs %0d checked, %0d of two quanta, %0d of neither one nor two", checked, doubled, wrong);
+    if (checked == 0) begin
+      $display("ERROR no run of grants was checked");
+      errors++;
+    end
+  endtask
 
   // ==========================================================================
   // DRR fairness on the grant stream
@@ -1333,6 +1437,240 @@ module scheduler_tb #(
               $display("ERROR collective %0d starved", members[i]);
               errors++;
             end
+        final_checks();
+      end
+
+      // Four held collectives on tree 1 and two unheld ones on tree 0. The
+      // holds come from a cost above the threshold or from an empty tree,
+      // and with release=1 they end while the two unheld ones are running.
+      "starve": begin
+        automatic string hold_kind;
+        automatic int    release_holds;
+        automatic int    held_quanta [4] = '{44, 16, 39, 31};
+        automatic int    members [$] = '{13, 23};
+        automatic int    quanta [$] = '{28, 31};
+        automatic int    released = -1;
+
+        if (!$value$plusargs("hold=%s", hold_kind))
+          hold_kind = "threshold";
+        if (!$value$plusargs("release=%d", release_holds))
+          release_holds = 0;
+        latency_min        = 1;
+        latency_max        = 30;
+        hold_threshold     = 15'd2000;
+        tree_cost[0 +: 12] = 12'd0;
+        if (hold_kind == "empty") begin
+          tree_empty[1]       = 1'b1;
+          tree_cost[12 +: 12] = 12'd4095;
+        end else begin
+          tree_cost[12 +: 12] = 12'd3583;
+        end
+        run(4);
+
+        // Two unheld collectives wait at most two turns of the other one
+        gap_limit[13] = 2 * 31 + PATH_SLACK;
+        gap_limit[23] = 2 * 28 + PATH_SLACK;
+        turn_logging  = 1'b1;
+        for (int i = 0; i < 4; i++)
+          submit(130 + i, 300, 16'h0002, 32'h0, held_quanta[i]);
+        submit(13, 3360, 16'h0001, 32'h0, 28);
+        submit(23, 3720, 16'h0001, 32'h0, 31);
+
+        if (release_holds) begin
+          while (granted[13] < 700 && cycle < 20000)
+            @(negedge clock);
+          turn_logging = 1'b0;
+          if (hold_kind == "empty") begin
+            tree_empty[1]       = 1'b0;
+            tree_cost[12 +: 12] = 12'd0;
+          end else begin
+            tree_cost[12 +: 12] = 12'd1791;
+          end
+          released = cycle;
+
+          // Then every collective waits at most two turns of each other one
+          for (int i = 0; i < 4; i++) begin
+            gap_limit[130 + i] = 2 * (189 - held_quanta[i]) + PATH_SLACK;
+            gap_from[130 + i]  = released;
+          end
+          gap_limit[13] = 2 * (189 - 28) + PATH_SLACK;
+          gap_limit[23] = 2 * (189 - 31) + PATH_SLACK;
+        end
+        while ((granted[13] < 3360 || granted[23] < 3720) && cycle < 40000)
+          @(negedge clock);
+        turn_logging = 1'b0;
+
+        $display("FIGURE starve_wait %0d cycles for 13 (limit %0d), %0d for 23 (limit %0d), holds %s, released at %0d",
+                 gap_worst[13], gap_limit[13], gap_worst[23], gap_limit[23], hold_kind, released);
+        if (release_holds)
+          $display("FIGURE released_wait %0d %0d %0d %0d cycles for 130 to 133", gap_worst[130], gap_worst[131],
+                   gap_worst[132], gap_worst[133]);
+        check_turns(members, quanta);
+        if (granted[13] != 3360 || granted[23] != 3720) begin
+          $display("ERROR collectives 13 and 23 have %0d and %0d grants, expected 3360 and 3720", granted[13],
+                   granted[23]);
+          errors++;
+        end
+        if (!release_holds)
+          for (int i = 0; i < 4; i++)
+            if (granted[130 + i] != 0) begin
+              $display("ERROR held collective %0d granted", 130 + i);
+              errors++;
+            end
+        tree_empty          = '0;
+        tree_cost[12 +: 12] = 12'd0;
+        final_checks();
+      end
+
+      // A is held between two of its turns and released 150 cycles later.
+      // The hold ends its turn, so its first turn after the hold is exactly
+      // one quantum. The hold starts at a different point of the turn each
+      // time.
+      "hold_turn": begin
+        automatic int starts [8] = '{71, 70, 68, 66, 62, 50, 30, 8};
+        automatic int b_quantum = $urandom_range(6, 1);
+        automatic int worst = 0;
+
+        latency_min    = 1;
+        latency_max    = 30;
+        hold_threshold = 15'd2000;
+        tree_cost[0 +: 12]  = 12'd0;
+        tree_cost[12 +: 12] = 12'd0;
+        turn_logging = 1'b1;
+        submit(40, 3000, 16'h0001, 32'h0, 72);
+        submit(44, 3000, 16'h0002, 32'h0, b_quantum);
+        for (int n = 0; n < 8; n++) begin
+          automatic int released;
+          automatic int after = -1;
+
+          while (!(turn_collective == 40 && turn_length == starts[n]))
+            @(negedge clock);
+          tree_cost[0 +: 12] = 12'd2047;
+          run(150);
+          tree_cost[0 +: 12] = 12'd1023;
+          released = cycle;
+          while (after < 0) begin
+            @(negedge clock);
+            foreach (turn_log[t])
+              if (after < 0 && turn_log[t].collective == 40 && turn_log[t].end_cycle > released)
+                after = t;
+          end
+          if (turn_log[after].length > worst)
+            worst = turn_log[after].length;
+          if (turn_log[after].length != 72 && !turn_log[after].last) begin
+            $display("ERROR %0d: first turn after a hold from grant %0d is %0d grants, quantum 72", cycle,
+                     starts[n], turn_log[after].length);
+            errors++;
+          end
+          tree_cost[0 +: 12] = 12'd0;
+        end
+        turn_logging = 1'b0;
+        $display("FIGURE turn_after_hold %0d grants at most (quantum 72, B at quantum %0d)", worst, b_quantum);
+        final_checks();
+      end
+
+      // Three collectives, one of them held 100 times for R to 3R + 30
+      // cycles. The fairness bound holds in every interval without a hold,
+      // also in those that start right after one.
+      "hold_fairness": begin
+        automatic int quanta [3] = '{11, 14, 19};
+
+        latency_min    = 1;
+        latency_max    = 30;
+        hold_threshold = 15'd2000;
+        for (int t = 0; t < 3; t++)
+          tree_cost[12*t +: 12] = 12'd0;
+        for (int i = 0; i < 3; i++)
+          submit(50 + 4 * i, 6000, 16'h0001 << i, 32'h0, quanta[i]);
+        run(100);
+        for (int n = 0; n < 100; n++) begin
+          automatic int victim = $urandom_range(2);
+
+          tree_cost[12*victim +: 12] = 12'd2047;
+          run($urandom_range(3 * REFRESH_CYCLES + 30, REFRESH_CYCLES));
+          tree_cost[12*victim +: 12] = 12'd1023;
+          run($urandom_range(80, 20));
+        end
+        final_checks();
+      end
+
+      // Residents 10, 20 and 30 and a short 41 on tree 0, then 101 held on
+      // tree 1. It takes the slot of 41, and its cost falls after 41 has
+      // issued its last chunk. Its first grant comes within the bound for a
+      // collective outside the path plus one turn of each other resident,
+      // none of which takes two turns first. The pair comes back with new
+      // numbers and the cost falls 3 cycles later each time, so that the
+      // release falls at every point of a round.
+      "release_wait": begin
+        automatic int residents [3] = '{10, 20, 30};
+        automatic int limit = PATH_SLACK + 20 + 16 + 16;
+        automatic int worst = 0;
+        automatic int turns_worst = 0;
+
+        latency_min    = 1;
+        latency_max    = 30;
+        hold_threshold = 15'd2000;
+        tree_cost[0 +: 12] = 12'd0;
+        turn_logging       = 1'b1;
+        submit(10, 6000, 16'h0001, 32'h0, 20);
+        submit(20, 6000, 16'h0001, 32'h0, 16);
+        submit(30, 6000, 16'h0001, 32'h0, 16);
+        for (int delay = 0; delay < 32; delay++) begin
+          automatic int short_one = 41 + delay;
+          automatic int released = 101 + delay;
+          automatic int set_cycle;
+          automatic int grant_cycle = -1;
+          automatic int sample_to_grant;
+          automatic int turns [3] = '{0, 0, 0};
+
+          tree_cost[12 +: 12] = 12'd3071;
+          submit(short_one, 60, 16'h0001, 32'h0, 32);
+          submit(released, 10, 16'h0002, 32'h0, 5);
+          @(posedge clock);
+          while (!(grant_valid && grant_ready && grant_data[7:0] == short_one && grant_data[39]))
+            @(posedge clock);
+          @(negedge clock);
+          run(3 * delay);
+          tree_cost[12 +: 12] = 12'd1535;
+          set_cycle = cycle;
+          while (grant_cycle < 0 && cycle < set_cycle + 2000) begin
+            @(posedge clock);
+            if (grant_valid && grant_ready && grant_data[7:0] == released)
+              grant_cycle = cycle;
+          end
+          @(negedge clock);
+
+          // A sample reaches the table R + 4 cycles after it is on the pins
+          sample_to_grant = grant_cycle - set_cycle + REFRESH_CYCLES + 5;
+          foreach (turn_log[t])
+            foreach (residents[r])
+              if (turn_log[t].collective == residents[r] && turn_log[t].start_cycle > set_cycle
+                  && turn_log[t].end_cycle < grant_cycle)
+                turns[r]++;
+          if (grant_cycle < 0 || sample_to_grant > limit) begin
+            $display("ERROR %0d: sample to grant %0d cycles for collective %0d released from a hold, limit %0d",
+                     cycle, sample_to_grant, released, limit);
+            errors++;
+          end
+          foreach (residents[r]) begin
+            if (turns[r] > 1) begin
+              $display("ERROR %0d: collective %0d took %0d turns ahead of collective %0d released from a hold",
+                       cycle, residents[r], turns[r], released);
+              errors++;
+            end
+            if (turns[r] > turns_worst)
+              turns_worst = turns[r];
+          end
+          if (sample_to_grant > worst)
+            worst = sample_to_grant;
+          while (granted[released] < 10)
+            @(negedge clock);
+          turn_log.delete();
+        end
+        turn_logging = 1'b0;
+        $display("FIGURE release_wait %0d cycles sample to grant (limit %0d), %0d turns of one resident ahead",
+                 worst, limit, turns_worst);
+        tree_cost[12 +: 12] = 12'd0;
         final_checks();
       end
 
