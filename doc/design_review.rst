@@ -142,8 +142,7 @@ specification. The findings are listed below with their state. The rounds of
 the grant path, which changed the pick, the slot choice and the turn order,
 closed R13, and R16 within the conditions of section 4.2.4. R16 stays open for
 quanta below 8 with more than four ready collectives, R14 for held collectives
-that cannot keep a slot and for the turns ahead of a released collective, and
-R17 is unchanged. Each residual case is stated in the specification and listed
+that cannot keep a slot, and R17 is unchanged. Each residual case is stated in the specification and listed
 in the sign-off pending list.
 
 .. list-table::
@@ -187,13 +186,9 @@ in the sign-off pending list.
        refresh and the pick pipeline. Five selects cannot watch the costs of
        collectives outside the path (section 4.4).
      - scheduler unit testbench, runs ``release`` and ``residual`` at LANES 4
-       and 2. ``residual`` fails: a resident takes two turns ahead of a
-       collective released from a hold, where section 4.4 counts each
-       resident before its slot once. The cause is the one-bit round of a
-       resident that is held and due when the round flag flips, since it then
-       names the next round. Moving such residents to the new round at the
-       round end passes ``residual`` at both lane counts but not the rest of
-       R14, so it is not in release 1.1. Open for that and for the residue
+       and 2, which also bound the turns ahead of a collective released from
+       a hold (section 4.4). Open for the residue, which misses the limit of
+       section 7.1 (2R + 19 instead)
    * - R15
      - The cost unit, arbiter and resident selects were planned in the centre
        of the south band, at 148% of the area that is free there.
@@ -220,9 +215,8 @@ in the sign-off pending list.
        256 collectives, which assert the bound under its conditions (worst
        2.000), and the top-level run ``fairness``. Open for quanta below 8
        with more than four ready collectives (751 for quantum 8 among five of
-       quantum 1, listed), and in intervals that begin after a hold, where a
-       kept deficit lengthens the first turn (runs ``holds`` at seeds 9 and
-       18 fail with 3.0 and 3.75, listed)
+       quantum 1, listed). A hold clears the deficit, so the bound also holds
+       in intervals that begin after a hold (runs ``holds``)
    * - R17
      - A second descriptor for an active collective blocks the intake, so
        descriptors for other collectives behind it wait until it retires.

@@ -178,20 +178,23 @@ loop holds the current-round flag. A collective whose round bit equals the
 flag is due in the current round, and otherwise it is due in the next round.
 The bits change as follows:
 
-* A descriptor load makes its collective due in the next round.
+* A descriptor load makes its collective due in the next round, and so does
+  the clearing of a held bit (section 4.4).
 * A turn start makes the collective due in the next round. An early turn
   (section 4.2.2) therefore leaves its bit as it was.
 * The round ends at a turn change at which no ready collective is due in the
-  current round, whether resident, in the pick path or outside it. The flag
-  then toggles, so every ready collective becomes due in the new round, and the
-  turn that starts in that cycle already belongs to the new round.
+  current round, whether resident, in the pick path or outside it. A held
+  collective does not keep a round open. The flag then toggles, and every
+  resident, held or not, is due in the new round. The turn that starts in
+  that cycle already belongs to the new round.
 
 A resident keeps its round bit in its slot and writes it back when it leaves,
 and a picked collective carries its bit through the queue, the read and the
 waiting register. The loop sees the collectives outside the path through a
 registered reduction, one cycle late, so a round never ends in the cycle after
-another round end. A held collective does not keep a round open. When its held
-bit clears it is due in whichever round its bit names.
+another round end. Every collective that becomes ready outside the path is due
+in the next round, so pick never queues a collective due in the current round
+behind one due in the next, which would keep the round from ending.
 
 4.2.2 Turns
 ~~~~~~~~~~~
@@ -202,6 +205,8 @@ min(deficit + quantum, 255). The loop then grants one chunk per cycle, with
 issued + 1 and deficit - 1, a new tag and a tracker entry for each grant. Word
 L is written once, when the collective leaves its slot. The turn ends after
 the grant that brings the deficit to 0 or issues the last chunk, or on a hold.
+A hold sets the deficit to 0, as for a flow that runs empty in DRR, so the
+deficit is 0 outside a turn and every turn grants at most one quantum.
 The next turn starts in the same cycle, so a turn change costs no grant. It
 goes to the first of these that exists:
 
@@ -284,22 +289,14 @@ following holds:
    interval.
 
 Each round gives both collectives one turn of exactly their quantum, because a
-turn that ends on its deficit leaves the deficit at 0. Only the rounds at the
-two ends of the interval can be cut, which gives the constant 2. The bound
-holds for any number of ready collectives from 1 to 256 under the two
-conditions. Outside them a resident can take early turns while the candidates
+turn that ends on its deficit leaves the deficit at 0 and a hold clears it.
+Only the rounds at the two ends of the interval can be cut, which gives the
+constant 2. The bound holds for any number of ready collectives from 1 to 256
+under the two conditions, held collectives among them, and also in an
+interval that begins after a hold of i or j. Outside them a resident can take early turns while the candidates
 due in the round are fetched (section 7.2), and each early turn adds up to one
 quantum to that collective's side of the bound. Section 7.2 gives the
 measured shares in that case.
-
-The bound is misstated for an interval that begins soon after a hold of i or
-j. A turn cut by a hold keeps its deficit (section 4.4), so the first turn
-after the hold is longer than one quantum and the round argument above does
-not apply to it. The scheduler unit testbench measures 3.0 and 3.75 in such
-intervals (run ``holds`` with six collectives at seeds 9 and 18, both listed
-as failing), and 26 of the seeds 1 to 80 of that run fail. Either the bound
-must exclude these intervals or the deficit kept by a hold must be capped.
-This is open in release 1.1.
 
 4.2.5 Wait after leaving a slot
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -328,12 +325,15 @@ grant of a turn, is at most two cycles old.
 
 A collective is held when no tree of its allowed mask is usable or when its
 lowest weighted cost exceeds ``HOLD_THRESHOLD``. A hold is taken on the
-collective's select output. It ends the turn without a grant and keeps the
-deficit, which reaches word L when the collective leaves its slot. The
+collective's select output. It ends the turn without a grant and sets the
+deficit to 0, so the first turn after the hold grants one quantum. The
 collective stays in its slot with its select running, and the rotation skips
-it while the select holds it. A resident therefore takes part in the rotation
-again within the two cycles of its select after its cost falls. When the
-rotation gives it the turn at once, the first grant after the hold reaches
+it while the select holds it. When a round ends, a held resident is due in the
+new round like every other resident, since it has missed its turn. A resident
+therefore takes part in the rotation again within the two cycles of its
+select after its cost falls, and its first grant comes after at most one turn
+of each resident before its slot. When the rotation gives it the turn at
+once, the first grant after the hold reaches
 ``grant_data`` at most R + 9 cycles after the sample that ends the hold,
 counted as v - c of section 7.1.
 
@@ -344,13 +344,15 @@ and a held candidate leaves the path when it finds no open slot. Such a
 collective has its held bit set, and pick skips held collectives. All held
 bits clear on ``refresh_done``, at the end of each full refresh round. A hold
 set in the cycle of ``refresh_done`` wins, so that collective waits for the
-next round. After its held bit clears, the collective passes through pick,
-read and the waiting select like a newly ready collective. When a slot is open
-and no other collective waits ahead of it, its first grant then reaches
-``grant_data`` at most 2R + 19 cycles after the sample that ends the hold
-(v - c), plus the turns of the residents that come before its slot in the rotation.
-Only these two cases miss the bound of section 7.1, because the block has five
-selects and cannot watch the costs of collectives outside the path.
+next round. After its held bit clears, the collective is due in the next
+round and passes through pick, read and the waiting select like a new
+descriptor. When a slot is open and no other collective waits ahead of it,
+its first grant then reaches ``grant_data`` at most 2R + 19 cycles after the
+sample that ends the hold (v - c), plus the turns that the residents due in
+the current round still have and the turns of the residents that come before
+its slot once that round has ended. Only such a collective outside the path
+misses the bound of section 7.1, because the block has five selects and
+cannot watch the costs of collectives outside the path.
 
 Note that the reset value of ``HOLD_THRESHOLD`` (32,767) lies above the largest
 weighted cost (4095 << 3 = 32,760), so after reset only a collective without a
@@ -458,8 +460,9 @@ times in a row.
 
 A resident collective keeps its counters in the slot flops, and its word L is
 written only when it leaves its slot. The written issued count and deficit are
-the values after its last grant. The deficit is kept when the collective leaves
-on a hold and is 0 when it has issued all its chunks or spent its last credit.
+the values after its last grant. The written deficit is 0, since a collective
+leaves its slot only after its last chunk or last credit, outside its turn, or
+on a hold.
 
 A descriptor load writes both words when neither write port of its bank is
 claimed. After 16 cycles of waiting it takes both write ports for one cycle
