@@ -256,9 +256,9 @@ says    = "starved"
 [[fault]]
 patch   = "tests/faults/newest_spent_leaves.patch"
 command = "python3 tests/scheduler/scheduler_bench.py --build build/scheduler_fault"
-says    = "waited 3 picks of one other collective"
+says    = "instead of the longest-resident spent collective"
 
 [[fault]]
 patch   = "tests/faults/rotation_ignores_due.patch"
 command = "python3 tests/scheduler/scheduler_bench.py --build build/scheduler_fault"
-says    = "waited 3 picks of one other collective"
+says    = "took an early turn while resident"

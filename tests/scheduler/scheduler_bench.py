@@ -88,6 +88,12 @@ def run_list():
         runs.append(f"{lanes}test=hold_turn")
         runs.append(f"{lanes}test=hold_fairness")
         runs.append(f"{lanes}test=release_wait")
+    # Rotation order and the displacement of the longest-resident spent
+    # collective, above four ready collectives at quantum 1
+    for lanes in ("", "lanes=2 "):
+        runs.append(f"{lanes}test=rotation count=6 quantum=1 total=300")
+        runs.append(f"{lanes}test=displacement count=5 quantum=1 total=900")
+        runs.append(f"{lanes}test=displacement count=7 quantum=1 total=900")
     return runs
 
 

@@ -737,6 +737,199 @@ module scheduler_tb #(
   endtask
 
   // ==========================================================================
+  // Rotation and displacement order
+  // ==========================================================================
+
+  // The bench keeps the round in which each collective is due, from its
+  // descriptor load and its turn starts on the loop's grants, and takes only
+  // the round ends from the loop's flag. A turn that starts while its
+  // collective is not due is an early turn, which must not pass over a
+  // resident that is due. A collective displaced for a candidate must be the
+  // spent resident, unheld and due only in the next round, that entered its
+  // slot first. Turn starts are found by counting quanta, so a run with
+  // these checks must have no holds.
+  typedef struct {
+    int total;
+    int quantum;
+  } order_entry_t;
+
+  bit           order_checks = 1'b0;
+  order_entry_t order_queue [256][$];
+  bit           order_flag = 1'b0;
+  int           order_round = 0;
+  bit           order_ready [256];
+  int           due_round [256];
+  int           loop_collective = -1;
+  int           loop_length = 0;
+  int           loop_slot = -1;
+  int           slot_entered [4];
+  bit           slot_was_valid [4];
+  int           slot_was [4];
+  bit           slot_displaced [4];
+  int           displaced_slot = -1;
+  int           regular_turns = 0;
+  int           early_turns = 0;
+  int           passed_over = 0;
+  int           passed_over_displaced = 0;
+  int           early_violations = 0;
+  int           early_violations_displaced = 0;
+  int           missed_rounds = 0;
+  int           order_displacements = 0;
+  int           contested_displacements = 0;
+  int           displacement_violations = 0;
+
+  initial begin
+    for (int i = 0; i < 256; i++) begin
+      order_ready[i] = 1'b0;
+      due_round[i]   = 0;
+    end
+    for (int k = 0; k < 4; k++) begin
+      slot_entered[k]   = 0;
+      slot_was_valid[k] = 1'b0;
+      slot_was[k]       = -1;
+      slot_displaced[k] = 1'b0;
+    end
+  end
+
+  function automatic bit resident_spent(int k);
+    int collective;
+
+    collective = dut.u_arbiter.u_loop.slot_collective[k];
+    return dut.u_arbiter.u_loop.slot_valid[k] && order_ready[collective] && due_round[collective] > order_round
+           && !held_by_costs(collective);
+  endfunction
+
+  always @(posedge clock) begin
+    if (!reset && order_checks) begin
+      // Descriptors, loads and residence
+      if (desc_valid && desc_ready && desc_data[23:8] != 0 && desc_data[39:24] != 0 && desc_data[79:72] != 0)
+        order_queue[desc_data[7:0]].push_back('{int'(desc_data[23:8]), int'(desc_data[79:72])});
+      for (int k = 0; k < 4; k++) begin
+        automatic bit valid = dut.u_arbiter.u_loop.slot_valid[k];
+        automatic int collective = dut.u_arbiter.u_loop.slot_collective[k];
+
+        if (valid && (!slot_was_valid[k] || collective != slot_was[k])) begin
+          slot_entered[k]   = cycle;
+          slot_displaced[k] = (k == displaced_slot);
+        end
+        slot_was_valid[k] = valid;
+        slot_was[k]       = collective;
+      end
+      displaced_slot = -1;
+
+      // Round end, after which no ready collective may still be due
+      if (dut.current_round !== order_flag) begin
+        order_flag = dut.current_round;
+        for (int c = 0; c < 256; c++)
+          if (order_ready[c] && due_round[c] <= order_round && !held_by_costs(c)) begin
+            if (missed_rounds < 5) begin
+              $display("ERROR %0d: round %0d ended before collective %0d had its turn", cycle, order_round, c);
+              errors++;
+            end
+            missed_rounds++;
+          end
+        order_round++;
+      end
+      if (dut.activate_valid) begin
+        order_ready[dut.activate_collective] = 1'b1;
+        due_round[dut.activate_collective]   = order_round + 1;
+      end
+
+      // Turn starts on the loop's grants
+      if (tag_allocate && order_queue[entry_collective].size() != 0) begin
+        automatic int           collective = entry_collective;
+        automatic order_entry_t entry = order_queue[collective][0];
+
+        if (collective != loop_collective || loop_length == entry.quantum) begin
+          automatic int slot = -1;
+
+          for (int k = 0; k < 4; k++)
+            if (dut.u_arbiter.u_loop.slot_valid[k] && dut.u_arbiter.u_loop.slot_collective[k] == collective)
+              slot = k;
+          if (due_round[collective] == order_round) begin
+            // Spent residents that the rotation passed over
+            if (loop_slot >= 0 && slot >= 0)
+              for (int step = 1; step < 4 && (loop_slot + step) % 4 != slot; step++)
+                if (resident_spent((loop_slot + step) % 4)) begin
+                  passed_over++;
+                  passed_over_displaced += int'(slot_displaced[slot]);
+                end
+            due_round[collective] = order_round + 1;
+            regular_turns++;
+          end else begin
+            if (due_round[collective] < order_round)
+              due_round[collective] = order_round + 1;
+            early_turns++;
+            for (int k = 0; k < 4; k++) begin
+              automatic int resident = dut.u_arbiter.u_loop.slot_collective[k];
+
+              if (dut.u_arbiter.u_loop.slot_valid[k] && resident != collective && order_ready[resident]
+                  && due_round[resident] == order_round && !held_by_costs(resident)) begin
+                if (early_violations < 5) begin
+                  $display("ERROR %0d: collective %0d took an early turn while resident %0d was due in round %0d",
+                           cycle, collective, resident, order_round);
+                  errors++;
+                end
+                early_violations++;
+                early_violations_displaced += int'(slot_displaced[k]);
+              end
+            end
+          end
+          loop_collective = collective;
+          loop_length     = 0;
+          loop_slot       = slot;
+        end
+        loop_length++;
+        if (entry_sequence == entry.total - 1) begin
+          void'(order_queue[collective].pop_front());
+          order_ready[collective] = 1'b0;
+          loop_collective         = -1;
+        end
+      end
+
+      // Displacement of the longest-resident spent collective
+      if (dut.u_arbiter.leave_valid && !dut.u_arbiter.leave_held && !dut.u_arbiter.current_finished) begin
+        automatic int leaving = dut.u_arbiter.leave_collective;
+        automatic int oldest = -1;
+        automatic int spent = 0;
+
+        for (int k = 0; k < 4; k++) begin
+          if (resident_spent(k)) begin
+            spent++;
+            if (oldest < 0 || slot_entered[k] < slot_entered[oldest])
+              oldest = k;
+          end
+          if (dut.u_arbiter.u_loop.slot_valid[k] && dut.u_arbiter.u_loop.slot_collective[k] == leaving)
+            displaced_slot = k;
+        end
+        order_displacements++;
+        if (spent > 1)
+          contested_displacements++;
+        if (oldest < 0 || dut.u_arbiter.u_loop.slot_collective[oldest] != leaving) begin
+          if (displacement_violations < 5) begin
+            $display("ERROR %0d: displaced collective %0d instead of the longest-resident spent collective %0d",
+                     cycle, leaving, oldest < 0 ? -1 : int'(dut.u_arbiter.u_loop.slot_collective[oldest]));
+            errors++;
+          end
+          displacement_violations++;
+        end
+      end
+    end
+  end
+
+  task automatic report_order();
+    $display("FIGURE turn_order %0d regular turns, %0d early, %0d spent residents passed over (%0d to a displacing candidate), %0d early turns ahead of a due resident (%0d of a displacing candidate)",
+             regular_turns, early_turns, passed_over, passed_over_displaced, early_violations,
+             early_violations_displaced);
+    $display("FIGURE displacement_order %0d displacements, %0d with a choice of spent residents, %0d not of the longest-resident",
+             order_displacements, contested_displacements, displacement_violations);
+    if (missed_rounds > 0) begin
+      $display("ERROR %0d ready collectives missed a round", missed_rounds);
+      errors++;
+    end
+  endtask
+
+  // ==========================================================================
   // DRR fairness on the grant stream
   // ==========================================================================
 
@@ -1003,6 +1196,8 @@ module scheduler_tb #(
       errors++;
     end
     report_fairness();
+    if (order_checks)
+      report_order();
     $display("RESULT %s grants=%0d collectives=%0d rejects=%0d waiting_cycles=%0d errors=%0d",
              test, grants_seen, completed, rejects_seen, waiting_cycles, errors);
     $display("COVER hold_ends=%0d evictions=%0d drops=%0d takes=%0d renewals=%0d load_stalls=%0d cycles=%0d",
@@ -1671,6 +1866,74 @@ module scheduler_tb #(
         $display("FIGURE release_wait %0d cycles sample to grant (limit %0d), %0d turns of one resident ahead",
                  worst, limit, turns_worst);
         tree_cost[12 +: 12] = 12'd0;
+        final_checks();
+      end
+
+      // More ready collectives than slots at short quanta, so that a due
+      // candidate often takes the slot of a spent resident behind other
+      // spent residents in the rotation. The next turn must pass over them
+      // to reach it.
+      "rotation": begin
+        order_checks = 1'b1;
+        for (int i = 0; i < count; i++)
+          submit(4 * i + (i % 4), total, 16'hFFFF, 32'h0, quantum);
+        drain_all(100000);
+        if (passed_over_displaced == 0) begin
+          $display("ERROR no turn passed over a spent resident to a displacing candidate");
+          errors++;
+        end
+        final_checks();
+      end
+
+      // More ready collectives than slots at equal short quanta, so that
+      // early turns occur and a due candidate chooses among several spent
+      // residents. The early turns then spread evenly, and every share stays
+      // within half a percentage point of the exact one.
+      "displacement": begin
+        automatic int members [] = new[count];
+        automatic int tolerance;
+        automatic int lowest;
+        automatic int highest;
+
+        order_checks = 1'b1;
+        for (int i = 0; i < count; i++) begin
+          members[i] = 4 * i + (i % 4);
+          submit(members[i], total, 16'hFFFF, 32'h0, quantum);
+        end
+        run(300);
+        measure(3000);
+        tolerance = window_total / 200;
+        lowest    = window_total;
+        highest   = 0;
+        $display("FIGURE grants_per_kcycle %0d (displacement over 3000 cycles)", window_total / 3);
+        if (window_total != 3000) begin
+          $display("ERROR throughput %0d per 3000 cycles", window_total);
+          errors++;
+        end
+        for (int i = 0; i < count; i++) begin
+          automatic int share = window_grants[members[i]];
+
+          $display("  collective %0d quantum %0d: %0d grants (%0.1f%%)", members[i], quantum, share,
+                   100.0 * real'(share) / real'(window_total));
+          lowest  = (share < lowest) ? share : lowest;
+          highest = (share > highest) ? share : highest;
+          if (granted[members[i]] >= total) begin
+            $display("ERROR collective %0d finished inside the window", members[i]);
+            errors++;
+          end
+          if (share * count > window_total + tolerance * count || share * count < window_total - tolerance * count) begin
+            $display("ERROR share of collective %0d is %0.1f%%, equal quanta give %0.1f%%", members[i],
+                     100.0 * real'(share) / real'(window_total), 100.0 / real'(count));
+            errors++;
+          end
+        end
+        $display("FIGURE equal_shares %0d to %0d grants of %0d (exact %0.1f, tolerance %0d)", lowest, highest,
+                 window_total, real'(window_total) / real'(count), tolerance);
+        drain_all(100000);
+        if (contested_displacements == 0) begin
+          $display("ERROR no displacement had a choice of spent residents");
+          errors++;
+        end
         final_checks();
       end
 
