@@ -40,7 +40,7 @@ TREE_INPUTS      = $(STAMPS)/place $(BACKEND) flow/cts.tcl $(CONSTRAINTS)
 CTS_INPUTS       = $(STAMPS)/tree $(BACKEND) flow/cts.tcl $(CONSTRAINTS)
 GRT_INPUTS       = $(STAMPS)/cts $(BACKEND) flow/grt_repair.tcl
 ROUTE_INPUTS     = $(STAMPS)/grt $(BACKEND)
-REPAIR_INPUTS    = $(STAMPS)/route $(BACKEND) flow/route_repair.tcl flow/route_eco.tcl flow/route_eco.txt \
+REPAIR_INPUTS    = $(STAMPS)/route $(BACKEND) flow/route_repair.tcl \
                    $(CONSTRAINTS)
 FINISH_INPUTS    = $(STAMPS)/repair flow/backend.mk
 VIEWS_INPUTS     = $(STAMPS)/finish flow/backend.mk flow/views.tcl $(CONSTRAINTS) scripts/handoff_manifest.py

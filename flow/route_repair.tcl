@@ -74,11 +74,6 @@ if {$::env(REPAIR_STEP) eq "fill"} {
     detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 1
   }
 
-  # Wire edits where the router's own rule check finds what its last
-  # iteration did not (flow/route_eco.txt)
-  source $::env(CSCHED_ROOT)/flow/route_eco.tcl
-  route_eco $::env(CSCHED_ROOT)/flow/route_eco.txt $::env(RESULTS_DIR)
-
   filler_placement $::env(FILL_CELLS)
   check_placement
   global_connect

@@ -1,9 +1,10 @@
 # ----------------------------------------------------------------------------
-# route_eco.tcl    Wire edits on the routed database, from flow/route_eco.txt
+# route_eco.tcl    Wire edits on the routed database
 # ----------------------------------------------------------------------------
 #
-# Sourced by flow/route_repair.tcl on the fresh load of the routed database,
-# before fill. Each edit replaces routing statements of one net, written as in
+# Not part of the build. At commit 620753d the repair stage sourced it on the
+# fresh load of the routed database, before fill, with run r11's edits
+# (route_eco_r11.txt). Each edit replaces routing statements of one net, written as in
 # DEF. The net's routing is written out, edited, and read back in place of its
 # wire. The edits of a net belong to one routed layout. Detailed placement
 # does not repeat exactly from run to run (it may mirror a cell differently),
