@@ -95,8 +95,11 @@ ROUTE_STEPS = \
   $(ORFS_BACKEND) do-5_2_route
 
 # Repair on extracted parasitics and incremental routing, then fill
+REPAIR_SWAPS = \
+  REPAIR_STEP=swap $(ORFS_BACKEND) RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_3_repair run
+
 REPAIR_STEPS = \
-  REPAIR_STEP=swap $(ORFS_BACKEND) RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_3_repair run && \
+  $(REPAIR_SWAPS) && \
   REPAIR_STEP=fill $(ORFS_BACKEND) RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_3_fillcell run && \
   $(ORFS_BACKEND) do-5_route do-5_route.sdc
 
@@ -126,7 +129,7 @@ VIEWS_STEPS = \
 # Targets
 # ============================================================================
 
-.PHONY: synth floorplan global_place place check_floorplan tree cts grt route repair finish views
+.PHONY: synth floorplan global_place place check_floorplan tree cts grt route repair repair_swaps finish views
 
 synth:
 	$(call stage,synth,$(SYNTH_INPUTS),$(SYNTH_STEPS))
@@ -154,6 +157,12 @@ route: grt
 
 repair: route
 	$(call stage,repair,$(REPAIR_INPUTS),$(REPAIR_STEPS))
+
+# The swap step alone on the routed database as it stands, with no stamp, for
+# the fault in its limit checks. It rewrites the swap list that the fill step
+# reads.
+repair_swaps:
+	$(REPAIR_SWAPS)
 
 finish: repair
 	$(call stage,finish,$(FINISH_INPUTS),$(FINISH_STEPS))

@@ -174,28 +174,49 @@ proc larger_master {master} {
   return $best
 }
 
-# Pins over the limits, each with the instance that drives its net
+# Pins and ports over the slew or capacitance limits, on delays computed
+# afresh. Incremental timing after several swaps in one round read setup at
+# -281 ps on run r17's layout, where delays computed afresh read +17 ps.
 proc electrical_violators {} {
+  sta::delays_invalid
   set report [file join $::env(RESULTS_DIR) 5_3_electrical.rpt]
   report_check_types -max_slew -max_capacitance -violators > $report
   set channel [open $report]
-  set drivers [dict create]
+  set pins {}
   while {[gets $channel line] >= 0} {
-    if {![regexp {^\s*(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
-      continue
+    if {[regexp {^\s*(\S+)\s.*\(VIOLATED\)\s*$} $line -> name]} {
+      lappend pins $name
     }
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-      continue
-    }
-    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    if {[llength $driver] != 1} {
-      continue
-    }
-    dict set drivers [get_full_name [get_cells -of_objects $driver]] $name
   }
   close $channel
-  return $drivers
+  set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  if {$count && ![llength $pins]} {
+    utl::error FLW 65 "$count slew or capacitance violations, but none could be read from [file tail $report]"
+  }
+  return [lsort -unique $pins]
+}
+
+# The net of a pin or port, or "" for none
+proc pin_net {name} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL"} {
+    return ""
+  }
+  set net [expr {[$pin is_top_level_port] ? [[$pin term] net] : [$pin net]}]
+  return [expr {$net eq "NULL" ? "" : $net}]
+}
+
+# The instance that drives the net of a pin or port, or "" for none
+proc net_driver {name} {
+  set net [pin_net $name]
+  if {$net eq ""} {
+    return ""
+  }
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    return ""
+  }
+  return [get_full_name [get_cells -of_objects $driver]]
 }
 
 # The limits less a margin, for extraction differences between this session
@@ -206,7 +227,15 @@ set_max_transition $::env(ROUTE_SLEW_LIMIT) [current_design]
 # the fastest is sized up, and the fill step then reroutes its nets.
 set unfixed {}
 for {set round 1} {$round <= 4} {incr round} {
-  set drivers [electrical_violators]
+  set drivers [dict create]
+  foreach pin [electrical_violators] {
+    set name [net_driver $pin]
+    if {$name eq ""} {
+      lappend unfixed "$pin (no driving cell)"
+    } else {
+      dict set drivers $name $pin
+    }
+  }
   puts "route repair: electrical round $round, [dict size $drivers] drivers"
   if {![dict size $drivers]} {
     break
@@ -225,9 +254,12 @@ for {set round 1} {$round <= 4} {incr round} {
     replace_cell $name $better
   }
 }
+set violators [electrical_violators]
 report_state "after electrical repair"
-if {[llength $unfixed] || [dict size [electrical_violators]]} {
-  utl::error FLW 60 "slew or capacitance over the limits after repair: [lsort -unique $unfixed]"
+if {[llength $violators]} {
+  set without [expr {[llength $unfixed] ? "; no better cell for [lsort -unique $unfixed]" : ""}]
+  utl::error FLW 60 "[llength $violators] pins over the slew or capacitance limits after\
+    repair, such as [lrange $violators 0 9]$without"
 }
 
 # ============================================================================
@@ -241,6 +273,7 @@ if {[llength $unfixed] || [dict size [electrical_violators]]} {
 set hold_margin  $::env(ROUTE_HOLD_MARGIN)
 set setup_margin $::env(ROUTE_SETUP_MARGIN)
 set slowed 0
+set barred [dict create]
 for {set round 1} {$round <= 20} {incr round} {
   set paths [find_timing_paths -path_delay min -slack_max $hold_margin \
                -group_path_count 1000 -endpoint_path_count 1]
@@ -255,7 +288,7 @@ for {set round 1} {$round <= 20} {incr round} {
     set cells {}
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
-      if {[get_property $pin direction] eq "output" && [get_cells -quiet -of_objects $pin] ne ""} {
+      if {[get_property $pin direction] eq "output" && ![$pin is_top_level_port]} {
         lappend cells [get_full_name $pin]
       }
     }
@@ -269,7 +302,8 @@ for {set round 1} {$round <= 20} {incr round} {
       set pin [get_pins $name]
       set cell [get_cells -of_objects $pin]
       set master [get_name [get_lib_cells -of_objects $cell]]
-      if {[regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC|fake)} $master]} {
+      if {[regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC|fake)} $master]
+          || [dict exists $barred [get_full_name $cell]]} {
         continue
       }
       set slower [flavor_master $master -1]
@@ -286,17 +320,63 @@ for {set round 1} {$round <= 20} {incr round} {
   if {![dict size $chosen]} {
     break
   }
+  set swapped [dict create]
   dict for {name slower} $chosen {
+    dict set swapped $name [get_name [get_lib_cells -of_objects [get_cells $name]]]
     replace_cell $name $slower
-    incr slowed
   }
 
-  # Incremental timing after several swaps in one round read setup at
-  # -281 ps on run r17's layout, where delays computed afresh read +17 ps
-  sta::delays_invalid
+  # A slower flavor drives less and passes a slower edge on. A pin over a
+  # limit sends back this round's swaps on its net and on the nets into its
+  # driver, and the whole round if none is there. A cell sent back keeps its
+  # flavor in later rounds.
+  while {[llength [set violators [electrical_violators]]] && [dict size $swapped]} {
+    set back {}
+    foreach name $violators {
+      set suspects {}
+      set net [pin_net $name]
+      if {$net ne ""} {
+        set suspects [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net]]
+      }
+      set driver [net_driver $name]
+      if {$driver ne ""} {
+        set inputs [get_pins -quiet -of_objects [get_cells $driver] -filter "direction == input"]
+        set input_pins [get_pins -quiet -of_objects [get_nets -quiet -of_objects $inputs]]
+        lappend suspects {*}[get_cells -quiet -of_objects $input_pins]
+      }
+      set found 0
+      foreach cell $suspects {
+        if {[dict exists $swapped [get_full_name $cell]]} {
+          lappend back [get_full_name $cell]
+          set found 1
+        }
+      }
+      if {!$found} {
+        puts "route repair: no swap of round $round beside $name, all [dict size $swapped] go back"
+        set back [dict keys $swapped]
+        break
+      }
+    }
+    foreach name [lsort -unique $back] {
+      puts "route repair: $name back to [dict get $swapped $name], a pin near it is over a limit"
+      replace_cell $name [dict get $swapped $name]
+      dict unset swapped $name
+      dict set barred $name 1
+    }
+  }
+  incr slowed [dict size $swapped]
+  if {[llength $violators]} {
+    break
+  }
 }
-puts "route repair: $slowed hold swaps to slower flavors"
+puts "route repair: $slowed hold swaps to slower flavors, [dict size $barred] sent back"
+
+set violators [electrical_violators]
 report_state "after hold swaps"
+if {[llength $violators]} {
+  utl::error FLW 64 "[llength $violators] pins over the slew or capacitance limits after the\
+    hold swaps, such as [lrange $violators 0 9]"
+}
 
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 if {$setup_slack < 0} {

@@ -207,6 +207,20 @@ needs   = [
     "build/flow/handoff/csched_slow.spef",
 ]
 
+# Repair after routing stops on a pin that a hold swap puts over its slew or
+# capacitance limit. The swap step alone runs on the routed database, which a
+# large build copies only when it is named.
+[[fault]]
+name    = "hold_swap_weakest"
+patch   = "tests/faults/hold_swap_weakest.patch"
+command = "make repair_swaps NUM_CORES=4"
+says    = "over the slew or capacitance limits after the hold swaps"
+release = true
+needs   = [
+    "build/flow/results/asap7/csched/base/5_2_route.odb",
+    "build/flow/results/asap7/csched/base/5_1_grt.sdc",
+]
+
 # ----------------------------------------------------------------------------
 # Faults in the DRR rounds
 # ----------------------------------------------------------------------------
