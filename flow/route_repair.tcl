@@ -267,9 +267,10 @@ if {[llength $violators]} {
 # ============================================================================
 
 # On a hold path below the margin, the data cell with the most setup slack
-# takes the next slower flavor, while setup keeps its own margin. Flops stay
-# as they are: with RVT scan flops, setup fell to -1,022 ps on run r15's
-# layout. The kit's time unit, and so this session's, is the picosecond.
+# takes the next slower flavor, while setup keeps its own margin. Flops are
+# the last resort: with RVT scan flops everywhere, setup fell to -1,022 ps on
+# run r15's layout. The kit's time unit, and so this session's, is the
+# picosecond.
 set hold_margin  $::env(ROUTE_HOLD_MARGIN)
 set setup_margin $::env(ROUTE_SETUP_MARGIN)
 set slowed 0
@@ -294,27 +295,47 @@ for {set round 1} {$round <= 20} {incr round} {
     }
     lappend candidates $cells
   }
+  # A flop is slowed only on a path with no data cell left to slow, and only
+  # where its inputs keep ROUTE_FLOP_ROOM beyond the setup margin, since a
+  # slower flop also needs more setup time
   set chosen [dict create]
   foreach cells $candidates {
     set best ""
     set best_slack $setup_margin
+    set flop ""
+    set flop_slack $setup_margin
     foreach name $cells {
       set pin [get_pins $name]
       set cell [get_cells -of_objects $pin]
       set master [get_name [get_lib_cells -of_objects $cell]]
-      if {[regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC|fake)} $master]
+      set slower [flavor_master $master -1]
+      if {$slower eq "" || [regexp {^(DHL|DLL|ICG|ASYNC|fake)} $master]
           || [dict exists $barred [get_full_name $cell]]} {
         continue
       }
-      set slower [flavor_master $master -1]
       set slack [get_property $pin slack_max]
-      if {$slower ne "" && $slack > $best_slack} {
-        set best [list [get_full_name $cell] $slower]
-        set best_slack $slack
+      if {![regexp {^(DFF|SDF)} $master]} {
+        if {$slack > $best_slack} {
+          set best [list [get_full_name $cell] $slower]
+          set best_slack $slack
+        }
+        continue
+      }
+      set input_slack 1e9
+      foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+        if {[file tail [get_full_name $input]] ne "CLK"} {
+          set input_slack [expr {min($input_slack, [get_property $input slack_max])}]
+        }
+      }
+      if {$slack > $flop_slack && $input_slack > $setup_margin + $::env(ROUTE_FLOP_ROOM)} {
+        set flop [list [get_full_name $cell] $slower]
+        set flop_slack $slack
       }
     }
     if {$best ne ""} {
       dict set chosen {*}$best
+    } elseif {$flop ne ""} {
+      dict set chosen {*}$flop
     }
   }
   if {![dict size $chosen]} {
@@ -381,6 +402,10 @@ if {[llength $violators]} {
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 if {$setup_slack < 0} {
   utl::error FLW 62 "setup slack $setup_slack after repair"
+}
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+if {$hold_slack < 0} {
+  utl::error FLW 66 "hold slack $hold_slack after repair"
 }
 
 set swaps [open $swaps_file w]
