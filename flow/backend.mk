@@ -77,10 +77,6 @@ export ROUTE_SLEW_LIMIT      = 304
 # A flat check at a top has read hold 4 to 6 ps worse than the block alone.
 export ROUTE_HOLD_MARGIN     = 12
 
-# A flop on a hold path with no data cell left to slow takes a slower flavor
-# when its inputs keep this room in ps beyond the setup margin
-export ROUTE_FLOP_ROOM       = 30
-
 # ============================================================================
 # Routing and finishing
 # ============================================================================

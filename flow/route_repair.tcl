@@ -296,8 +296,9 @@ for {set round 1} {$round <= 20} {incr round} {
     lappend candidates $cells
   }
   # A flop is slowed only on a path with no data cell left to slow, and only
-  # where its inputs keep ROUTE_FLOP_ROOM beyond the setup margin, since a
-  # slower flop also needs more setup time
+  # where its inputs keep 30 ps beyond the setup margin, since a slower flop
+  # also needs more setup time
+  set flop_room 30
   set chosen [dict create]
   foreach cells $candidates {
     set best ""
@@ -327,7 +328,7 @@ for {set round 1} {$round <= 20} {incr round} {
           set input_slack [expr {min($input_slack, [get_property $input slack_max])}]
         }
       }
-      if {$slack > $flop_slack && $input_slack > $setup_margin + $::env(ROUTE_FLOP_ROOM)} {
+      if {$slack > $flop_slack && $input_slack > $setup_margin + $flop_room} {
         set flop [list [get_full_name $cell] $slower]
         set flop_slack $slack
       }
