@@ -247,7 +247,7 @@ own drop against the 2.5% limit and reports the figure, which must also meet
 the 1.5% share.
 
 The power figures for the top's grid are listed below, from the sign-off run
-of run r17 (release 1.1): vectorless power at TT in mode full on the activity of the
+of run r20 (release 1.2): vectorless power at TT in mode full on the activity of the
 testbench's workload run (``test=workload``), and static IR drop with ideal
 supplies at the M7 pins. The macros' models are typical only, so the macro
 figures and everything that includes them are estimates. Reduced rate was not
@@ -262,11 +262,11 @@ analysed.
    * - Macros (12)
      - 68.6 mW (estimate)
    * - Standard cells: sequential, combinational, clock
-     - 10.4, 8.9 and 5.5 mW
+     - 10.4, 8.8 and 5.7 mW
    * - Total
-     - 93.4 mW (estimate)
+     - 93.5 mW (estimate)
    * - Static IR drop, worst rail
-     - 0.80% (5.62 mV) on VSS, 0.74% on VDD, within the block's 1.5%
+     - 0.80% (5.63 mV) on VSS, 0.74% on VDD, within the block's 1.5%
        share (estimate)
 
 7 Hand-off views
@@ -369,10 +369,10 @@ and read up to 45 ps (52 ps in shift) more pessimistic than the mode SDCs.
 ``make check_liberty`` compares every arc of both models with the block's own
 timing on the routed layout and fails on a difference over 5 ps. It reads the
 clock-to-output tables as OpenSTA does, with the output pin's capacitance in
-the load. On the final database of run r17 (release 1.1), every arc of the
+the load. On the final database of run r20 (release 1.2), every arc of the
 12 max and 12 min models agreed within 0.01 ps, and the early gap of the max
-models (the hold error a top would make by reading them for hold) was 38.8
-to 85.4 ps. On the final database of run r15 a
+models (the hold error a top would make by reading them for hold) was 38.5
+to 88.6 ps. On the final database of run r15 a
 wrapper top that read the shift models at SS in OpenSTA also saw the block's
 own port slack within 0.01 ps, at every timed port except the clock ports and
 ``rate_sel``, which has a delay bound only. The folder of run r15 was written
@@ -380,32 +380,34 @@ before the min models. It has no min models, and its max models read the
 ``desc_*`` outputs up to 12.9 ps late, so it must be rebuilt with
 ``make views``.
 
-The block was timed alone. Its worst hold slack inside the block is +7.2 ps
-at FF in every mode (run r17), which is small against the few ps by which a flat timing run
-of the top, with the top's own parasitics and derates around the ports, may
-differ. A flat hold check of the block's registers inside the top is
+The block was timed alone. Its worst hold slack inside the block is +2.9 ps
+in mode shift at SS, on an input path from ``apb_pstrb``, and +11.7 ps at FF in
+the functional modes (run r20). The first is small against the few ps by
+which a flat timing run of the top, with the top's own parasitics and derates
+around the ports, may differ. A flat hold check of the block's registers inside the top is
 recommended before the top is signed off.
 
 8 Sign-off status
 =================
 
 The block's sign-off run gave SIGNOFF PASS in all three modes on the layout
-of release 1.1 (runs r17 and r18, commit 4b9f47b), with the frozen check
+of release 1.2 (run r20, commit 90c29cb), with the frozen check
 confirming release 1.0's ports, pins, pin order, outline and macro placement.
 What stays open is the project's own and is listed in the README (section
 "Closed and open") and in the pending list of the sign-off configuration.
-The block's functional open items (fairness after a hold, the wait of a held
-collective outside the grant path) do not change the interface.
+The block's functional open items (fairness below quantum 8 with more than
+four ready collectives, the wait of a held collective outside the grant path)
+do not change the interface.
 
 The timed rate switch passes the criterion of CSCHED Specification, section
 9.3, at SS and FF. The clock path falls slower than it rises, so every
-full-rate low phase of ``sched_clk`` at the sinks is 607 to 615 ps and the
-settled full-rate duty cycle is 50.4 to 51.4%, whether or not a switch takes
+full-rate low phase of ``sched_clk`` at the sinks is 607 to 618 ps and the
+settled full-rate duty cycle is 50.3 to 51.4%, whether or not a switch takes
 place. The top should allow for this duty-cycle distortion, which the block's
 pulse-width checks cover.
 
 The insertion of ``sched_clk`` to balance against, from ``make clock_report``
-on the routed and extracted layout of run r17, measured from the mux inputs:
+on the routed and extracted layout of run r20, measured from the mux inputs:
 
 .. list-table::
    :header-rows: 1
@@ -417,22 +419,22 @@ on the routed and extracted layout of run r17, measured from the mux inputs:
      - Skew (ps)
    * - full
      - SS
-     - 270.6
-     - 32.2
+     - 280.4
+     - 59.0
    * - full
      - FF
-     - 176.0
-     - 25.5
+     - 180.5
+     - 33.5
    * - reduced
      - SS
      - 283.5
-     - 32.2
+     - 59.0
    * - reduced
      - FF
-     - 181.3
-     - 25.5
+     - 181.6
+     - 33.5
 
 The same report gives the shortest ``sched_clk`` phases at the sinks from
-static timing (midway between early and late arrival, run r17): in mode full
-638.0 ps high and 607.0 ps low at SS, 633.5 ps high and 613.9 ps low at FF.
-The timed switch simulation reads 607 ps and 613 ps low at its probes.
+static timing (midway between early and late arrival, run r20): in mode full
+637.7 ps high and 607.0 ps low at SS, 633.2 ps high and 613.0 ps low at FF.
+The timed switch simulation reads 607 ps and 615 ps low at its probes.

@@ -1230,10 +1230,10 @@ the bridge. The tree builder makes its tree from the test mux output.
 11.7 Scan
 ---------
 
-There are 8 chains of 1,200 and 1,201 flops, stitched by placement. The
+There are 8 chains of 1,235 and 1,236 flops, stitched by placement. The
 ``pclk``-domain flops are joined to their chain through one lockup latch. The
 mux flops and reset synchronizer flops are not scanned, and no chain ends on
-the first stage of a synchronizer. A full load at 100 MHz takes about 12 us.
+the first stage of a synchronizer. A full load at 100 MHz takes about 12.4 us.
 
 12 Timing budgets
 =================
@@ -1365,12 +1365,10 @@ that rest on the macro models are estimates. Figures not yet measured say so.
      - Measured
    * - Cells at synthesis
      - about 91,000 (corrected from the estimate of 50,000, section 8)
-     - 93,422 with the DRR rounds (runs r16 and r17), 90,867 before (run
-       r13)
+     - 94,659 (run r20)
    * - Cell area at synthesis
      - about 7,000 um2
-     - 14,129 um2 with the DRR rounds (run r16), 13,792 um2 before (run
-       r13)
+     - 14,221 um2 (run r20)
    * - ``LANES``
      - nearest the size estimate
      - 2, the smallest accepted count (run r02)
@@ -1380,8 +1378,7 @@ that rest on the macro models are estimates. Figures not yet measured say so.
        11.1)
    * - Utilization at the floorplan
      - 53%
-     - 54.18% on the frozen outline with the DRR rounds, and 57.75% routed
-       (run r17); 52.90% and 55.96% before (run r13)
+     - 54.51% on the frozen outline, and 57.96% routed (run r20)
    * - ``bench_grants_per_kcycle``
      - at least 1,000
      - 1,000 (``test=workload``)
@@ -1390,25 +1387,25 @@ that rest on the macro models are estimates. Figures not yet measured say so.
      - 15 - 8 = 7 (``test=workload``, commit 3276614)
    * - ``sched_clk`` insertion from the mux inputs, full and reduced
      - at most 350 ps
-     - 270.6 and 283.5 ps at SS, 176.0 and 181.3 ps at FF, routed and
-       extracted (run r17)
+     - 280.4 and 283.5 ps at SS, 180.5 and 181.6 ps at FF, routed and
+       extracted (run r20)
    * - ``sched_clk`` skew, full and reduced
      - at most 80 ps
-     - 32.2 ps at SS, 25.5 ps at FF, routed and extracted (run r17)
+     - 59.0 ps at SS, 33.5 ps at FF, routed and extracted (run r20)
    * - Shortest ``sched_clk`` phase in the switch simulation
      - at least 625 ps in the RTL bench and the zero-delay run; in the
        timed run, no phase shorter than the shorter settled source phase at
        the same pin (section 9.3)
      - 625 ps in the RTL bench (100 seeds) and in the zero-delay netlist
        simulation; no runt in the timed netlist simulation at SS and FF,
-       settled full-rate duty 50.4 to 51.4% (run r17)
+       settled full-rate duty 50.3 to 51.4% (run r20)
    * - Static IR drop per rail
      - at most 2.5%
-     - 0.80% (5.62 mV), an estimate on the macro models (run r17)
+     - 0.80% (5.63 mV), an estimate on the macro models (run r20)
    * - Setup and hold slack, three modes, SS and FF
      - at least 0
-     - setup +17.4 ps in mode full at SS, hold +7.2 ps worst of all modes
-       and corners (run r17)
+     - setup +39.9 ps in mode full at SS, hold +2.9 ps worst of all modes
+       and corners (mode shift at SS, run r20)
    * - SLVT share of cells
      - at most 35%
-     - 16.95% of 101,884 routed cells (run r17)
+     - 16.32% of 102,838 routed cells (run r20)

@@ -7,7 +7,7 @@ mode full with 5% OCV. Up to placement the 80 ps skew budget is added as
 uncertainty, and from the clock tree on the clocks are propagated and hold is
 the worst at SS and FF. Each run has a record beside this file.
 ``signoff.csv`` holds the main figures of the last whole sign-off run and is
-written by ``signoff run signoff/csched.toml --record`` from ``make signoff`` (run r17).
+written by ``signoff run signoff/csched.toml --record`` from ``make signoff`` (run r20).
 
 .. list-table::
    :header-rows: 1
@@ -252,3 +252,13 @@ written by ``signoff run signoff/csched.toml --record`` from ``make signoff`` (r
      - not run
      - 
      - equal to r17 and r18 through the clock tree; stopped for time and memory
+   * - r20
+     - 3276614 to route, 90c29cb after it
+     - clean checkout, release 1.2; SIGNOFF PASS
+     - +0.0399
+     - 0
+     - +0.0029
+     - 0
+     - 0
+     - 12,620
+     - held collectives mended; a flop may be slowed for hold after routing
