@@ -129,12 +129,18 @@ functional modes (``load_word_h[54]`` to the context macro's
 
 ``signoff run signoff/csched.toml -j 4 --release`` on the same checkout and
 build folder, with its own output folder, started at 16:11 beside the own
-checks. Every check up to the faults passed as in the run above (mutants
-2 of 2, goals 4 of 4). Its faults, among them the three layout faults
-``clock_switch_runt``, ``liberty_early_shift`` and the new
-``hold_swap_weakest``, were still running when this record was written, so
-the release check has no verdict here. Their clean references passed: the
-timed switch, the Liberty check and the swap step on the routed database.
+checks:
+
+.. code-block:: text
+
+   PASS  faults       14 of 14 items passed, 1567 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS csched: 30 passed; not applicable: lock, antenna, rebuilt, levels
+
+The fourteen faults are the eleven deliberate bugs in the DRR rounds and the
+three layout faults: a runt from the rate switch's handshake, an early arc
+off in the shift min model, and ``hold_swap_weakest``, which weakens the
+hold swaps of the repair stage and must stop it with FLW-64.
 
 Own checks
 ----------

@@ -23,10 +23,10 @@ database from an empty build folder: `make route` at commit 3276614, then
 same. A first sign-off of the same routed database at commit e5fbf3c failed
 on hold in mode shift (-5.8 ps), which commit 2ece885 repairs by slowing
 flops after routing (record `runs/r20_release_1_2.rst`). Later commits
-change only records and documents. `signoff run --release` on run r20 had
-passed every check up to the faults when this was written, and its faults
-were still running. The open items are listed in `signoff/pending` and under "Closed and
-open".
+change only records and documents. `signoff run --release` on run r20 gave
+SIGNOFF PASS, 30 checks with the record check and all fourteen faults,
+among them the three layout faults. The open items are listed in
+`signoff/pending` and under "Closed and open".
 
 ## Targets and results
 
