@@ -165,8 +165,8 @@ in the sign-off pending list.
        with a round bit per collective. A new collective joins the next
        round, and pick serves the collectives due in the current round
        first, so a displaced collective has its next turn by the end of the
-       next round, after at most two picks of each other ready collective
-       (CSCHED Specification, section 4.2.5).
+       next round, after at most two picks of each other collective outside
+       the path, held ones included (CSCHED Specification, section 4.2.5).
      - scheduler unit testbench, run ``newcomers`` and every run with
        displacements, which assert the wait of section 4.2.5 (93 picks in
        ``newcomers``, 237 before)

@@ -304,10 +304,11 @@ measured shares in that case.
 A collective displaced from its slot (case 2 of section 4.2.3) has had its
 turn in the current round and is due in the next one. That round cannot end before the collective has had its turn, so its
 next turn comes at the latest in the round after the one in which it left. Pick
-chooses it after at most two picks of each other ready collective, and a
+chooses it after at most two picks of each other collective outside the path,
+held ones included, since a held bit clears on every ``refresh_done``, and a
 collective whose descriptor is loaded after that next round has begun is never
-picked ahead of it. The wait therefore grows with the ready set and not with
-the collective numbers.
+picked ahead of it. The wait therefore grows with the number of active
+collectives, held ones included, and not with the collective numbers.
 
 4.3 Tree select
 ---------------
@@ -331,11 +332,12 @@ collective stays in its slot with its select running, and the rotation skips
 it while the select holds it. When a round ends, a held resident is due in the
 new round like every other resident, since it has missed its turn. A resident
 therefore takes part in the rotation again within the two cycles of its
-select after its cost falls, and its first grant comes after at most one turn
-of each resident before its slot. When the rotation gives it the turn at
-once, the first grant after the hold reaches
-``grant_data`` at most R + 9 cycles after the sample that ends the hold,
-counted as v - c of section 7.1.
+select after its cost falls, and its first grant comes after the rest of the
+turn in progress and at most one further turn of each resident. A collective
+that entered its slot while held is due in the next round until a round end,
+as a new descriptor is. When the rotation gives it the turn at once, the
+first grant after the hold reaches ``grant_data`` at most R + 9 cycles after
+the sample that ends the hold, counted as v - c of section 7.1.
 
 A held resident keeps its slot while any resident is not held, since a
 candidate then displaces an unheld resident or waits (section 4.2.3). It leaves its slot
@@ -631,9 +633,11 @@ collectives at quanta 8 to 255, and 3 or 4 collectives at quanta 1 to 200)
 reach exactly 2.
 
 A cycle without a grant occurs only in the following cases: the start of
-traffic through an empty grant path, a descriptor load that takes the write
-ports after waiting 16 cycles, a context read delayed by a full merge cache in
-a cycle when the loop needs the candidate, a hold, a ``grant_ready`` stall, and
+traffic through an empty grant path; a descriptor load that takes the write
+ports after waiting 16 cycles; a context read delayed by a full merge cache in
+a cycle when the loop needs the candidate; a hold, which with every resident
+held lasts until pick brings an unheld collective, after at most two picks of
+each other collective at about 5 cycles each; a ``grant_ready`` stall; and
 the drain window after ``rst_n``. The testbench measures
 ``bench_grants_per_kcycle`` over 1,000 cycles of steady traffic, and it must
 reach 1,000.

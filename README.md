@@ -167,9 +167,10 @@ Closed in release 1.2:
   the bound of CSCHED Specification, section 4.2.4, holds in intervals that
   begin after a hold (runs `hold_turn`, `hold_fairness`, and `holds` at
   seeds 1 to 80 at both lane counts).
-- A resident released from a hold gets its first grant after at most one
-  turn of each resident before its slot (runs `residual` and
-  `release_wait`; 66 cycles against the 87 of section 4.4 at LANES 2).
+- A resident released from a hold gets its first grant after the rest of
+  the turn in progress and at most one further turn of each resident (runs
+  `residual` and `release_wait`; 66 cycles at LANES 2, where the bench
+  allows 87).
 - Each of these mends is undone by a deliberate bug that a bench catches
   (`release_due_now`, `hold_keeps_deficit`, `held_keeps_round`), and two
   older faults that the mended RTL had let through (`rotation_ignores_due`,
