@@ -177,8 +177,31 @@ Own checks
    reduced  fast          181.6      33.5   1008.8   987.4   9817  PASS
 
 The skew at SS rose from 32.2 ps (run r17) to 59.0 ps, within the limit of
-80 ps, and the clock pin slew at TT from 45.3 to 51.1 ps. Their cause was
-not analysed; the clock tree settings are those of release 1.1.
+80 ps, and the clock pin slew at TT from 45.3 to 51.1 ps. The clock tree
+settings are those of release 1.1. The column and branch tables that
+``make clock_report`` now prints show the cause on the same database (mode
+full, SS). The tree builder left one register on a second-level net of tap
+3, beside its leaf buffers, and that register is the earliest sink at 221.3
+ps, 15.3 ps ahead of the next one. The mean arrivals of the trunk columns
+spread by 15.5 ps, from 250.3 ps (tap 5) to 265.8 ps (tap 7), and the latest
+sink is a context macro on tap 1 at 280.4 ps. Without the one register the
+skew is 43.8 ps.
+
+.. code-block:: text
+
+   column             count    min ps   mean ps    max ps
+   clock_tap_1         1353     254.9     264.3     280.4
+   clock_tap_3         1255     221.3     259.3     269.8
+   clock_tap_5          987     236.6     250.3     259.1
+   clock_tap_7         1341     258.6     265.8     274.4
+
+   branch             1  sinks on a net that also feeds tree buffers
+                  221.3 ps  u_scheduler.u_arbiter.u_loop.slot_total[50]$_DFFE_PP_/CLK on clknet_2_0__leaf_clock_tap_3_net
+
+The worst clock pin slew at TT (51.1 ps, ``group[3].u_port_group.shift[2]``)
+is on a leaf net of 25 sinks whose BUFx8 driver stands at the lower corner of
+the cluster, 15 um below its farthest sinks. The tree stage does not move a
+register off a branch net, and no layout run has tried it.
 
 Release 1.2 against release 1.1
 -------------------------------

@@ -186,6 +186,7 @@ if {![dict size $macros]} {
 # ============================================================================
 
 set groups {registers {} macros {}}
+set latencies {}
 set leaf_nets {}
 set unreached {}
 set earliest {"" 1e30}
@@ -219,6 +220,7 @@ dict for {name pin} $sinks {
   set latency [expr {($early + $late - $mux_early - $mux_late) / 2}]
   set late_insertion [expr {max($late_insertion, $late - $mux_late)}]
   dict lappend groups [expr {[dict exists $macros $name] ? "macros" : "registers"}] $latency
+  dict set latencies $name $latency
   if {$latency < [lindex $earliest 1]} {
     set earliest [list $name $latency]
   }
@@ -227,6 +229,54 @@ dict for {name pin} $sinks {
   }
 }
 dict set groups all [concat [dict get $groups registers] [dict get $groups macros]]
+
+# Trunk columns and branch sinks
+set block [ord::get_db_block]
+set net_columns {}
+set branch_nets {}
+foreach net_name [dict keys $leaf_nets] {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    fail "clock net $net_name is not in the database"
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match clkbuf_* [[$iterm getInst] getName]]} {
+      dict set branch_nets $net_name 1
+    }
+  }
+  set column ""
+  for {set depth 0} {$depth < 32 && $column eq ""} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+      break
+    }
+    if {[string match clock_tap_* [$driver getName]]} {
+      set column [$driver getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$column eq ""} {
+    fail "clock net $net_name does not reach a trunk tap"
+  }
+  dict set net_columns $net_name $column
+}
+set columns {}
+set branch_sinks {}
+dict for {name pin} $sinks {
+  if {[lsearch -exact $unreached $name] >= 0} {
+    continue
+  }
+  set net_name [get_full_name [get_nets -of_objects $pin]]
+  dict lappend columns [dict get $net_columns $net_name] [dict get $latencies $name]
+  if {[dict exists $branch_nets $net_name]} {
+    lappend branch_sinks [list $name [dict get $latencies $name] $net_name]
+  }
+}
 
 foreach group {registers macros} {
   if {![llength [dict get $groups $group]]} {
@@ -261,6 +311,20 @@ foreach group {registers macros all} {
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   lappend lines [format "%-10s %7d %9.1f %9.1f %9.1f" $group [llength $values] \
     [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]]
+}
+lappend lines ""
+lappend lines [format "%-16s %7s %9s %9s %9s" column count "min ps" "mean ps" "max ps"]
+foreach column [lsort -dictionary [dict keys $columns]] {
+  set values [dict get $columns $column]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  lappend lines [format "%-16s %7d %9.1f %9.1f %9.1f" $column [llength $values] \
+    [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]]
+}
+lappend lines ""
+lappend lines [format "%-10s %9d  sinks on a net that also feeds tree buffers" branch [llength $branch_sinks]]
+foreach item [lrange [lsort -real -index 1 $branch_sinks] 0 9] {
+  lassign $item name latency net_name
+  lappend lines [format "%-10s %9.1f ps  %s on %s" "" $latency $name $net_name]
 }
 lappend lines ""
 lappend lines [format "%-10s %9.1f ps  %s" earliest [lindex $earliest 1] [lindex $earliest 0]]

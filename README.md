@@ -95,7 +95,7 @@ Only `signoff`'s SIGNOFF PASS counts as signed off.
 | `make scan_shift`, `make four_state`, `make clock_switch_netlist` | netlist simulations in Icarus with zero delay: scan shift through all 8 chains, four-state reset, and the rate switch |
 | `make clock_switch_sdf` | the rate switch in Icarus with SDF of the routed layout at SS and FF |
 | `make check_liberty` | each max and min Liberty model against the block's own timing, within 5 ps |
-| `make clock_report`, `make utilization`, `make slvt_share` | sched_clk insertion, skew and shortest phases per mode and corner, utilization and outline, SLVT share |
+| `make clock_report`, `make utilization`, `make slvt_share` | sched_clk insertion, skew, trunk column arrivals, sinks on branch nets and shortest phases per mode and corner, utilization and outline, SLVT share |
 | `make clock_whatif` | the clock report with trunk and macro clock buffers swapped in memory (what-ifs for the duty cycle, not layouts) |
 | `make pictures` | pictures of the placement and the final layout coloured by unit, of all routing and of the clock nets |
 | `make scheduler_bench` | the scheduler unit testbench, 91 runs at LANES 4 and 2 |
@@ -217,6 +217,10 @@ Open, with figures in `signoff/pending` and `runs/`:
   aim of 10 ps (run r20). The APB flops are clocked about 117 ps after the
   CSR flops in shift, and the flow repairs hold only down to a margin of
   12 ps in its own timing, which read +9.33 ps here.
+- Clock skew: the tree builder left one register on a branch net of the
+  tree, 15.3 ps ahead of the next sink, and with it the skew at SS is
+  59.0 ps against the limit of 80 ps (43.8 ps without it, run r20). The
+  tree stage does not yet move such a register onto a leaf net.
 - Size: 94,659 cells at synthesis against the requirements' estimate of
   50,000.
 - Weaknesses of the checks: the order monitor of the scheduler bench reads
