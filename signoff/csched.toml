@@ -225,7 +225,7 @@ needs   = [
 # Faults in the DRR rounds
 # ----------------------------------------------------------------------------
 
-# The top-level bench catches these five
+# The top-level bench catches these six
 [[fault]]
 patch = "tests/faults/evict_any_held.patch"
 fails = "bench"
@@ -246,12 +246,18 @@ fails = "bench"
 patch = "tests/faults/hold_keeps_deficit.patch"
 fails = "bench"
 
-# Only the scheduler unit bench sees these, each by its own error
 [[fault]]
+patch = "tests/faults/held_keeps_round.patch"
+fails = "bench"
+
+# The scheduler unit bench sees this one too, by its own error
+[[fault]]
+name    = "held_keeps_round_unit"
 patch   = "tests/faults/held_keeps_round.patch"
 command = "python3 tests/scheduler/scheduler_bench.py --build build/scheduler_fault"
 says    = "a resident had 2 turns ahead of a collective released from a hold"
 
+# Only the scheduler unit bench sees these, each by its own error
 [[fault]]
 patch   = "tests/faults/pick_ignores_round.patch"
 command = "python3 tests/scheduler/scheduler_bench.py --build build/scheduler_fault"

@@ -2960,6 +2960,8 @@ module csched_tb;
         held_beside_unheld(1'b0, 1'b1);
       if (part == 0 || part == 7)
         held_beside_unheld(1'b1, 1'b1);
+      if (part == 0 || part == 8)
+        held_at_round_end();
     endtask
 
     // Four collectives held on tree 1, by its cost or because its mask is
@@ -3228,6 +3230,75 @@ module csched_tb;
       watch.run_logging = 1'b0;
       drain_and_check(24000, "resident release");
       rounds_end("resident release");
+    endtask
+
+    // Residents 80, 84 and 88 on tree 0 and 92 on tree 1 enter slots 0 to 3
+    // during the first turn of 80, so each round runs 84, 88, 92 and 80. 92 is
+    // held from a turn start of 84 to the next one and misses its turn across
+    // the round end. Ahead of its first grant, no resident has more than one
+    // turn after the one in progress.
+    static task automatic held_at_round_end();
+      localparam int HELD = 92;
+      int     residents [3];
+      int     quanta [3];
+      int     base;
+      int     waited;
+      longint since;
+      longint capture;
+      longint sample;
+      string  where;
+
+      residents = '{80, 84, 88};
+      quanta    = '{24, 24, 8};
+      base      = grants_of[HELD];
+      where     = "held at a round end";
+      write_tree_mask(1, 64'h1 << PORT_B);
+      set_average(PORT_A, 0);
+      set_average(PORT_B, 0);
+      wait_cycles(SETTLE);
+      rounds_begin('{80, 84, 88, HELD});
+      watch.run_logging = 1'b1;
+      foreach (residents[index])
+        push_descriptor(descriptor_word(residents[index], 4 * quanta[index], 16'h0001, '0, quanta[index], '0));
+      push_descriptor(descriptor_word(HELD, 16, 16'h0002, '0, 8, '0));
+
+      // hold, then release, each at a turn start of 84
+      since = cycle;
+      for (int phase = 0; phase < 2; phase++) begin
+        waited = 0;
+        while (!(run_now.collective == 84 && run_now.start_cycle > since) && waited < 1000) begin
+          wait_cycles(1);
+          waited++;
+        end
+        if (waited >= 1000)
+          fail($sformatf("%s: no turn of collective 84", where));
+        since = run_now.start_cycle;
+        if (phase == 0) begin
+          drive_sample(PORT_B, FULL_COST, capture);
+          wait_cycles(1);
+          drive_sample(PORT_B, FULL_COST, capture);
+        end else begin
+          drive_sample(PORT_B, 0, sample);
+        end
+      end
+      wait_grants_of(HELD, base + 1, 2000, where);
+      if (last_grant_cycle[HELD] < sample)
+        fail($sformatf("%s: collective %0d granted before the sample that ends its hold", where, HELD));
+
+      foreach (residents[index]) begin
+        int turns;
+        turns = 0;
+        foreach (run_log[run])
+          if (run_log[run].collective == residents[index] && run_log[run].start_cycle > sample
+              && run_log[run].end_cycle < last_grant_cycle[HELD])
+            turns++;
+        if (turns > 1)
+          fail($sformatf("%s: collective %0d took %0d further turns ahead of collective %0d after its hold",
+                         where, residents[index], turns, HELD));
+      end
+      watch.run_logging = 1'b0;
+      drain_and_check(2000, where);
+      rounds_end(where);
     endtask
 
     // ========================================================================

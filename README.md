@@ -101,7 +101,7 @@ Only `signoff`'s SIGNOFF PASS counts as signed off.
 | `make scheduler_bench` | the scheduler unit testbench, 91 runs at LANES 4 and 2 |
 | `make lanes_bench` | the top-level bench's hold runs (`+test=hold_rounds`) built at LANES 4 and 2 |
 | `make clock_switch`, `make model` | the RTL clock switch bench, the reference model's self-test |
-| `make faults` | `signoff run --only faults`: eleven deliberate bugs in the DRR rounds, each of which a bench must catch (the three layout faults run only with `--release`) |
+| `make faults` | `signoff run --only faults`: eleven deliberate bugs in the DRR rounds, each of which a bench must catch, in twelve entries since `held_keeps_round` is tried at both benches (the three layout faults run only with `--release`) |
 
 The test command that CI runs is `make ci` (through `.ci/run`). At commit 90c29cb it passed on a fresh clone with an empty HOME in 20.3 minutes, beside a layout run. Most
 of the time goes to synthesis, global placement and the mutants.
@@ -224,9 +224,10 @@ Open, with figures in `signoff/pending` and `runs/`:
 - Size: 94,659 cells at synthesis against the requirements' estimate of
   50,000.
 - Weaknesses of the checks: the order monitor of the scheduler bench reads
-  round ends from the loop's flag and is off in runs with holds; the fault
-  `held_keeps_round` is caught by the scheduler bench only, not at top
-  level; `hold_swap_weakest` weakens every instance of a master, since no
-  single weakened cell reaches a limit on this layout; and the send-back of
-  a hold swap found nothing to send back on this layout, so it has run
-  only on a small test design.
+  round ends from the loop's flag and is off in runs with holds; the
+  top-level part that catches `held_keeps_round` has one hold and release,
+  and catches it only while the round boundary falls after slot 0 as the
+  load order gives it; `hold_swap_weakest` weakens every instance of a
+  master, since no single weakened cell reaches a limit on this layout; and
+  the send-back of a hold swap found nothing to send back on this layout,
+  so it has run only on a small test design.
