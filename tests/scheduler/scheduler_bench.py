@@ -6,6 +6,7 @@
 import argparse
 import concurrent.futures
 import pathlib
+import re
 import subprocess
 import sys
 
@@ -139,8 +140,12 @@ def simulate(images, work, index, run):
     if len(verdict) != 1:
         return "FAIL", "no verdict line", log
     status = verdict[0].split()[0]
-    detail = errors[0] if errors else ""
-    return status, "\n        ".join([detail] + figures if detail else figures), log
+
+    # First line of each failed check, told apart by its text without figures
+    checks = {}
+    for line in errors:
+        checks.setdefault(re.sub(r"-?\d+", "N", line), line)
+    return status, "\n        ".join(list(checks.values()) + figures), log
 
 
 # ----------------------------------------------------------------------------

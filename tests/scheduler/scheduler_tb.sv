@@ -737,51 +737,102 @@ module scheduler_tb #(
   endtask
 
   // ==========================================================================
-  // Rotation and displacement order
+  // Rounds, rotation and displacement order
   // ==========================================================================
 
-  // The bench keeps the round in which each collective is due, from its
-  // descriptor load and its turn starts on the loop's grants, and takes only
-  // the round ends from the loop's flag. A turn that starts while its
-  // collective is not due is an early turn, which must not pass over a
-  // resident that is due. A collective displaced for a candidate must be the
-  // spent resident, unheld and due only in the next round, that entered its
-  // slot first. Turn starts are found by counting quanta, so a run with
-  // these checks must have no holds.
+  // The bench keeps the round in which each collective is due from its own
+  // bookkeeping and takes from the loop's flag only the cycle of each round
+  // end, which it checks. A turn starts at the first grant after the previous
+  // turn ended on its quantum, its last chunk or a hold on the reference
+  // select. Because the select lags the costs by two cycles, a hold counts as
+  // certain when the costs of the last three cycles all hold and as possible
+  // when any of the last four do. A collective whose round the bench cannot
+  // tell is left out of the checks until its next turn start or, as a
+  // resident, the next round end.
   typedef struct {
-    int total;
-    int quantum;
+    int          total;
+    int          quantum;
+    logic [15:0] allowed;
+    logic [31:0] weights;
   } order_entry_t;
 
-  bit           order_checks = 1'b0;
+  // The loop ends a round at the first turn change at which no ready
+  // collective is due. Its view of the collectives outside the path is
+  // registered, one cycle late, and a round never ends in the cycle after
+  // another round end, so the turn change at the end of the last due turn
+  // can be missed once. The early turn that starts there ends at the next
+  // turn change, at which the round must end. A round therefore stays open
+  // for at most one turn start after its last due turn has ended. The limit
+  // is counted in turn starts rather than cycles, because that turn grants up
+  // to one quantum (255 grants) and grant_ready stalls stretch it further.
+  localparam int ROUND_END_TURNS = 1;
+
   order_entry_t order_queue [256][$];
   bit           order_flag = 1'b0;
   int           order_round = 0;
-  bit           order_ready [256];
+  int           flip_cycle = -100;
+  bit           order_live [256];
   int           due_round [256];
+  bit           due_unknown [256];
+  bit           held_bit [256];
+  int           held_changed [256];
+  bit           costs_maybe_held [256];
+  bit           costs_sure_held [256];
+  int           resident_since [256];
+  int           left_cycle [256];
+  int           order_recheck = 0;
+  logic [191:0] order_cost_last = '0;
+  logic [15:0]  order_empty_last = '0;
+  logic [14:0]  order_threshold_last = '0;
+
   int           loop_collective = -1;
   int           loop_length = 0;
+  int           loop_quantum = 0;
   int           loop_slot = -1;
+  bit           turn_open = 1'b0;
+  int           turn_end_cycle = -100;
+  int           quiet_from = -1;
+  int           quiet_end = -1;
+  int           quiet_turns = 0;
+
   int           slot_entered [4];
   bit           slot_was_valid [4];
   int           slot_was [4];
   bit           slot_displaced [4];
   int           displaced_slot = -1;
+
+  int           round_ends = 0;
+  int           round_ends_quiet = 0;
+  int           round_end_turns_worst = 0;
+  int           round_end_cycles_worst = 0;
+  int           late_rounds = 0;
+  int           early_ends = 0;
+  int           split_turns = 0;
+  int           cut_turns = 0;
+  int           hold_turn_ends = 0;
+  int           unknown_marks = 0;
   int           regular_turns = 0;
   int           early_turns = 0;
+  int           unclassified_turns = 0;
+  int           early_unchecked = 0;
   int           passed_over = 0;
   int           passed_over_displaced = 0;
   int           early_violations = 0;
   int           early_violations_displaced = 0;
-  int           missed_rounds = 0;
   int           order_displacements = 0;
   int           contested_displacements = 0;
+  int           unchecked_displacements = 0;
   int           displacement_violations = 0;
 
   initial begin
     for (int i = 0; i < 256; i++) begin
-      order_ready[i] = 1'b0;
-      due_round[i]   = 0;
+      order_live[i]     = 1'b0;
+      due_round[i]      = 0;
+      due_unknown[i]    = 1'b0;
+      held_bit[i]       = 1'b0;
+      held_changed[i]   = -100;
+      resident_since[i] = -1;
+      left_cycle[i]     = -100;
     end
     for (int k = 0; k < 4; k++) begin
       slot_entered[k]   = 0;
@@ -791,62 +842,259 @@ module scheduler_tb #(
     end
   end
 
+  // Select hold of a collective on the costs of age cycles ago
+  function automatic bit order_held_on(int collective, int age);
+    order_entry_t entry;
+
+    entry = order_queue[collective][0];
+    if (age == 0)
+      return reference_select(tree_cost, tree_empty, entry.allowed, entry.weights, hold_threshold) >> 4;
+    return reference_select(cost_history[(cycle - age) % 16], empty_history[(cycle - age) % 16], entry.allowed,
+                            entry.weights, threshold_history[(cycle - age) % 16]) >> 4;
+  endfunction
+
+  function automatic void order_update_holds(int collective);
+    bit any;
+    bit all;
+
+    any = order_held_on(collective, 0);
+    all = 1'b1;
+    for (int age = 1; age <= 3; age++) begin
+      automatic bit held = order_held_on(collective, age);
+
+      any |= held;
+      all &= held;
+    end
+    costs_maybe_held[collective] = any;
+    costs_sure_held[collective]  = all;
+  endfunction
+
+  function automatic bit maybe_held(int collective);
+    return held_bit[collective] || cycle - held_changed[collective] < 2 || costs_maybe_held[collective];
+  endfunction
+
+  // Outside the slots only the held bit holds, as pick does not see the costs
+  function automatic bit sure_held(int collective);
+    return (held_bit[collective] && cycle - held_changed[collective] >= 2)
+           || (resident_since[collective] >= 0 && cycle - resident_since[collective] >= 4
+               && costs_sure_held[collective]);
+  endfunction
+
+  function automatic bit known_due(int collective);
+    return order_live[collective] && !due_unknown[collective] && due_round[collective] <= order_round;
+  endfunction
+
+  function automatic void mark_unknown(int collective);
+    if (order_live[collective] && !due_unknown[collective]) begin
+      due_unknown[collective] = 1'b1;
+      unknown_marks++;
+    end
+  endfunction
+
   function automatic bit resident_spent(int k);
     int collective;
 
     collective = dut.u_arbiter.u_loop.slot_collective[k];
-    return dut.u_arbiter.u_loop.slot_valid[k] && order_ready[collective] && due_round[collective] > order_round
-           && !held_by_costs(collective);
+    return dut.u_arbiter.u_loop.slot_valid[k] && order_live[collective] && !due_unknown[collective]
+           && due_round[collective] > order_round && !maybe_held(collective);
+  endfunction
+
+  // A resident whose spent or held state the bench cannot tell
+  function automatic bit resident_unclear(int k);
+    int collective;
+
+    collective = dut.u_arbiter.u_loop.slot_collective[k];
+    return dut.u_arbiter.u_loop.slot_valid[k] && order_live[collective]
+           && (due_unknown[collective] || (maybe_held(collective) && !sure_held(collective)));
   endfunction
 
   always @(posedge clock) begin
-    if (!reset && order_checks) begin
-      // Descriptors, loads and residence
+    if (!reset) begin
+      automatic bit grant = tag_allocate && order_queue[entry_collective].size() != 0;
+      automatic bit quiet;
+
+      // Descriptors
       if (desc_valid && desc_ready && desc_data[23:8] != 0 && desc_data[39:24] != 0 && desc_data[79:72] != 0)
-        order_queue[desc_data[7:0]].push_back('{int'(desc_data[23:8]), int'(desc_data[79:72])});
+        order_queue[desc_data[7:0]].push_back('{int'(desc_data[23:8]), int'(desc_data[79:72]), desc_data[39:24],
+                                                desc_data[71:40]});
+
+      // Holds on the costs
+      if (tree_cost != order_cost_last || tree_empty != order_empty_last || hold_threshold != order_threshold_last)
+        order_recheck = 5;
+      order_cost_last      = tree_cost;
+      order_empty_last     = tree_empty;
+      order_threshold_last = hold_threshold;
+      if (order_recheck > 0) begin
+        for (int c = 0; c < 256; c++)
+          if (order_live[c])
+            order_update_holds(c);
+        order_recheck--;
+      end
+
+      // Residence, leaves before entries
+      for (int k = 0; k < 4; k++)
+        if (slot_was_valid[k] && (!dut.u_arbiter.u_loop.slot_valid[k]
+                                  || dut.u_arbiter.u_loop.slot_collective[k] != slot_was[k])) begin
+          resident_since[slot_was[k]] = -1;
+          left_cycle[slot_was[k]]     = cycle;
+        end
       for (int k = 0; k < 4; k++) begin
         automatic bit valid = dut.u_arbiter.u_loop.slot_valid[k];
         automatic int collective = dut.u_arbiter.u_loop.slot_collective[k];
 
         if (valid && (!slot_was_valid[k] || collective != slot_was[k])) begin
-          slot_entered[k]   = cycle;
-          slot_displaced[k] = (k == displaced_slot);
+          slot_entered[k]            = cycle;
+          slot_displaced[k]          = (k == displaced_slot);
+          resident_since[collective] = cycle;
+
+          // A held entry is due in the next round
+          if (known_due(collective)) begin
+            if (costs_sure_held[collective])
+              due_round[collective] = order_round + 1;
+            else if (costs_maybe_held[collective])
+              mark_unknown(collective);
+          end
         end
         slot_was_valid[k] = valid;
         slot_was[k]       = collective;
       end
       displaced_slot = -1;
 
-      // Round end, after which no ready collective may still be due
+      // Round end, which falls on a turn change once nothing ready is due
       if (dut.current_round !== order_flag) begin
         order_flag = dut.current_round;
+        round_ends++;
+        if (turn_open) begin
+          if (split_turns < 5) begin
+            $display("ERROR %0d: round %0d ended in a turn of collective %0d after %0d of %0d grants", cycle,
+                     order_round, loop_collective, loop_length, loop_quantum);
+            errors++;
+          end
+          split_turns++;
+        end
         for (int c = 0; c < 256; c++)
-          if (order_ready[c] && due_round[c] <= order_round && !held_by_costs(c)) begin
-            if (missed_rounds < 5) begin
+          if (known_due(c) && !maybe_held(c)) begin
+            if (early_ends < 5) begin
               $display("ERROR %0d: round %0d ended before collective %0d had its turn", cycle, order_round, c);
               errors++;
             end
-            missed_rounds++;
+            early_ends++;
           end
+        if (quiet_from >= 0 && quiet_end >= 0) begin
+          round_ends_quiet++;
+          if (quiet_turns > round_end_turns_worst)
+            round_end_turns_worst = quiet_turns;
+          if (cycle - quiet_end > round_end_cycles_worst)
+            round_end_cycles_worst = cycle - quiet_end;
+        end
         order_round++;
+        flip_cycle = cycle;
+
+        // Every resident of the round-end cycle is due in the new round. A
+        // slot loaded in that cycle keeps the candidate's bit, and a bit
+        // outside the slots keeps its value, which now means the next round.
+        for (int c = 0; c < 256; c++)
+          if (order_live[c]) begin
+            if ((resident_since[c] >= 0 && resident_since[c] < cycle) || left_cycle[c] == cycle) begin
+              due_round[c]   = order_round;
+              due_unknown[c] = 1'b0;
+            end else if (!held_bit[c] && cycle - held_changed[c] < 2) begin
+              mark_unknown(c);
+            end else if (due_round[c] < order_round) begin
+              due_round[c] = order_round + 1;
+            end
+          end
+        quiet_from  = -1;
+        quiet_end   = -1;
+        quiet_turns = 0;
       end
+
+      // Loads
       if (dut.activate_valid) begin
-        order_ready[dut.activate_collective] = 1'b1;
-        due_round[dut.activate_collective]   = order_round + 1;
+        automatic int collective = dut.activate_collective;
+
+        order_live[collective]   = 1'b1;
+        due_round[collective]    = order_round + 1;
+        due_unknown[collective]  = 1'b0;
+        held_bit[collective]     = 1'b0;
+        held_changed[collective] = -100;
+        order_update_holds(collective);
+      end
+
+      // Held bits. The bit is set two cycles after the leave, and a
+      // refresh_done in either of those cycles does not clear it.
+      if (refresh_done)
+        for (int c = 0; c < 256; c++)
+          if (held_bit[c] && cycle - held_changed[c] >= 2) begin
+            held_bit[c]     = 1'b0;
+            held_changed[c] = cycle;
+            due_round[c]    = order_round + 1;
+            due_unknown[c]  = 1'b0;
+            if (cycle - flip_cycle < 2)
+              mark_unknown(c);
+          end
+      if (dut.u_arbiter.leave_valid && dut.u_arbiter.leave_held) begin
+        held_bit[dut.u_arbiter.leave_collective]     = 1'b1;
+        held_changed[dut.u_arbiter.leave_collective] = cycle;
+      end
+
+      // A turn that starts and meets a hold before its first grant does not
+      // show on the grants. Its hold begins in a cycle without a grant.
+      if (!turn_open && !grant)
+        for (int k = 0; k < 4; k++) begin
+          automatic int resident = dut.u_arbiter.u_loop.slot_collective[k];
+
+          if (dut.u_arbiter.u_loop.slot_valid[k] && known_due(resident) && order_held_on(resident, 2)
+              && !order_held_on(resident, 3))
+            mark_unknown(resident);
+        end
+
+      // Hold of the collective that has the turn
+      if (turn_open && !grant && order_held_on(loop_collective, 2)) begin
+        turn_open      = 1'b0;
+        turn_end_cycle = cycle;
+        hold_turn_ends++;
       end
 
       // Turn starts on the loop's grants
-      if (tag_allocate && order_queue[entry_collective].size() != 0) begin
+      if (grant) begin
         automatic int           collective = entry_collective;
         automatic order_entry_t entry = order_queue[collective][0];
 
-        if (collective != loop_collective || loop_length == entry.quantum) begin
+        if (turn_open && collective != loop_collective) begin
+          if (cut_turns < 5) begin
+            $display("ERROR %0d: turn of collective %0d ended after %0d of %0d grants without a hold", cycle,
+                     loop_collective, loop_length, loop_quantum);
+            errors++;
+          end
+          cut_turns++;
+          turn_open      = 1'b0;
+          turn_end_cycle = cycle - 1;
+        end
+
+        if (!turn_open) begin
           automatic int slot = -1;
 
           for (int k = 0; k < 4; k++)
             if (dut.u_arbiter.u_loop.slot_valid[k] && dut.u_arbiter.u_loop.slot_collective[k] == collective)
               slot = k;
-          if (due_round[collective] == order_round) begin
+
+          // A turn start in a round whose last due turn has ended
+          if (quiet_from >= 0 && quiet_from <= turn_end_cycle) begin
+            quiet_turns++;
+            if (quiet_turns > ROUND_END_TURNS) begin
+              if (late_rounds < 5) begin
+                $display("ERROR %0d: round %0d still open at turn start %0d after its last due turn ended in cycle %0d",
+                         cycle, order_round, quiet_turns, quiet_end);
+                errors++;
+              end
+              late_rounds++;
+            end
+          end
+
+          if (due_unknown[collective]) begin
+            unclassified_turns++;
+          end else if (due_round[collective] <= order_round) begin
             // Spent residents that the rotation passed over
             if (loop_slot >= 0 && slot >= 0)
               for (int step = 1; step < 4 && (loop_slot + step) % 4 != slot; step++)
@@ -854,17 +1102,18 @@ module scheduler_tb #(
                   passed_over++;
                   passed_over_displaced += int'(slot_displaced[slot]);
                 end
-            due_round[collective] = order_round + 1;
             regular_turns++;
+          end else if (cycle != turn_end_cycle + 1) begin
+            early_turns++;
+            early_unchecked++;
           end else begin
-            if (due_round[collective] < order_round)
-              due_round[collective] = order_round + 1;
+            // An early turn must not pass over a due resident
             early_turns++;
             for (int k = 0; k < 4; k++) begin
               automatic int resident = dut.u_arbiter.u_loop.slot_collective[k];
 
-              if (dut.u_arbiter.u_loop.slot_valid[k] && resident != collective && order_ready[resident]
-                  && due_round[resident] == order_round && !held_by_costs(resident)) begin
+              if (dut.u_arbiter.u_loop.slot_valid[k] && resident != collective && known_due(resident)
+                  && !maybe_held(resident) && slot_entered[k] < turn_end_cycle) begin
                 if (early_violations < 5) begin
                   $display("ERROR %0d: collective %0d took an early turn while resident %0d was due in round %0d",
                            cycle, collective, resident, order_round);
@@ -875,15 +1124,25 @@ module scheduler_tb #(
               end
             end
           end
-          loop_collective = collective;
-          loop_length     = 0;
-          loop_slot       = slot;
+          due_round[collective]   = order_round + 1;
+          due_unknown[collective] = 1'b0;
+          loop_collective         = collective;
+          loop_length             = 0;
+          loop_quantum            = entry.quantum;
+          loop_slot               = slot;
+          turn_open               = 1'b1;
         end
+
         loop_length++;
+        if (loop_length == loop_quantum || entry_sequence == entry.total - 1) begin
+          turn_open      = 1'b0;
+          turn_end_cycle = cycle;
+        end
         if (entry_sequence == entry.total - 1) begin
           void'(order_queue[collective].pop_front());
-          order_ready[collective] = 1'b0;
-          loop_collective         = -1;
+          order_live[collective] = 1'b0;
+          if (order_queue[collective].size() != 0)
+            order_update_holds(collective);
         end
       end
 
@@ -892,6 +1151,7 @@ module scheduler_tb #(
         automatic int leaving = dut.u_arbiter.leave_collective;
         automatic int oldest = -1;
         automatic int spent = 0;
+        automatic bit unclear = 1'b0;
 
         for (int k = 0; k < 4; k++) begin
           if (resident_spent(k)) begin
@@ -899,13 +1159,16 @@ module scheduler_tb #(
             if (oldest < 0 || slot_entered[k] < slot_entered[oldest])
               oldest = k;
           end
+          unclear |= resident_unclear(k);
           if (dut.u_arbiter.u_loop.slot_valid[k] && dut.u_arbiter.u_loop.slot_collective[k] == leaving)
             displaced_slot = k;
         end
         order_displacements++;
         if (spent > 1)
           contested_displacements++;
-        if (oldest < 0 || dut.u_arbiter.u_loop.slot_collective[oldest] != leaving) begin
+        if (unclear) begin
+          unchecked_displacements++;
+        end else if (oldest < 0 || dut.u_arbiter.u_loop.slot_collective[oldest] != leaving) begin
           if (displacement_violations < 5) begin
             $display("ERROR %0d: displaced collective %0d instead of the longest-resident spent collective %0d",
                      cycle, leaving, oldest < 0 ? -1 : int'(dut.u_arbiter.u_loop.slot_collective[oldest]));
@@ -914,17 +1177,48 @@ module scheduler_tb #(
           displacement_violations++;
         end
       end
+
+      // Nothing left that can keep the round open
+      quiet = 1'b1;
+      for (int c = 0; c < 256 && quiet; c++)
+        if (order_live[c] && (due_unknown[c] || due_round[c] <= order_round) && !sure_held(c))
+          quiet = 1'b0;
+      if (!quiet) begin
+        quiet_from  = -1;
+        quiet_end   = -1;
+        quiet_turns = 0;
+      end else if (quiet_from < 0) begin
+        quiet_from = cycle;
+      end
+      if (quiet_from >= 0 && quiet_end < 0 && !turn_open && turn_end_cycle >= quiet_from)
+        quiet_end = turn_end_cycle;
     end
   end
 
+
   task automatic report_order();
-    $display("FIGURE turn_order %0d regular turns, %0d early, %0d spent residents passed over (%0d to a displacing candidate), %0d early turns ahead of a due resident (%0d of a displacing candidate)",
-             regular_turns, early_turns, passed_over, passed_over_displaced, early_violations,
-             early_violations_displaced);
-    $display("FIGURE displacement_order %0d displacements, %0d with a choice of spent residents, %0d not of the longest-resident",
-             order_displacements, contested_displacements, displacement_violations);
-    if (missed_rounds > 0) begin
-      $display("ERROR %0d ready collectives missed a round", missed_rounds);
+    $display("FIGURE round_ends %0d rounds, %0d after a quiet stretch, at most %0d turn starts (limit %0d) and %0d cycles after the last due turn, %0d early, %0d late, %0d within a turn, %0d collectives left out",
+             round_ends, round_ends_quiet, round_end_turns_worst, ROUND_END_TURNS, round_end_cycles_worst,
+             early_ends, late_rounds, split_turns, unknown_marks);
+    $display("FIGURE turn_order %0d regular turns, %0d early (%0d unchecked), %0d unclassified, %0d ended on a hold, %0d cut, %0d spent residents passed over (%0d to a displacing candidate), %0d early turns ahead of a due resident (%0d of a displacing candidate)",
+             regular_turns, early_turns, early_unchecked, unclassified_turns, hold_turn_ends, cut_turns,
+             passed_over, passed_over_displaced, early_violations, early_violations_displaced);
+    $display("FIGURE displacement_order %0d displacements, %0d with a choice of spent residents, %0d unchecked, %0d not of the longest-resident",
+             order_displacements, contested_displacements, unchecked_displacements, displacement_violations);
+    if (early_ends > 0) begin
+      $display("ERROR %0d ready collectives missed a round", early_ends);
+      errors++;
+    end
+    if (late_rounds > 0) begin
+      $display("ERROR %0d turns started in a round after its last due turn", late_rounds);
+      errors++;
+    end
+    if (split_turns > 0) begin
+      $display("ERROR %0d rounds ended within a turn", split_turns);
+      errors++;
+    end
+    if (cut_turns > 0) begin
+      $display("ERROR %0d turns ended early without a hold", cut_turns);
       errors++;
     end
   endtask
@@ -1196,8 +1490,7 @@ module scheduler_tb #(
       errors++;
     end
     report_fairness();
-    if (order_checks)
-      report_order();
+    report_order();
     $display("RESULT %s grants=%0d collectives=%0d rejects=%0d waiting_cycles=%0d errors=%0d",
              test, grants_seen, completed, rejects_seen, waiting_cycles, errors);
     $display("COVER hold_ends=%0d evictions=%0d drops=%0d takes=%0d renewals=%0d load_stalls=%0d cycles=%0d",
@@ -1874,7 +2167,6 @@ module scheduler_tb #(
       // spent residents in the rotation. The next turn must pass over them
       // to reach it.
       "rotation": begin
-        order_checks = 1'b1;
         for (int i = 0; i < count; i++)
           submit(4 * i + (i % 4), total, 16'hFFFF, 32'h0, quantum);
         drain_all(100000);
@@ -1895,7 +2187,6 @@ module scheduler_tb #(
         automatic int lowest;
         automatic int highest;
 
-        order_checks = 1'b1;
         for (int i = 0; i < count; i++) begin
           members[i] = 4 * i + (i % 4);
           submit(members[i], total, 16'hFFFF, 32'h0, quantum);

@@ -223,9 +223,11 @@ Open, with figures in `signoff/pending` and `runs/`:
   tree stage does not yet move such a register onto a leaf net.
 - Size: 94,659 cells at synthesis against the requirements' estimate of
   50,000.
-- Weaknesses of the checks: the order monitor of the scheduler bench reads
-  round ends from the loop's flag and is off in runs with holds; the
-  top-level part that catches `held_keeps_round` has one hold and release,
+- Weaknesses of the checks: the round and order checks of the scheduler
+  bench leave out a collective whose round they cannot tell from the costs
+  and held bits (164 cases over the 91 runs, 38 of them in one run), do not
+  see a turn that meets a hold before its first grant, and no run has a
+  hold during a `grant_ready` stall; the top-level part that catches `held_keeps_round` has one hold and release,
   and catches it only while the round boundary falls after slot 0 as the
   load order gives it; `hold_swap_weakest` weakens every instance of a
   master, since no single weakened cell reaches a limit on this layout; and
