@@ -262,3 +262,13 @@ written by ``signoff run signoff/csched.toml --record`` from ``make signoff`` (r
      - 0
      - 12,620
      - held collectives mended; a flop may be slowed for hold after routing
+   * - r21
+     - 7bbcf0f
+     - clean checkout, release 1.2 repeated; SIGNOFF PASS
+     - +0.0399
+     - 0
+     - +0.0029
+     - 0
+     - 0
+     - 12,620
+     - the release repeats: every database and netlist byte-equal to r20's

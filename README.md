@@ -22,11 +22,15 @@ database from an empty build folder: `make route` at commit 3276614, then
 `make signoff` at commit 90c29cb, whose stage inputs up to routing are the
 same. A first sign-off of the same routed database at commit e5fbf3c failed
 on hold in mode shift (-5.8 ps), which commit 2ece885 repairs by slowing
-flops after routing (record `runs/r20_release_1_2.rst`). Later commits
-change only records and documents. `signoff run --release` on run r20 gave
-SIGNOFF PASS, 30 checks with the record check and all fourteen faults,
-among them the three layout faults. The open items are listed in
-`signoff/pending` and under "Closed and open".
+flops after routing (record `runs/r20_release_1_2.rst`). Run r21 repeated
+the release as one `make signoff` from an empty build folder at commit
+7bbcf0f, and every database and netlist came out byte-equal to run r20's
+(record `runs/r21_release_1_2_repeat.rst`). Later commits change the
+documents, the clock report and the testbenches, and no stage input.
+`signoff run --release` at commit 2deb921 on run r21's build gave SIGNOFF
+PASS, 30 checks with the record check and all fifteen faults, among them
+the three layout faults. The open items are listed in `signoff/pending` and
+under "Closed and open".
 
 ## Targets and results
 
@@ -103,7 +107,7 @@ Only `signoff`'s SIGNOFF PASS counts as signed off.
 | `make clock_switch`, `make model` | the RTL clock switch bench, the reference model's self-test |
 | `make faults` | `signoff run --only faults`: eleven deliberate bugs in the DRR rounds, each of which a bench must catch, in twelve entries since `held_keeps_round` is tried at both benches (the three layout faults run only with `--release`) |
 
-The test command that CI runs is `make ci` (through `.ci/run`). At commit 90c29cb it passed on a fresh clone with an empty HOME in 20.3 minutes, beside a layout run. Most
+The test command that CI runs is `make ci` (through `.ci/run`). At commit 2deb921 it passed on a fresh clone with an empty HOME in 20.5 minutes, beside a sign-off run. Most
 of the time goes to synthesis, global placement and the mutants.
 
 The design is one flat level, so flat timing across a hierarchy does not
@@ -138,7 +142,7 @@ from run r13's database).
 
 | Release | Commit | Run | Change |
 |---|---|---|---|
-| 1.2 | 90c29cb | r20 | Held collectives in the DRR rounds: a hold clears the deficit, a resident held at a round end is due in the new round, and a collective whose held bit clears is due in the next round (CSCHED Specification, sections 4.2.1, 4.2.2 and 4.4). The repair stage after routing checks slew and capacitance with fresh delays after each round and after the hold swaps, sends back a hold swap whose driver goes over a limit, and fails when a pin is still over one. A flop on a hold path with no data cell left to slow may take a slower flavor, and the stage fails on a hold miss. |
+| 1.2 | 90c29cb | r20, r21 | Held collectives in the DRR rounds: a hold clears the deficit, a resident held at a round end is due in the new round, and a collective whose held bit clears is due in the next round (CSCHED Specification, sections 4.2.1, 4.2.2 and 4.4). The repair stage after routing checks slew and capacitance with fresh delays after each round and after the hold swaps, sends back a hold swap whose driver goes over a limit, and fails when a pin is still over one. A flop on a hold path with no data cell left to slow may take a slower flavor, and the stage fails on a hold miss. |
 | 1.1 | 4b9f47b | r17, r18 | The DRR rounds (section 4.2); a flow that repeats from a clean checkout; repair of slew, capacitance and hold after routing; min Liberty models |
 | 1.0 | 620753d | r13 | The first release |
 
@@ -185,14 +189,17 @@ Closed in release 1.2:
   data cell left, such as a flop that drives a context macro's `wdata_in`
   directly, and the worst hold at FF is +11.7 ps in every mode (+7.2 ps in
   release 1.1), above the aim of 10 ps.
+- The release repeats from a clean checkout: run r21's databases, netlist
+  and DEF are byte-equal to run r20's, and its GDS and SPEF files differ
+  only in their dates.
+- Checks added after the release commit: the top-level run `holds` holds
+  a resident across a round end and catches `held_keeps_round`, and the
+  scheduler bench checks every round end against its own bookkeeping (no
+  end before a due collective's turn, none within a turn, at most one turn
+  start after the last due turn) in all 91 runs, holds included.
 
 Open, with figures in `signoff/pending` and `runs/`:
 
-- Only one layout run (r20) was made for release 1.2, and it ran as `make
-  route` at commit 3276614 and `make signoff` at 90c29cb in one build
-  folder, with a first sign-off at e5fbf3c in between (record
-  `runs/r20_release_1_2.rst`). No second clean run has compared its
-  databases.
 - Floorplan utilization (`floorplan_utilization`). `make utilization`
   fails: 54.51% at the floorplan against 52.0 to 54.0%, since the outline
   stays release 1.0's, sized from 53% at the RTL freeze, and the later RTL
