@@ -632,15 +632,20 @@ quantum 1 and 1 at quantum 8 (47,259 grants) and 4 for 7 at quantum 1
 collectives at quanta 8 to 255, and 3 or 4 collectives at quanta 1 to 200)
 reach exactly 2.
 
-A cycle without a grant occurs only in the following cases: the start of
-traffic through an empty grant path; a descriptor load that takes the write
-ports after waiting 16 cycles; a context read delayed by a full merge cache in
-a cycle when the loop needs the candidate; a hold, which with every resident
-held lasts until pick brings an unheld collective, after at most two picks of
-each other collective at about 5 cycles each; a ``grant_ready`` stall; and
-the drain window after ``rst_n``. The testbench measures
-``bench_grants_per_kcycle`` over 1,000 cycles of steady traffic, and it must
-reach 1,000.
+A cycle without a grant occurs only in the following cases:
+
+- the start of traffic through an empty grant path
+- a descriptor load that takes the write ports after waiting 16 cycles
+- a context read delayed by a full merge cache in a cycle when the loop needs
+  the candidate
+- a hold, which with every resident held lasts until pick brings an unheld
+  collective, after at most two picks of each other collective at about 5
+  cycles each
+- a ``grant_ready`` stall
+- the drain window after ``rst_n``
+
+The testbench measures ``bench_grants_per_kcycle`` over 1,000 cycles of
+steady traffic, and it must reach 1,000.
 
 With the grant path empty, the first grant of a collective is on
 ``grant_data`` at most 15 cycles after its descriptor is transferred. The
