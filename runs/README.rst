@@ -272,3 +272,13 @@ written by ``signoff run signoff/csched.toml --record`` from ``make signoff`` (r
      - 0
      - 12,620
      - the release repeats: every database and netlist byte-equal to r20's
+   * - r22
+     - 6d57bab and a tree stage change
+     - global route (trial)
+     - +0.051 (grt)
+     - 
+     - +0.014 (grt)
+     - 0
+     - not run
+     - 
+     - a register off a branch net takes skew at grt from 55.9 to 34.9 ps; not in the flow yet

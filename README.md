@@ -227,7 +227,9 @@ Open, with figures in `signoff/pending` and `runs/`:
 - Clock skew: the tree builder left one register on a branch net of the
   tree, 15.3 ps ahead of the next sink, and with it the skew at SS is
   59.0 ps against the limit of 80 ps (43.8 ps without it, run r20). The
-  tree stage does not yet move such a register onto a leaf net.
+  tree stage does not yet move such a register onto a leaf net. A trial to
+  global route that does (run r22) took the skew there from 55.9 to 34.9
+  ps; it needs a full layout run before it enters the flow.
 - Size: 94,659 cells at synthesis against the requirements' estimate of
   50,000.
 - Weaknesses of the checks: the round and order checks of the scheduler
