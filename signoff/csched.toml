@@ -222,6 +222,19 @@ needs   = [
 ]
 
 # ----------------------------------------------------------------------------
+# Faults in the counters
+# ----------------------------------------------------------------------------
+
+# rst_n soon after a reject or a retirement, in run resets
+[[fault]]
+patch = "tests/faults/reject_event_no_reset.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+patch = "tests/faults/retire_event_no_reset.patch"
+fails = "bench:run/test=resets"
+
+# ----------------------------------------------------------------------------
 # Faults in the DRR rounds
 # ----------------------------------------------------------------------------
 

@@ -3584,6 +3584,10 @@ module csched_tb;
       knob.responder_manual = 1'b0;
     endtask
 
+    // Offsets of rst_n after a counted event, and the collective used
+    localparam int EVENT_SWEEP      = 16;
+    localparam int EVENT_COLLECTIVE = 9;
+
     static task automatic test_resets();
       knob.ready_percent     = 90;
       knob.latency_minimum   = 4;
@@ -3640,6 +3644,60 @@ module csched_tb;
       while (apb_busy)
         @(posedge pclk);
       drain_and_check(8000, "resets");
+
+      knob.ready_percent = 100;
+      for (int offset = 0; offset <= EVENT_SWEEP; offset++)
+        reset_after_event(1'b0, offset);
+      for (int offset = 0; offset <= EVENT_SWEEP; offset++)
+        reset_after_event(1'b1, offset);
+    endtask
+
+    // ========================================================================
+    // Resets just after a counted event
+    // ========================================================================
+
+    // rst_n clears every counter to 0 (CSCHED Specification, section 10.1;
+    // CSCHED Interface, section 5.1), also one that an event is still on its
+    // way to. A descriptor reject and a retirement reach their counters some
+    // cycles after the pins show them, so rst_n falls 0 to EVENT_SWEEP cycles
+    // after the edge that takes the rejected descriptor or the last
+    // completion of a one-chunk collective, one reset per offset, and every
+    // counter must read 0 once the drain has ended.
+    static task automatic reset_after_event(input bit retirement, input int offset);
+      string where;
+      int    waited;
+      if (retirement)
+        where = $sformatf("rst_n %0d cycles after the last completion", offset);
+      else
+        where = $sformatf("rst_n %0d cycles after a rejected descriptor", offset);
+      if (retirement) begin
+        knob.responder_manual = 1'b1;
+        case_tags.delete();
+        apb_write(ADDRESS_TREE_MASK, 32'h1);
+        push_descriptor(descriptor_word(EVENT_COLLECTIVE, 1, 16'h0001, '0, 1, '0));
+        wait_grants_of(EVENT_COLLECTIVE, 1, 1000, where);
+        if (case_tags.size() != 1) begin
+          fail($sformatf("%s: %0d chunks granted, expected 1", where, case_tags.size()));
+          knob.responder_manual = 1'b0;
+          return;
+        end
+        send_completions(case_tags[0], -1);
+      end else begin
+        push_descriptor(descriptor_word(EVENT_COLLECTIVE, 0, 16'h0001, '0, 1, '0));
+        waited = 0;
+        while (queued[EVENT_COLLECTIVE] && waited <= 1000) begin
+          wait_cycles(1);
+          waited++;
+        end
+        if (queued[EVENT_COLLECTIVE])
+          fail({where, ": descriptor not taken"});
+      end
+      wait_cycles(offset);
+      pulse_scheduler_reset(RST_N_MINIMUM_NS, 1'b0, '0, 1'b0);
+      knob.responder_manual = 1'b0;
+      stale_tags.delete();
+      wait_drain_end(where);
+      check_counters(where);
     endtask
 
     // ========================================================================

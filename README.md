@@ -105,7 +105,7 @@ Only `signoff`'s SIGNOFF PASS counts as signed off.
 | `make scheduler_bench` | the scheduler unit testbench, 91 runs at LANES 4 and 2 |
 | `make lanes_bench` | the top-level bench's hold runs (`+test=hold_rounds`) built at LANES 4 and 2 |
 | `make clock_switch`, `make model` | the RTL clock switch bench, the reference model's self-test |
-| `make faults` | `signoff run --only faults`: eleven deliberate bugs in the DRR rounds, each of which a bench must catch, in twelve entries since `held_keeps_round` is tried at both benches (the three layout faults run only with `--release`) |
+| `make faults` | `signoff run --only faults`: eleven deliberate bugs in the DRR rounds and two in the counters, each of which a bench must catch, in fourteen entries since `held_keeps_round` is tried at both benches (the three layout faults run only with `--release`) |
 
 The test command that CI runs is `make ci` (through `.ci/run`). At commit 2deb921 it passed on a fresh clone with an empty HOME in 20.5 minutes, beside a sign-off run. Most
 of the time goes to synthesis, global placement and the mutants.
@@ -197,6 +197,24 @@ Closed in release 1.2:
   scheduler bench checks every round end against its own bookkeeping (no
   end before a due collective's turn, none within a turn, at most one turn
   start after the last due turn) in all 91 runs, holds included.
+- The top-level run `resets` ends with `rst_n` falling 0 to 16 cycles
+  after the edge that takes a rejected descriptor, then 0 to 16 cycles
+  after the last completion of a one-chunk collective, one reset per
+  offset, and reads every counter once the drain has ended. Each must read
+  0 (CSCHED Specification, section 10.1). It catches a reset left out of
+  the arrival register of `DESC_REJECT_COUNT` (fault
+  `reject_event_no_reset`, offset 1) or of `RETIRE_COUNT`
+  (`retire_event_no_reset`, offset 11), which every run had let through.
+  The CSR block's other arrival registers were probed the same way. The
+  bench catches a reset left out of those of `GRANT_COUNT`,
+  `TELEM_DROP_COUNT` and `CMPL_STRAY_COUNT`. Without the reset of those
+  of `STATUS.DRAIN`, `STATUS.INTAKE_WAITING` and `OUTSTANDING` every run
+  passes, and no output can show it: these registers load on every cycle
+  outside reset, a CSR access cannot start inside reset, and an access
+  captures its read data in its third stage, no earlier than the fourth
+  edge after the release, by which time they have loaded three times.
+  `STATUS.DRAIN`'s register also selects the stray count, whose arrival
+  register is still 0 on the first edge after the release.
 
 Open, with figures in `signoff/pending` and `runs/`:
 
