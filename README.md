@@ -107,7 +107,7 @@ Only `signoff`'s SIGNOFF PASS counts as signed off.
 | `make clock_switch`, `make model` | the RTL clock switch bench, the reference model's self-test |
 | `make faults` | `signoff run --only faults`: eleven deliberate bugs in the DRR rounds and two in the counters, each of which a bench must catch, in fourteen entries since `held_keeps_round` is tried at both benches (the three layout faults run only with `--release`) |
 
-The test command that CI runs is `make ci` (through `.ci/run`). At commit 2deb921 it passed on a fresh clone with an empty HOME in 20.5 minutes, beside a sign-off run. Most
+The test command that CI runs is `make ci` (through `.ci/run`). At commit 1a915aa it passed on a fresh clone with an empty HOME in 17.2 minutes. Most
 of the time goes to synthesis, global placement and the mutants.
 
 The design is one flat level, so flat timing across a hierarchy does not
